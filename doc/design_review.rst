@@ -1,0 +1,184 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by working
+concrete cases through it and recomputing its budgets. Each row gives the
+failing case, its severity, what the design does about it and the test or
+run that covers it. Bench runs are named as the testbench names them, and
+runs marked planned do not exist yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A four-entry merge queue is shorter than the 7-cycle credit loop. One
+       port alone gets at most 4 pops in 7 cycles (843 Mpps), so a port
+       with 64-byte packets at one per port cycle stalls while the core is
+       40% idle, and a backlog drains with bubbles.
+     - serious
+     - Eight entries per port at the merge, with the counted loop stated in
+       the specification.
+     - single_port (planned): one port at one 64-byte packet per port
+       cycle without a stall, and a one-port drain after a long packet on
+       another port with a pop in every cycle
+   * - R2
+     - The undefined bytes after EOP are hashed, so two copies with
+       different fill get different signatures and both are forwarded.
+     - serious
+     - The field mask zeroes the EOP beat's bytes past the end of the
+       packet.
+     - cases (copies: random fill after EOP at many lengths), masking
+       (planned)
+   * - R3
+     - The table macros start as X. The first lookup gives an unknown
+       ``dec_drop``, and old entries survive a core reset.
+     - serious
+     - After a core reset the top writes zero to every row (128 cycles)
+       before the first lookup, holding the merge, credits and
+       ``dec_valid``.
+     - four-state X check from reset, resets (a lookup in the first cycle
+       after the clear, copies of pre-reset packets forwarded)
+   * - R4
+     - With equal times counted as older, a watermark equal to a head lets
+       the higher port's copy go first, depending on clock phase.
+     - serious
+     - Older means 0 < (b - a) mod 2^48 < 2^47. A head (t, p) waits for
+       port q's watermark to be newer than t, or equal with q above p.
+     - timestamps (planned): equal times on two ports in every handshake
+       phase, and cases (order: a wrap across 2^48 in mid-traffic)
+   * - R5
+     - The 16-bit first-seen time wraps every 4.19 ms and nothing ages the
+       table, so a repeat 4.194 ms + 1 us later reads as 1 us old and is
+       dropped, and the oldest-way choice can evict a fresh entry.
+     - serious
+     - A background ager clears expired ways in free bank cycles and skips
+       buckets with lookups in flight. The victim is the way of greatest
+       age.
+     - aging (planned), cases (aging: a repeat after more than the field's
+       range), lookup model (planned)
+   * - R6
+     - A port reset in mid-traffic with a full top queue leaves a stale
+       descriptor and extra credits, so descriptors are overwritten, an old
+       handle is released, and the port returns on default mask settings.
+     - serious
+     - While ``port_present`` is low the top flushes the port's queue and
+       stages and drops its credits. ``port_present`` stays low 16 cycles
+       after the reset, and the configuration is sent again after any
+       reset.
+     - resets: each port reset alone in mid-traffic with a backlog, then
+       handles, credits and masking of the returning port
+   * - R7
+     - A port whose MAC clock stops, or whose time of day is held while
+       idle, freezes its watermark and stops all four ports within 0.35 us.
+     - serious
+     - A per-port watchdog (default 256 core cycles) takes the port out of
+       the merge, late descriptors are released at once and counted, and
+       the live time of day is an integration requirement.
+     - absence (planned): a port clock stopped in mid-traffic, and a port
+       timestamp held while idle
+   * - R8
+     - A core reset reaches the core side of the crossing in 2 core cycles,
+       before ``in_ready`` falls 2 port cycles later, so a beat is taken
+       into logic in reset and lost.
+     - serious
+     - Reset sequencing: ``in_ready`` falls and the port side acknowledges
+       before the reset takes effect behind it. The minimum reset length
+       counts this.
+     - resets: a core reset alone in each phase against the port clocks
+   * - R9
+     - Writing the table from the L4 result puts 250 um of wire into the
+       critical forwarding cycle.
+     - minor
+     - L5 registers the update at the centre and L6 writes from flops at
+       the cluster pins. Four updates are forwarded.
+     - placed timing at SS on the L4 loop and the L6 write paths (not yet
+       run)
+   * - R10
+     - The macro hold plan took 20 ps for clock to output at FF, where the
+       Liberty gives 38 to 56 ps, and left out OCV below the branch split.
+     - minor
+     - The lead at the macro clock pins is derived from derated Liberty
+       figures, with the split close to the leaves.
+     - hold at TT and FF on every macro input from the routed database,
+       with the hold-buffer area table per level (not yet run)
+   * - R11
+     - 0.678 ns is 1,474.9 MHz, below 1.475 GHz.
+     - minor
+     - Core period 0.6779 ns in the limits and the constraints.
+     - sign-off sdc check (not yet run)
+   * - R12
+     - With one packet per beat at 900 MHz, some sizes cannot reach 800GbE
+       whatever the block does.
+     - minor
+     - None, it is a property of the stream format. The ranges are derived
+       in the specification and stated in the README.
+     - none
+   * - R13
+     - Eight top chains are too few for 7,500 to 9,600 top flops at 1,000
+       flops a chain.
+     - minor
+     - Chain counts follow the synthesized flop counts, ten at the top, and
+       CI checks the longest chain.
+     - CI floorplan and scan check
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome in this design
+     - Covered by
+   * - S1
+     - Decision backpressure stops pops, the watchdog expires on busy ports
+       and their queued descriptors are discarded.
+     - serious
+     - Fixed. The watchdog counts only while the port's merge queue is
+       empty and restarts when the queue empties.
+     - absence (planned): ``dec_ready`` low for 400 cycles at full load
+   * - S2
+     - A port that becomes absent without a reset loses its credits.
+     - serious
+     - Fixed. Nothing is discarded without a reset. An absent port's
+       descriptors still take part by age and its credits always return.
+     - ring: a port disabled and enabled again during traffic
+   * - S3
+     - The Ethernet FCS would be hashed, and it differs between copies.
+     - serious
+     - Settled as an integration requirement, in which the MAC strips the
+       FCS. The packet rates and the short sizes are recomputed with the
+       FCS on the wire.
+     - workload (paced with the FCS on the wire)
+   * - S4
+     - The ager's current time is undefined.
+     - serious
+     - Fixed. ``now`` is the merge frontier and advances while ports are
+       idle, and a jump of ``now`` holds lookups for one sweep.
+     - aging (planned), lookup model (planned)
+   * - S5
+     - A late descriptor's negative age reads as expired, so a late copy is
+       forwarded.
+     - serious
+     - Fixed by the signed age rule, in which a negative age counts as zero.
+     - cases (aging: a late descriptor from a disabled port), lookup model
+       (planned)
+   * - S6
+     - The lead of the macro clock pins uses up the skew target.
+     - minor
+     - Fixed. RVT flops at the macro pins need a lead of one leaf buffer,
+       about 20 ps at FF and 40 ps at SS.
+     - hold and skew tables of the routed database (not yet run)

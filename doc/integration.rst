@@ -1,0 +1,196 @@
+=================
+Integration notes
+=================
+
+The duplicate filter is one ``dedup_top`` macro with four parser streams in
+and one decision stream out, and the broker carries eight of them for 32
+mirror ports. It relies on the chip for its clocks and resets, on the MACs
+for a live time of day and a stream without FCS, and on the queue manager
+to match decisions to packets. Port names and register addresses are in the
+interface description, and budgets and floorplan figures in the
+specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Pin
+     - Frequency
+     - Source and entry
+   * - ``core_clk``
+     - 1,475 MHz (0.6779 ns)
+     - chip PLL, on the west edge
+   * - ``port0_clk`` to ``port3_clk``
+     - 900 MHz ±100 ppm
+     - each port's MAC, on the south edge below its partition
+   * - ``ring_clk``
+     - 200 MHz
+     - register ring, on the west edge
+
+The six clocks are asynchronous to each other, and every crossing inside is
+synchronised. All clocks must run while any reset is asserted. In scan
+shift every clock pin, including the four port clocks, takes the tester's
+100 MHz clock.
+
+Resets
+======
+
+Five active-low raw resets are provided: ``core_rst_n``, ``port0_rst_n`` to
+``port3_rst_n`` and ``ring_rst_n``. Each may be asserted and released at any
+time and in any order, since each is synchronised inside, and each must be
+held low for at least 40 ns with all clocks running. At power-on we expect
+all five to be asserted together.
+
+* A port reset restarts that port alone. The other ports keep running.
+* A core reset restarts everything but the register ring, and then clears
+  the table for 128 core cycles before the first decision.
+* A ring reset returns the configuration to its reset values while traffic
+  continues. The ring master must write the configuration again, and must
+  not send ring words until 3 ring cycles after ``ring_rst_n`` rises.
+
+Parser stream
+=============
+
+Live time of day
+----------------
+
+``portN_in_timestamp`` must carry the MAC's time of day in nanoseconds in
+every port cycle, also while ``portN_in_valid`` is low. A valid/ready
+stream does not promise this by itself, so it is a requirement on the MAC
+and the parser. The merge releases a packet only when every other port's
+watermark has passed it, and an idle port's watermark is its current time.
+
+A timestamp that is held while the port is idle stops the other three ports
+until the watchdog takes that port out of the merge, after 256 core cycles
+(173.5 ns) by default, and its later packets are then late. The same
+happens when a port clock stops. In addition:
+
+* The four MACs' times of day must agree to well within the skew window
+  (``WINDOW``, 4.1 us by default), including the difference in the mirror
+  paths, or copies will not be matched.
+* The time should not step backwards. After such a step the port's packets
+  are late, and merged out of order, until its time passes the old value.
+* A forward step of more than 65.5 us holds lookups for 2,048 core cycles
+  (1.4 us).
+
+FCS
+---
+
+The MAC checks and strips the Ethernet FCS before the parser, so the stream
+carries the frame without it. The FCS covers the TTL, checksum and VLAN
+bytes that the block masks, so copies would otherwise hash differently. The
+throughput figures count the 4 FCS bytes back on the wire.
+
+Other stream fields
+-------------------
+
+* ``in_l3_offset``, ``in_l4_offset`` and ``in_hdr_kind`` come from the
+  parser with the SOP beat. A packet whose kind bits are all clear gets only
+  the VLAN and end-of-packet masks.
+* ``in_empty`` must be correct on the EOP beat. The bytes past the end of
+  the packet may hold anything.
+* The MAC must hold a beat while ``in_ready`` is low. That happens during
+  resets and for as long as decision backpressure lasts.
+
+Queue manager
+=============
+
+Decisions are matched to packets by ``dec_port`` and ``dec_handle``. The
+handle is each port's packet count, starting at 0 after a reset of that
+port or of the core. At most about 160 packets of one port are inside the
+block at once (the partition queue, the merge queue, the lookup and the
+decision queue), far below the 65,536 handles before a wrap.
+
+After a reset
+-------------
+
+Packets that have no decision when a reset takes effect lose their handles
+and never get one. The queue manager gives them up, by forwarding or
+discarding them under its own rule.
+
+* Port reset. Keep ``dec_ready`` high while ``portN_rst_n`` is low. The
+  port's decisions that were already under way then come out within about
+  20 ns, before the reset can end, and match as usual. When the reset ends,
+  the port's packets still without a decision are given up, and the next
+  decision for that port has handle 0. If ``dec_ready`` is held low through
+  a port reset, those leftover decisions come out after the reset ends,
+  where they cannot be told apart from new handles.
+* Core reset. ``dec_valid`` may still be transferred in the first 3 core
+  cycles after ``core_rst_n`` falls, and then stays low until the table
+  clear ends. Every packet of every port still without a decision at that
+  point is given up, and all handles restart at 0.
+* Ring reset. Decisions continue. The handles are not affected.
+
+Decision backpressure
+---------------------
+
+``dec_ready`` may be low for any time. The block then holds its decisions,
+stops the merge and finally lowers ``in_ready`` on the ports. It drops
+nothing.
+
+Register ring
+=============
+
+The ring enters and leaves the top on the west edge. Each access is a
+header and a data word, and the hop field selects the node (0 the top, 1 to
+4 ``u_port0`` to ``u_port3``). A write is in force in its domain at most 8
+ring cycles after the node stores it, so software that must know a setting
+is in force waits 8 ring cycles after the write has returned. After a ring
+reset, software writes again every register whose reset value does not
+suit, among ``WINDOW``, ``PORT_ENABLE``, ``WATCHDOG`` and each port's
+``MASK_CTRL``. A rising
+``LATE_COUNT`` shows a port whose time lags or that was out of the merge.
+
+Hash lanes
+==========
+
+The partition is hardened with ``HASH_LANES`` set inside it, 8 by default.
+A different value needs a new hardening of the partition. With 4 lanes the
+ports are rated 400GbE and a 9,216-byte frame keeps a watermark still for
+185 ns, so ``WATCHDOG`` must then be set to 512.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in`` and ``scan_out`` bits
+   * - top's own, 10
+     - [9:0]
+   * - ``u_portN``, 16 each
+     - [10+16N+15:10+16N]
+
+There are T = 74 chains of at most 1,000 flops each, so a load takes at
+most 1,000 shift cycles at 100 MHz. ``scan_en`` high selects shift in every
+flop and turns on every clock gate. Chains cross clock domains through
+lockup latches, so all clock pins must be pulsed together from the tester.
+Capture is timed in the functional mode. The scan ports of the top are on
+the west edge.
+
+Hardened partition
+==================
+
+``dedup_port`` is hardened once and placed four times as ``u_port0`` to
+``u_port3``, in a row along the south edge of the top in orientation R0,
+with channels of at most 10 um. All four use the same views (LEF, Liberty
+for each corner, netlist). Nothing in the partition depends on its
+position. Its ring node takes its place from the hop count, and its scan
+chains from the top's wiring. The partition routes M1 to M6 and has its
+supply pins on M6, which the top's M7 straps reach.
+
+The partition's stream and port clock pins are on its south edge, straight
+above the top's pins for that port, and its descriptor, core clock and scan
+pins on its north edge. Its ring enters on the west and leaves on the east,
+so neighbours connect across the channel.
+
+Power
+=====
+
+The supply is 0.7 V nominal. The static IR drop limit of 3% per rail is
+shared as 1.5% in each partition and 1.5% in the top. Each SRAM macro is
+taken at 2 mW, 8 mW for the four partitions and 64 mW for the table.
