@@ -1,0 +1,20 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# SYNTHESIS
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# EQUIVALENCE
+EQUIV_RUN = tclsh tools/equiv.tcl
+
+# SIMULATION
+BENCH_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dedup_tb -j $(THREADS)
+
+XCHECK_RUN = poppy sim --top dedup_xcheck_tb --seed 1
+
+# SIGN-OFF
+SIGNOFF_RUN = signoff run -j $(THREADS)
