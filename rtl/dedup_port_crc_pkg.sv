@@ -35,24 +35,40 @@ package dedup_port_crc_pkg;
     return matrix;
   endfunction
 
-  function automatic logic [63:0] multiply64(input logic [63:0][63:0] matrix, input logic [63:0] vector);
-    logic [63:0] product;
-    product = '0;
-    for (int column = 0; column < 64; column++) begin
-      if (vector[column]) begin
-        product = product ^ matrix[column];
+  // Row r of a transposed matrix marks the input bits that feed output bit r.
+  function automatic logic [63:0][63:0] rows64(input logic [63:0][63:0] matrix);
+    logic [63:0][63:0] rows;
+    for (int row = 0; row < 64; row++) begin
+      for (int column = 0; column < 64; column++) begin
+        rows[row][column] = matrix[column][row];
       end
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [63:0][127:0] rows128(input logic [127:0][63:0] matrix);
+    logic [63:0][127:0] rows;
+    for (int row = 0; row < 64; row++) begin
+      for (int column = 0; column < 128; column++) begin
+        rows[row][column] = matrix[column][row];
+      end
+    end
+    return rows;
+  endfunction
+
+  // Products are taken row by row as parities, which simulate as whole-word operations.
+  function automatic logic [63:0] multiply64(input logic [63:0][63:0] rows, input logic [63:0] vector);
+    logic [63:0] product;
+    for (int row = 0; row < 64; row++) begin
+      product[row] = ^(rows[row] & vector);
     end
     return product;
   endfunction
 
-  function automatic logic [63:0] multiply128(input logic [127:0][63:0] matrix, input logic [127:0] vector);
+  function automatic logic [63:0] multiply128(input logic [63:0][127:0] rows, input logic [127:0] vector);
     logic [63:0] product;
-    product = '0;
-    for (int column = 0; column < 128; column++) begin
-      if (vector[column]) begin
-        product = product ^ matrix[column];
-      end
+    for (int row = 0; row < 64; row++) begin
+      product[row] = ^(rows[row] & vector);
     end
     return product;
   endfunction

@@ -12,7 +12,7 @@ module dedup_port_crc_state (
 
   import dedup_port_crc_pkg::*;
 
-  localparam logic [63:0][63:0] BEAT_MATRIX = shift_matrix(1024);
+  localparam logic [63:0][63:0] BEAT_MATRIX = rows64(shift_matrix(1024));
   localparam logic [63:0]       START_STATE = multiply64(BEAT_MATRIX, {64{1'b1}});
 
   logic [63:0] state_q;

@@ -8,7 +8,7 @@ module dedup_port_hash_lane (
 
   import dedup_port_crc_pkg::*;
 
-  localparam logic [127:0][63:0] CHUNK_MATRIX = chunk_matrix();
+  localparam logic [63:0][127:0] CHUNK_MATRIX = rows128(chunk_matrix());
 
   always_ff @(posedge clk) begin
     if (enable) begin

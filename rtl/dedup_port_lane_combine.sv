@@ -24,11 +24,17 @@ module dedup_port_lane_combine #(
 
   typedef logic [63:0][63:0] matrix_t;
 
-  function automatic matrix_t lane_shift(input int lane);
-    return shift_matrix(128 * (HASH_LANES - 1 - lane));
+  // Lane i is followed by the bits of the lanes above it in the same group.
+  function automatic logic [HASH_LANES-1:0][63:0][63:0] lane_shifts();
+    logic [HASH_LANES-1:0][63:0][63:0] shifts;
+    for (int lane = 0; lane < HASH_LANES; lane++) begin
+      shifts[lane] = rows64(shift_matrix(128 * (HASH_LANES - 1 - lane)));
+    end
+    return shifts;
   endfunction
 
-  localparam matrix_t GROUP_SHIFT = shift_matrix(128 * HASH_LANES);
+  localparam logic [HASH_LANES-1:0][63:0][63:0] LANE_SHIFT = lane_shifts();
+  localparam matrix_t GROUP_SHIFT = rows64(shift_matrix(128 * HASH_LANES));
 
   logic        lane_valid_q;
   logic        lane_last_q;
@@ -60,7 +66,7 @@ module dedup_port_lane_combine #(
   always_comb begin
     group_sum = '0;
     for (int lane = 0; lane < HASH_LANES; lane++) begin
-      group_sum = group_sum ^ multiply64(lane_shift(lane), partials[lane]);
+      group_sum = group_sum ^ multiply64(LANE_SHIFT[lane], partials[lane]);
     end
   end
 
