@@ -1,0 +1,33 @@
+include = "signoff/dedup_top.limits.toml"
+design = "designs/dedup_top.json"
+patience = 3
+
+[files]
+synth = "build/dedup_top/1_synth.v"
+def = "build/dedup_top/6_final.def"
+gds = "build/dedup_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedup_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "dedup_port"
+lef = "build/dedup_port/views/dedup_port.lef"
+gds = "build/dedup_port/6_final.gds"
+lib = { slow = "build/dedup_port/views/dedup_port_slow.lib", typical = "build/dedup_port/views/dedup_port_typical.lib", fast = "build/dedup_port/views/dedup_port_fast.lib" }
+report = "build/signoff/dedup_port/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"
