@@ -31,3 +31,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# Own four-state reset check: without the table clear the first decisions are unknown.
+[[fault]]
+patch = "tests/faults/table_clear_one_row.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
