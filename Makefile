@@ -1,0 +1,191 @@
+LEVEL ?= dedup_port
+THREADS ?= 4
+LEVELS = dedup_port dedup_top
+
+BUILD = build
+BUILD_DIR = $(BUILD)/$(LEVEL)
+PORT_VIEWS = $(BUILD)/dedup_port/views
+export LEVEL THREADS BUILD_DIR PORT_VIEWS SYNTH_PARAMETERS
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+.PHONY: all flow port top synth floorplan place cts grt route final views equiv early check-floorplan model bench xcheck \
+        signoff port-views clean FORCE
+
+all: flow
+
+# STAGE FILES
+STAGES = floorplan place cts grt route final
+STAGE_OUTPUT_floorplan = 2_floorplan.odb
+STAGE_OUTPUT_place = 3_place.odb
+STAGE_OUTPUT_cts = 4_cts.odb
+STAGE_OUTPUT_grt = 5_1_grt.odb
+STAGE_OUTPUT_route = 5_2_route.odb
+STAGE_OUTPUT_final = 6_final.odb
+STAGE_INPUT_floorplan = 1_synth.v
+STAGE_INPUT_place = 2_floorplan.odb
+STAGE_INPUT_cts = 3_place.odb
+STAGE_INPUT_grt = 4_cts.odb
+STAGE_INPUT_route = 5_1_grt.odb
+STAGE_INPUT_final = 5_2_route.odb
+
+RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL).*))
+FLOW_ENTRIES = $(STAGES) views image check_floorplan
+FLOW_HELPERS = $(filter-out $(FLOW_ENTRIES:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
+FLOW_CONFIG = flow/config/$(LEVEL).tcl
+
+# CONTENT STAMPS
+# A stamp holds the sums of a stage's inputs and is rewritten only when they change, so a stage reruns when the
+# content of its inputs changes and not when a file is merely touched.
+STAMPS = $(BUILD_DIR)/stamps
+
+define write_stamp
+@mkdir -p $(@D)
+@{ echo "$(STAMP_WORDS)"; sha256sum $(STAMP_FILES) $(if $(STAMP_FOLDERS),$$(find $(STAMP_FOLDERS) -type f | sort)); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/%.sha: FORCE
+	$(write_stamp)
+
+FORCE:
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: private STAMP_FILES = $(RTL) $(SYNTH_SCRIPT) $(CONSTRAINTS) /opt/signoff/sdc.tcl
+$(STAMPS)/synth.sha: private STAMP_WORDS = $(SYNTH_PARAMETERS)
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(SYNTH_RUN) 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log
+	@cat $(BUILD_DIR)/1_synth.stat
+
+synth: $(BUILD_DIR)/1_synth.v
+
+# LAYOUT STAGES
+define layout_stage
+$(STAMPS)/$(1).sha: $(BUILD_DIR)/$(STAGE_INPUT_$(1))
+$(STAMPS)/$(1).sha: private STAMP_FILES = $(BUILD_DIR)/$(STAGE_INPUT_$(1)) flow/scripts/$(1).tcl $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
+
+$(BUILD_DIR)/$(STAGE_OUTPUT_$(1)): $(STAMPS)/$(1).sha
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(PNR_RUN) flow/scripts/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(basename $(STAGE_OUTPUT_$(1))).log
+	@test -s $$@ || { echo "$(1) did not write $$@"; exit 1; }
+
+$(1): $(BUILD_DIR)/$(STAGE_OUTPUT_$(1))
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# ABSTRACT AND TIMING VIEWS
+# Each corner's view is written in a session of its own, since a session with several corners loaded gives every
+# view the slow clock-to-output.
+VIEW_CORNERS = ss ff
+
+$(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb
+$(STAMPS)/views.sha: private STAMP_FILES = $(BUILD_DIR)/6_final.odb flow/scripts/views.tcl $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
+
+$(BUILD_DIR)/views/$(LEVEL).lef: $(STAMPS)/views.sha
+	@mkdir -p $(BUILD_DIR)/logs
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(PNR_RUN) flow/scripts/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$$corner.log; \
+	done
+	@test -s $@ || { echo "views did not write $@"; exit 1; }
+
+views: $(BUILD_DIR)/views/$(LEVEL).lef
+
+# The top reads the partition's abstract and timing views, so its floorplan waits for the partition's final stage.
+ifeq ($(LEVEL),dedup_top)
+$(STAMPS)/floorplan.sha: port-views
+$(STAMPS)/floorplan.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
+endif
+
+port-views:
+	$(MAKE) views LEVEL=dedup_port
+
+# LEVELS
+port:
+	$(MAKE) route LEVEL=dedup_port
+
+top:
+	$(MAKE) route LEVEL=dedup_top
+
+flow:
+	$(MAKE) route LEVEL=dedup_port
+	$(MAKE) route LEVEL=dedup_top
+
+# CHECKS
+# The last netlist of the flow is proved against the RTL: the final one if the layout got that far.
+NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.v) $(BUILD_DIR)/1_synth.v)
+
+equiv: $(if $(findstring 1_synth.v,$(NETLIST)),$(BUILD_DIR)/1_synth.v)
+	@test -s $(NETLIST) || { echo "no netlist for $(LEVEL): run make synth LEVEL=$(LEVEL)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs
+	$(EQUIV_RUN) $(LEVEL) $(NETLIST) $(BUILD_DIR) $(THREADS) 2>&1 | tee $(BUILD_DIR)/logs/equiv.log
+
+EARLY_LEVELS = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+
+early: $(EARLY_LEVELS:%=early-%)
+
+early-%:
+	$(MAKE) place LEVEL=$*
+	$(SIGNOFF_RUN) signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/signoff-early/$*
+
+check-floorplan: $(EARLY_LEVELS:%=check-floorplan-%)
+
+check-floorplan-%:
+	$(MAKE) place LEVEL=$*
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PNR_RUN) flow/scripts/check_floorplan.tcl
+
+model:
+	bash model/murphi/run_models.sh
+
+# TESTBENCH
+BENCH_DIR = $(BUILD)/bench
+BENCH_DESIGN = designs/dedup_top.json
+BENCH_SOURCES = $(RTL) tests/models/fakeregfile_128x64.sv $(sort $(wildcard tb/*_pkg.sv)) \
+                $(sort $(filter-out %_pkg.sv,$(wildcard tb/*.sv)))
+
+$(BENCH_DIR)/sources.sha: private STAMP_FILES = $(BENCH_SOURCES)
+$(BENCH_DIR)/sources.sha: FORCE
+	$(write_stamp)
+
+$(BENCH_DIR)/dedup_tb: $(BENCH_DIR)/sources.sha
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_BUILD) -Mdir $(BENCH_DIR)/obj -o ../dedup_tb $(BENCH_SOURCES) 2>&1 | tee $(BENCH_DIR)/build.log
+
+# The simulator ends a run with its own report lines (starting with "- "), which the verdict skips.
+bench: $(BENCH_DIR)/dedup_tb
+	@test -f $(BENCH_DESIGN) || { echo "$(BENCH_DESIGN) is missing: the bench runs come from it"; exit 1; }
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(design["clocks"][0]["period_ns"]); print("\n".join(design["bench"]["plusargs"]))' \
+	    $(BENCH_DESIGN) > $(BENCH_DIR)/runs.txt
+	status=0; period=$$(head -1 $(BENCH_DIR)/runs.txt); number=0; \
+	while IFS= read -r words; do \
+	    number=$$((number + 1)); \
+	    $(BENCH_DIR)/dedup_tb $$words +period_ns=$$period > $(BENCH_DIR)/run$$number.log 2>&1 || true; \
+	    verdict=$$(grep -v '^- ' $(BENCH_DIR)/run$$number.log | tail -n 1); \
+	    if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/run$$number.log; then \
+	        echo "PASS $$words"; \
+	    else \
+	        echo "FAIL $$words (see $(BENCH_DIR)/run$$number.log)"; status=1; \
+	    fi; \
+	done < <(tail -n +2 $(BENCH_DIR)/runs.txt); \
+	exit $$status
+
+# Four-state run from reset: no control output of the top may stay unknown.
+xcheck:
+	$(XCHECK_RUN) $(RTL) tests/models/fakeregfile_128x64.sv tests/xcheck/dedup_xcheck_tb.sv
+
+# SIGN-OFF
+signoff:
+	$(MAKE) views LEVEL=dedup_port
+	$(MAKE) final LEVEL=dedup_top
+	$(SIGNOFF_RUN) signoff/dedup_port.toml
+	$(SIGNOFF_RUN) signoff/dedup_top.toml
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,28 @@
+set sdc_mode func
+source [file join [file dirname [info script]] dedup_top.common.tcl]
+
+# RING_CLK AND CORE_CLK
+# The ring node's configuration words cross into core_clk by a toggle handshake behind dedup_sync. One core period
+# keeps every bit of a held word within a cycle of its toggle.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold relation between them means nothing.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Counters and status return on the acknowledge, bounded by the faster clock's period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Asynchronous clocks, no hold relation.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# RAW RESETS
+# Each raw reset is asynchronous and feeds only dedup_sync first stages, here or inside a partition. One core
+# period, the fastest clock that samples them, bounds the wire so that every domain sees the same edge within a cycle.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# An asynchronous input has no hold relation to any clock.
+set_false_path -hold -from [get_ports core_rst_n]
+# Same bound for the ring reset.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# Asynchronous input, no hold relation.
+set_false_path -hold -from [get_ports ring_rst_n]
+# The port resets go only into their partitions, with the same bound.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {port0_rst_n port1_rst_n port2_rst_n port3_rst_n}]
+# Asynchronous inputs, no hold relation.
+set_false_path -hold -from [get_ports {port0_rst_n port1_rst_n port2_rst_n port3_rst_n}]
