@@ -52,8 +52,17 @@ module dedup_lookup_decide (
   logic [3:0]  young;
   logic [3:0]  mask [4];
   logic [15:0] entry_time [4];
+  logic [15:0] stored_time [4];
+  logic [3:0]  stored_aged;
+  logic        previous_aged;
   logic [3:0]  aged;
-  logic [15:0] difference [4][4];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] stored_difference [4][4];   // only the signs and zero tests are read
+  logic [15:0] after_previous [4];
+  logic [15:0] before_previous [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  later_sign [4];
+  logic [3:0]  later_zero [4];
   logic [3:0]  older [4];
   logic [3:0]  first_hit;
   logic [3:0]  first_empty;
@@ -135,14 +144,58 @@ module dedup_lookup_decide (
   // Ages are compared as differences of first-seen times, which run beside
   // the age subtraction. Both ages lie below 2^15 when neither is negative,
   // so the sign of the difference is exact. A negative age counts as zero.
+  // Every difference is formed from registers, for the stored ways and
+  // against the previous update, and the forwarding only selects among the
+  // results, which keeps the subtractions out of the forwarding loop.
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      aged[way] = entry_time[way] != packet_time;
+      stored_time[way] = overlay_valid[way] ? overlay_times[16*way +: 16] : read_bucket[64*way+44 +: 16];
+      stored_aged[way] = stored_time[way] != packet_time;
+      after_previous[way] = stored_time[way] - previous_time;
+      before_previous[way] = previous_time - stored_time[way];
+    end
+  end
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
       for (int other = 0; other < 4; other++) begin
         if (way < other) begin
-          difference[way][other] = entry_time[other] - entry_time[way];
+          stored_difference[way][other] = stored_time[other] - stored_time[way];
         end else begin
-          difference[way][other] = 16'd0;
+          stored_difference[way][other] = 16'd0;
+        end
+      end
+    end
+  end
+
+  assign previous_aged = previous_time != packet_time;
+
+  // Sign and zero test of entry_time[other] - entry_time[way] for way < other
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      aged[way] = previous_forward[way] ? previous_aged : stored_aged[way];
+      for (int other = 0; other < 4; other++) begin
+        later_sign[way][other] = 1'b0;
+        later_zero[way][other] = 1'b1;
+        if (way < other) begin
+          case ({previous_forward[way], previous_forward[other]})
+            2'b00: begin
+              later_sign[way][other] = stored_difference[way][other][15];
+              later_zero[way][other] = ~(|stored_difference[way][other]);
+            end
+            2'b10: begin
+              later_sign[way][other] = after_previous[other][15];
+              later_zero[way][other] = ~(|after_previous[other]);
+            end
+            2'b01: begin
+              later_sign[way][other] = before_previous[way][15];
+              later_zero[way][other] = ~(|before_previous[way]);
+            end
+            default: begin
+              later_sign[way][other] = 1'b0;
+              later_zero[way][other] = 1'b1;
+            end
+          endcase
         end
       end
     end
@@ -156,9 +209,9 @@ module dedup_lookup_decide (
         end else if (negative[other]) begin
           older[way][other] = aged[way];
         end else if (way < other) begin
-          older[way][other] = ~difference[way][other][15] & (|difference[way][other]);
+          older[way][other] = ~later_sign[way][other] & ~later_zero[way][other];
         end else begin
-          older[way][other] = difference[other][way][15];
+          older[way][other] = later_sign[other][way];
         end
       end
     end

@@ -25,93 +25,88 @@ module dedup_top_decision (
 
   localparam int ENTRY_BITS = 83;
 
-  logic [ENTRY_BITS-1:0] buffer [7];     // entries behind the head register
-  logic [2:0]            read_pointer;
-  logic [2:0]            write_pointer;
-  logic [2:0]            buffered;
-  logic [3:0]            outstanding;    // popped by the merge, not yet taken
+  logic [ENTRY_BITS-1:0] buffer [8];
+  logic [3:0]            read_pointer;   // bit 3 is the lap
+  logic [3:0]            write_pointer;
+  logic [7:0]            outstanding;    // thermometer, popped by the merge and not yet taken
   logic [ENTRY_BITS-1:0] result_entry;
-  logic [ENTRY_BITS-1:0] buffer_head;
+  logic [ENTRY_BITS-1:0] next_entry;
+  logic                  buffer_empty;
+  logic                  available;
   logic                  take;
   logic                  head_free;
   logic                  load_head;
-  logic                  from_buffer;
-  logic                  to_buffer;
-  logic                  from_result;
+  logic                  count_up;
+  logic                  count_down;
 
   assign result_entry = {result_port, result_handle, result_drop, result_signature};
-  // The pointers wrap at seven, so code 7 never occurs
-  always_comb begin
-    case (read_pointer)
-      3'd1: buffer_head = buffer[1];
-      3'd2: buffer_head = buffer[2];
-      3'd3: buffer_head = buffer[3];
-      3'd4: buffer_head = buffer[4];
-      3'd5: buffer_head = buffer[5];
-      3'd6: buffer_head = buffer[6];
-      default: buffer_head = buffer[0];
-    endcase
+
+  // BUFFER
+  // Every result is written, also one that goes straight to the head, so
+  // that the write side never waits for dec_ready. The head then skips it.
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      buffer[write_pointer[2:0]] <= result_entry;
+    end
   end
 
+  assign buffer_empty = read_pointer == write_pointer;
+  assign available = ~buffer_empty | result_valid;
+  assign next_entry = buffer_empty ? result_entry : buffer[read_pointer[2:0]];
+
   // HANDSHAKE
+  // dec_ready only enables the head and the read pointer, so it passes two
+  // gates before the registers.
   assign take = dec_valid & dec_ready;
-  assign head_free = ~dec_valid | take;
-  assign from_buffer = head_free & (buffered != 3'd0);
-  assign from_result = head_free & (buffered == 3'd0) & result_valid;
-  assign load_head = from_buffer | from_result;
-  assign to_buffer = result_valid & ~from_result;
+  assign head_free = ~dec_valid | dec_ready;
+  assign load_head = head_free & available;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= 4'd0;
+      write_pointer <= 4'd0;
+    end else begin
+      if (result_valid) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (load_head) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+    end
+  end
 
   // HEAD REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
       dec_valid <= 1'b0;
     end else if (head_free) begin
-      dec_valid <= load_head;
+      dec_valid <= available;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (from_buffer) begin
-      {dec_port, dec_handle, dec_drop, dec_signature} <= buffer_head;
-    end else if (from_result) begin
-      {dec_port, dec_handle, dec_drop, dec_signature} <= result_entry;
-    end
-  end
-
-  // BUFFER
-  always_ff @(posedge clk) begin
-    if (to_buffer) begin
-      buffer[write_pointer] <= result_entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_pointer <= 3'd0;
-      write_pointer <= 3'd0;
-      buffered <= 3'd0;
-    end else begin
-      if (to_buffer) begin
-        write_pointer <= (write_pointer == 3'd6) ? 3'd0 : write_pointer + 3'd1;
-      end
-      if (from_buffer) begin
-        read_pointer <= (read_pointer == 3'd6) ? 3'd0 : read_pointer + 3'd1;
-      end
-      buffered <= buffered + {2'd0, to_buffer} - {2'd0, from_buffer};
+    if (load_head) begin
+      {dec_port, dec_handle, dec_drop, dec_signature} <= next_entry;
     end
   end
 
   // OUTSTANDING COUNT
   // Counts every descriptor from its pop to its hand-over, so the lookups in
   // flight and the queued decisions together never exceed the eight places.
+  // A thermometer code moves by one place, so take only selects a shift.
+  assign count_up = issue & ~take;
+  assign count_down = take & ~issue;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      outstanding <= 4'd0;
-    end else begin
-      outstanding <= outstanding + {3'd0, issue} - {3'd0, take};
+      outstanding <= 8'd0;
+    end else if (count_up) begin
+      outstanding <= {outstanding[6:0], 1'b1};
+    end else if (count_down) begin
+      outstanding <= {1'b0, outstanding[7:1]};
     end
   end
 
-  assign full = outstanding[3];
+  assign full = outstanding[7];
 
 endmodule

@@ -30,14 +30,14 @@ module dedup_top_queue (
   logic [63:0] entry_signature [8];
   logic [47:0] entry_timestamp [8];
   logic [15:0] entry_handle [8];
-  logic [2:0]  read_pointer;
+  logic [7:0]  head_select;       // one-hot read pointers of the first three entries
+  logic [7:0]  second_select;
+  logic [7:0]  third_select;
   logic [2:0]  write_pointer;
-  logic [3:0]  count;
+  logic [7:0]  filled;            // thermometer count, at most eight by the credits
 
   logic        flush;
   logic        push;
-  logic [2:0]  read_pointer_plus1;
-  logic [2:0]  read_pointer_plus2;
   logic [47:0] entry1_timestamp;
   logic [47:0] entry2_timestamp;
   logic        count_ge1;
@@ -70,26 +70,48 @@ module dedup_top_queue (
     end
   end
 
+  // The read side keeps one-hot pointers, so that the three entries the
+  // lookahead reads come from and-or trees rather than pointer decoders.
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      read_pointer <= 3'd0;
+      head_select <= 8'b0000_0001;
+      second_select <= 8'b0000_0010;
+      third_select <= 8'b0000_0100;
       write_pointer <= 3'd0;
-      count <= 4'd0;
+      filled <= 8'd0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        head_select <= {head_select[6:0], head_select[7]};
+        second_select <= {second_select[6:0], second_select[7]};
+        third_select <= {third_select[6:0], third_select[7]};
       end
-      count <= count + {3'd0, push} - {3'd0, pop};
+      if (push & ~pop) begin
+        filled <= {filled[6:0], 1'b1};
+      end else if (pop & ~push) begin
+        filled <= {1'b0, filled[7:1]};
+      end
     end
   end
 
-  assign nonempty = count != 4'd0;
-  assign head_signature = entry_signature[read_pointer];
-  assign head_timestamp = entry_timestamp[read_pointer];
-  assign head_handle = entry_handle[read_pointer];
+  always_comb begin
+    head_signature = 64'd0;
+    head_timestamp = 48'd0;
+    head_handle = 16'd0;
+    entry1_timestamp = 48'd0;
+    entry2_timestamp = 48'd0;
+    for (int entry = 0; entry < 8; entry++) begin
+      head_signature = head_signature | (entry_signature[entry] & {64{head_select[entry]}});
+      head_timestamp = head_timestamp | (entry_timestamp[entry] & {48{head_select[entry]}});
+      head_handle = head_handle | (entry_handle[entry] & {16{head_select[entry]}});
+      entry1_timestamp = entry1_timestamp | (entry_timestamp[entry] & {48{second_select[entry]}});
+      entry2_timestamp = entry2_timestamp | (entry_timestamp[entry] & {48{third_select[entry]}});
+    end
+  end
+
+  assign nonempty = filled[0];
 
   // WATERMARK AT THE MERGE
   // Loaded at the same edge as the push from stage 2, so the watermark seen
@@ -109,13 +131,9 @@ module dedup_top_queue (
   // BOUND LOOKAHEAD
   // The bound of the cycle after next is prepared for both outcomes of this
   // cycle's pop, so the merge compares registers only and pop selects late.
-  assign read_pointer_plus1 = read_pointer + 3'd1;
-  assign read_pointer_plus2 = read_pointer + 3'd2;
-  assign entry1_timestamp = entry_timestamp[read_pointer_plus1];
-  assign entry2_timestamp = entry_timestamp[read_pointer_plus2];
-  assign count_ge1 = count >= 4'd1;
-  assign count_ge2 = count >= 4'd2;
-  assign count_ge3 = count >= 4'd3;
+  assign count_ge1 = filled[0];
+  assign count_ge2 = filled[1];
+  assign count_ge3 = filled[2];
   assign ahead_bound = stage1_valid ? stage1_timestamp : stage1_wmark_time;
 
   assign hold_head0 = count_ge1 ? head_timestamp : stage2_timestamp;
