@@ -8,6 +8,10 @@ SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
 
+# The tree builder spends skew on timing unless its own bound is given, so the clock tree stage gets it here.
+CTS_OPTIONS = -max_skew 60
+export CTS_OPTIONS
+
 # EQUIVALENCE
 EQUIV_RUN = tclsh tools/equiv.tcl
 
