@@ -1,6 +1,11 @@
 set sdc_mode func
 source [file join [file dirname [info script]] dedup_port.common.tcl]
 
+# SCAN ENABLE
+# scan_en is held low in functional operation and toggles only in the shift mode, which times it at 10 ns. Held
+# here, its fanout to every scan flop and clock gate is not timed as a core-clock input in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
 # PORT_CLK AND CORE_CLK
 # Toggles, held words and the reset acknowledge cross here behind dedup_sync. One core period keeps every bit of a
 # held word within a cycle of its toggle, and the synchroniser adds at least one more cycle before it is read.

@@ -1,6 +1,11 @@
 set sdc_mode func
 source [file join [file dirname [info script]] dedup_top.common.tcl]
 
+# SCAN ENABLE
+# scan_en is held low in functional operation and toggles only in the shift mode, which times it at 10 ns. Held
+# here, its fanout to every scan flop and clock gate is not timed as a core-clock input in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
 # RING_CLK AND CORE_CLK
 # The ring node's configuration words cross into core_clk by a toggle handshake behind dedup_sync. One core period
 # keeps every bit of a held word within a cycle of its toggle.

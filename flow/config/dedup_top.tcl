@@ -1,0 +1,78 @@
+# FLOORPLAN
+set block_master dedup_port
+set block_pattern {u_port[0-9]}       ;# west to east by the number in the name
+set block_channel 8.64                ;# between partitions, at most 10 um
+set block_side_space 4.32             ;# core edge to the outer partitions
+set merge_band 25.92                  ;# link stages, queues and merge above the partitions
+set table_row_gap 21.6                ;# lookup pipeline between the two rows of bank clusters
+set decision_band 17.28               ;# decision queue along the north edge
+set core_margin 2.16
+set utilization_range {0.35 0.85}
+set place_site asap7sc7p5t
+
+# MACROS
+# Bank b of u_lookup sits in row b/4 and column b%4. In each cluster the ways face each other across a logic
+# channel: ways 0 and 2 on the west in MY, ways 1 and 3 on the east in R0.
+set table_macro_master fakeregfile_128x64
+set table_bank_pattern {g_bank\\?\[([0-9]+)\\?\]} ;# names may carry escaped brackets
+set table_way_pattern {g_way\\?\[([0-9]+)\\?\]}
+set cluster_channel 27.0               ;# four columns of 210 macro pins face this channel
+set cluster_gap 30.24
+set table_way_orientation {0 MY 1 R0 2 MY 3 R0}
+set macro_orientation {u_port* R0}
+set macro_halo 4.32                     ;# rows are cut this far around macros and partitions
+set macro_channel_density 40
+
+# PINS
+# The stream pins of each partition are placed straight below its own pins on the south edge.
+set pin_sides {
+    south {port*_clk port*_rst_n port*_in_*}
+    north {dec_valid dec_ready dec_port* dec_handle* dec_drop dec_signature*}
+    west  {core_clk core_rst_n ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*
+           scan_en scan_in* scan_out*}
+    east  {}
+}
+set pin_layers {south M5 north M5 west M4 east M4}
+set pin_corner_keepout 3.0
+
+# POWER
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pdn_pin_layers {M7}
+set pdn_straps {
+    M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+    M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+    M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
+}
+set pdn_m7_cut_pitch {0.34 0.08}
+
+# SCAN
+set scan_chain_count 10
+set scan_chain_limit 1000
+set scan_band_height 10.8
+set lockup_master DLLx1_ASAP7_75t_R
+set sync_first_stage_pattern {*stage1_q*}
+set scan_port_clock core_clk          ;# clock of the scan ports in the functional mode
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 24
+set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DLL*}  ;# DFFHQx4 has no scan twin
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_max_skew 60
+set cts_macro_buffer BUFx4_ASAP7_75t_L ;# drives the clock pins of one macro
+set cts_insertion_target {core_clk 650 ring_clk 650}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set layer_adjustment 0.25
+set hold_margin 15                    ;# routed hold read about 13 ps below the global-route estimate
+set setup_margin 0
+
+# FINAL
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

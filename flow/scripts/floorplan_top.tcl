@@ -1,0 +1,102 @@
+# PARTITIONS
+# Partition origins sit on a grid common to the site, the M4 and M5 pitches and the rows, so that their pins
+# meet the top's tracks.
+set block_x_step 0.432
+set block_y_step 2.16
+
+proc block_number {inst} {
+    regexp {([0-9]+)$} [$inst getName] -> number
+    return $number
+}
+
+set ordered_blocks [lsort -command {apply {{a b} {expr {[block_number $a] - [block_number $b]}}}} $blocks]
+set block_x [expr {$core_llx + [snap_down [expr {($core_width - $row_width) / 2.0}] $block_x_step]}]
+set block_y [snap_up $core_lly $block_y_step]
+foreach inst $ordered_blocks {
+    if {![string match $block_pattern [$inst getName]]} {
+        error "partition [$inst getName] does not match $block_pattern"
+    }
+    place_fixed $inst $block_x $block_y [macro_orientation_for [$inst getName]]
+    puts [format "floorplan: partition %s at %.3f %.3f" [$inst getName] $block_x $block_y]
+    set block_x [expr {$block_x + $block_width + $block_channel}]
+}
+
+# TABLE
+set macro_width [microns [[[lindex $macros 0] getMaster] getWidth]]
+set cluster_width [expr {2 * $macro_width + $cluster_channel}]
+set table_width [expr {4 * $cluster_width + 3 * $cluster_gap}]
+set table_x [expr {$core_llx + ($core_width - $table_width) / 2.0}]
+set table_y [expr {$block_y + $block_height + $merge_band}]
+set pin_channels {}
+
+foreach inst $macros {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $table_macro_master ||
+        ![regexp $table_bank_pattern $name -> bank] || ![regexp $table_way_pattern $name -> way]} {
+        error "macro $name is not a table way"
+    }
+    set row [expr {$bank / 4}]
+    set column [expr {$bank % 4}]
+    set cluster_x [expr {$table_x + $column * ($cluster_width + $cluster_gap)}]
+    set cluster_y [expr {$table_y + $row * (2 * $macro_height + $table_row_gap)}]
+    if {$way % 2 == 0} {
+        set x $cluster_x
+    } else {
+        set x [expr {$cluster_x + $macro_width + $cluster_channel}]
+    }
+    set orient [dict get $table_way_orientation $way]
+    set x [expr {$core_llx + [snap_down [expr {$x - $core_llx}] $site_width]}]
+    set y [snap_down [expr {$cluster_y + ($way / 2) * $macro_height}] $macro_y_step]
+    place_fixed $inst $x $y $orient
+    if {$way == 0} {
+        set channel_llx [expr {$x + $macro_width + $macro_halo}]
+        lappend pin_channels [list $channel_llx $y [expr {$channel_llx + $cluster_channel - 2 * $macro_halo}] \
+            [expr {$y + 2 * $macro_height}]]
+    }
+}
+puts [format "floorplan: table of %d macros, %.1f um wide, from y %.1f" [llength $macros] $table_width $table_y]
+
+# TOP PINS
+proc block_pin_center {inst pin_name} {
+    set mterm [[$inst getMaster] findMTerm $pin_name]
+    if {$mterm eq "NULL"} {
+        return ""
+    }
+    set box [$mterm getBBox]
+    lassign [$inst getLocation] x y
+    return [list [microns [expr {$x + ([$box xMin] + [$box xMax]) / 2}]] \
+                 [microns [expr {$y + ([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc place_top_pins {side_pins} {
+    global ordered_blocks pin_layers die_width die_height pin_corner_keepout
+    foreach name [dict get $side_pins south] {
+        if {![regexp {^port([0-9]+)_(.*)$} $name -> number pin]} {
+            error "floorplan: south pin $name belongs to no partition"
+        }
+        set inst [lindex $ordered_blocks $number]
+        set center [block_pin_center $inst $pin]
+        if {$center eq ""} {
+            set center [block_pin_center $inst port_$pin]
+        }
+        if {$center eq ""} {
+            error "floorplan: $name has no pin on [$inst getName]"
+        }
+        place_pin -pin_name $name -layer [dict get $pin_layers south] -location [list [lindex $center 0] 0] \
+            -force_to_die_boundary
+    }
+    puts "floorplan: [llength [dict get $side_pins south]] pins on the south edge below their partitions"
+
+    foreach side {north west east} {
+        set names [dict get $side_pins $side]
+        set length [expr {$side eq "north" ? $die_width : $die_height}]
+        set from $pin_corner_keepout
+        set to [expr {$length - $pin_corner_keepout}]
+        # West pins stay above the partitions, whose ring and scan pins they feed from the north.
+        if {$side eq "west"} {
+            set from [expr {[microns [lindex [inst_box [lindex $ordered_blocks 0]] 3]] + $pin_corner_keepout}]
+        }
+        place_edge_pins $side $names [dict get $pin_layers $side] $from $to
+        puts "floorplan: [llength $names] pins on the $side edge"
+    }
+}

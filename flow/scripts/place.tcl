@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] common.tcl]
+source $script_dir/scan.tcl
+set start [clock seconds]
+
+load_stage 2_floorplan
+read_constraints
+set_wire_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+stage_time "place: global placement" $start
+
+# SCAN CHAINS
+scan_stitch_chains $scan_chain_count $scan_chain_limit $scan_band_height $lockup_master $sync_first_stage_pattern \
+    $scan_port_clock
+
+# REPAIR
+# The fanout bound gives scan_en and the synchronised resets a buffer tree.
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+stage_time "place: repair_design" $start
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing 3_place
+save_stage 3_place
+write_def $build_dir/3_place.def
+stage_time place $start
