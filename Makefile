@@ -14,7 +14,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: all flow port top synth floorplan place cts grt route final views equiv early check-floorplan model bench xcheck \
+.PHONY: ci check-flow all flow port top synth floorplan place cts grt route final views equiv early check-floorplan model bench xcheck \
         signoff port-views clean FORCE
 
 all: flow
@@ -180,12 +180,35 @@ bench: $(BENCH_DIR)/dedup_tb
 xcheck:
 	$(XCHECK_RUN) $(RTL) tests/models/fakeregfile_128x64.sv tests/xcheck/dedup_xcheck_tb.sv
 
+# FLOW CHECK
+# The last stage reached is held to its constraints, placement, supplies, routing and slack, and the rows of
+# signoff/pending that name its misses.
+check-flow:
+	$(PNR_RUN) scripts/check_flow.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_flow.log
+
+# LANDING CHECKS
+ci:
+	bash scripts/ci.sh
+
 # SIGN-OFF
 signoff:
 	$(MAKE) views LEVEL=dedup_port
 	$(MAKE) final LEVEL=dedup_top
 	$(SIGNOFF_RUN) signoff/dedup_port.toml
 	$(SIGNOFF_RUN) signoff/dedup_top.toml
+
+# SCAN SHIFT
+# Every chain of a level's final netlist is shifted through in shift mode. The top reads the partition's netlist.
+SCAN_DIR = $(BUILD)/scan/$(LEVEL)
+SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
+SCAN_PORT_NETLIST ?= $(BUILD)/dedup_port/6_final.v
+
+.PHONY: scan
+scan:
+	python3 tests/scan/scan_sources.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) \
+	    $(if $(filter dedup_top,$(LEVEL)),--port-netlist $(SCAN_PORT_NETLIST))
+	$(SCAN_RUN) -f $(SCAN_DIR)/sources.f +chains=$(SCAN_DIR)/chains.txt 2>&1 | tee $(SCAN_DIR)/run.log
+	grep -qx 'SCAN PASS' $(SCAN_DIR)/run.log
 
 clean:
 	rm -rf $(BUILD_DIR)
