@@ -20,5 +20,8 @@ BENCH_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-
 
 XCHECK_RUN = poppy sim --top dedup_xcheck_tb --seed 1
 
+# The kit's cell models carry zero-delay paths and checks only, so the scan shift runs without them.
+SCAN_RUN = poppy sim --top dedup_scan_tb --seed 1 -nospecify --threads 1 --build-threads $(THREADS)
+
 # SIGN-OFF
 SIGNOFF_RUN = signoff run -j $(THREADS)
