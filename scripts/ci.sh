@@ -42,6 +42,8 @@ for level in dedup_port dedup_top; do
     step "early $level" signoff run signoff/$level.toml --early build/$level/3_place.def -j "$threads" \
         --out build/ci/$level-early
     step "floorplan $level" make check-floorplan LEVEL=$level THREADS="$threads"
+    step "scan $level" make scan LEVEL=$level SCAN_NETLIST=build/$level/last_flow.v \
+        SCAN_PORT_NETLIST=build/dedup_port/last_flow.v THREADS="$threads"
     step "equivalence $level" make equiv LEVEL=$level NETLIST=build/$level/last_flow.v THREADS="$threads"
 done
 
