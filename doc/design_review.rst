@@ -5,8 +5,10 @@ Design review
 The plan was reviewed twice before design work, each time by working
 concrete cases through it and recomputing its budgets. Each row gives the
 failing case, its severity, what the design does about it and the test or
-run that covers it. Bench runs are named as the testbench names them, and
-runs marked planned do not exist yet.
+run that covers it. Bench runs are named by their arguments in the bench's
+run list (``+test=NAME`` or ``+case=NAME``). The four-state check is ``make
+xcheck`` and the two Murphi models run with ``make model``. Checks marked
+not yet run have no recorded result.
 
 First review
 ============
@@ -28,17 +30,17 @@ First review
      - serious
      - Eight entries per port at the merge, with the counted loop stated in
        the specification.
-     - single_port (planned): one port at one 64-byte packet per port
-       cycle without a stall, and a one-port drain after a long packet on
-       another port with a pop in every cycle
+     - ``+test=one_port``: each port alone at one 64-byte packet per port
+       cycle without a stall, and a one-port drain behind a 9,000-byte
+       packet on another port with a pop in every cycle
    * - R2
      - The undefined bytes after EOP are hashed, so two copies with
        different fill get different signatures and both are forwarded.
      - serious
      - The field mask zeroes the EOP beat's bytes past the end of the
        packet.
-     - cases (copies: random fill after EOP at many lengths), masking
-       (planned)
+     - ``+case=copies``: 41 lengths with random fill after EOP, and TTL,
+       checksum and VLAN differences with ``MASK_CTRL`` classes turned off
    * - R3
      - The table macros start as X. The first lookup gives an unknown
        ``dec_drop``, and old entries survive a core reset.
@@ -46,16 +48,17 @@ First review
      - After a core reset the top writes zero to every row (128 cycles)
        before the first lookup, holding the merge, credits and
        ``dec_valid``.
-     - four-state X check from reset, resets (a lookup in the first cycle
-       after the clear, copies of pre-reset packets forwarded)
+     - ``make xcheck`` (four-state run from X through reset),
+       ``+test=core_reset`` (``dec_valid`` low, copies of packets from
+       before the reset forwarded)
    * - R4
      - With equal times counted as older, a watermark equal to a head lets
        the higher port's copy go first, depending on clock phase.
      - serious
      - Older means 0 < (b - a) mod 2^48 < 2^47. A head (t, p) waits for
        port q's watermark to be newer than t, or equal with q above p.
-     - timestamps (planned): equal times on two ports in every handshake
-       phase, and cases (order: a wrap across 2^48 in mid-traffic)
+     - ``+case=order``: equal times on two to four ports over many
+       phases, and a wrap across 2^48 in mid-traffic
    * - R5
      - The 16-bit first-seen time wraps every 4.19 ms and nothing ages the
        table, so a repeat 4.194 ms + 1 us later reads as 1 us old and is
@@ -64,8 +67,8 @@ First review
      - A background ager clears expired ways in free bank cycles and skips
        buckets with lookups in flight. The victim is the way of greatest
        age.
-     - aging (planned), cases (aging: a repeat after more than the field's
-       range), lookup model (planned)
+     - ``+case=aging`` (window edges, a repeat after 2^16 + 5 units
+       forwarded), ``+case=bucket`` (eviction by age), the lookup model
    * - R6
      - A port reset in mid-traffic with a full top queue leaves a stale
        descriptor and extra credits, so descriptors are overwritten, an old
@@ -75,8 +78,9 @@ First review
        stages and drops its credits. ``port_present`` stays low 16 cycles
        after the reset, and the configuration is sent again after any
        reset.
-     - resets: each port reset alone in mid-traffic with a backlog, then
-       handles, credits and masking of the returning port
+     - ``+test=port_reset``: each port reset alone in mid-traffic with a
+       backlog, then handles from 0 and the non-default ``MASK_CTRL`` of
+       the returning port, and the port model
    * - R7
      - A port whose MAC clock stops, or whose time of day is held while
        idle, freezes its watermark and stops all four ports within 0.35 us.
@@ -84,7 +88,7 @@ First review
      - A per-port watchdog (default 256 core cycles) takes the port out of
        the merge, late descriptors are released at once and counted, and
        the live time of day is an integration requirement.
-     - absence (planned): a port clock stopped in mid-traffic, and a port
+     - ``+test=stalls``: a port clock stopped in mid-traffic, and a port
        timestamp held while idle
    * - R8
      - A core reset reaches the core side of the crossing in 2 core cycles,
@@ -94,13 +98,15 @@ First review
      - Reset sequencing: ``in_ready`` falls and the port side acknowledges
        before the reset takes effect behind it. The minimum reset length
        counts this.
-     - resets: a core reset alone in each phase against the port clocks
+     - ``+test=core_reset`` (six core resets of 40 ns at different
+       offsets), ``+test=port_reset``, ``+test=resets``
    * - R9
      - Writing the table from the L4 result puts 250 um of wire into the
        critical forwarding cycle.
      - minor
      - L5 registers the update at the centre and L6 writes from flops at
-       the cluster pins. Four updates are forwarded.
+       the cluster pins. Four updates are forwarded, the newest in L4
+       and the older three in L3.
      - placed timing at SS on the L4 loop and the L6 write paths (not yet
        run)
    * - R10
@@ -127,8 +133,9 @@ First review
      - Eight top chains are too few for 7,500 to 9,600 top flops at 1,000
        flops a chain.
      - minor
-     - Chain counts follow the synthesized flop counts, ten at the top, and
-       CI checks the longest chain.
+     - Chain counts follow the synthesized flop counts, ten at the top for
+       9,854 flops, and CI checks the longest chain (967 flops in the first
+       layout run).
      - CI floorplan and scan check
 
 Second review
@@ -149,36 +156,96 @@ Second review
      - serious
      - Fixed. The watchdog counts only while the port's merge queue is
        empty and restarts when the queue empties.
-     - absence (planned): ``dec_ready`` low for 400 cycles at full load
+     - ``+test=stalls``: ``dec_ready`` low for 400 cycles at full load
    * - S2
      - A port that becomes absent without a reset loses its credits.
      - serious
      - Fixed. Nothing is discarded without a reset. An absent port's
        descriptors still take part by age and its credits always return.
-     - ring: a port disabled and enabled again during traffic
+     - ``+test=ring`` (a port disabled and enabled again at full rate),
+       and the port model (``PORT_ENABLE`` and watchdog scenarios)
    * - S3
      - The Ethernet FCS would be hashed, and it differs between copies.
      - serious
      - Settled as an integration requirement, in which the MAC strips the
        FCS. The packet rates and the short sizes are recomputed with the
        FCS on the wire.
-     - workload (paced with the FCS on the wire)
+     - ``+test=workload``: paced with the FCS on the wire,
+       ``port_stall_cycles`` 0
    * - S4
      - The ager's current time is undefined.
      - serious
      - Fixed. ``now`` is the merge frontier and advances while ports are
        idle, and a jump of ``now`` holds lookups for one sweep.
-     - aging (planned), lookup model (planned)
+     - ``+case=aging``, and ``+test=ring`` (with every port disabled
+       ``now`` follows the watermarks and the sweeps go on)
    * - S5
      - A late descriptor's negative age reads as expired, so a late copy is
        forwarded.
      - serious
      - Fixed by the signed age rule, in which a negative age counts as zero.
-     - cases (aging: a late descriptor from a disabled port), lookup model
-       (planned)
+     - ``+case=aging`` (a late descriptor from a disabled port is
+       dropped and ``LATE_COUNT`` reads 1), and the lookup model
    * - S6
      - The lead of the macro clock pins uses up the skew target.
      - minor
      - Fixed. RVT flops at the macro pins need a lead of one leaf buffer,
        about 20 ps at FF and 40 ps at SS.
      - hold and skew tables of the routed database (not yet run)
+
+Found later
+===========
+
+These faults were found after the two reviews. L1 was found in the review
+of the lookup unit and L3 by the lookup model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Lookups always win the bank, so traffic that reads or writes the
+       ager's current bank in nearly every cycle starves the ager. A sweep
+       can then outlast the range of the first-seen field, and a repeat
+       reads as young and is dropped.
+     - serious
+     - Fixed. After a visit has waited 64 cycles, ``ager_hold`` stops the
+       merge until the visit can no longer be cancelled. It never rises
+       with random signatures and costs about 4.8% of lookups under a
+       flood of one signature.
+     - the lookup model (the hold always ends, at most 13 cycles),
+       ``+case=bucket`` (bursts on one bucket)
+   * - L2
+     - The first jump hold started after ``now`` had stepped, so the head
+       that moved ``now`` slipped past into the lookup, and ages near 2^16
+       wrapped and read as young.
+     - serious
+     - Fixed. The merge holds back a head more than 1,024 units beyond
+       ``now`` and asks for the hold first, and the step stops the merge in
+       the same cycle. A step of 2^15 units or more also clears the table.
+     - ``+case=aging`` checks that a repeat after 2^16 + 5 units is
+       forwarded. No bench run steps the time by more than 1,024 units at
+       once, so the hold itself is not yet run.
+   * - L3
+     - A descriptor released more than about 2^15 units (2.1 ms) late makes
+       an entry that a later copy reads as young, so the copy is dropped.
+       Nothing in the design bounds the lateness.
+     - serious
+     - Stated limit. A port whose MAC clock stops for more than 1 ms must be
+       reset, which the integration notes require.
+     - none in the bench. The lookup model shows the failure with a 2-bit
+       first-seen field.
+   * - L4
+     - At the top the hold check at the partitions' stream inputs reads
+       about -190 ps. The sign-off helper for the mean clock arrival leaves
+       the partitions' registers out, while the partition's view counts its
+       own clock insertion into its input hold.
+     - minor
+     - None in the design. It is a limit of the sign-off helper, and the
+       flow does not buffer these 4,400 inputs.
+     - our flat timing script, against the flat mean arrival

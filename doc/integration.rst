@@ -68,13 +68,20 @@ until the watchdog takes that port out of the merge, after 256 core cycles
 (173.5 ns) by default, and its later packets are then late. The same
 happens when a port clock stops. In addition:
 
+* A port whose MAC clock stops for more than 1 ms must be reset. Its queued
+  packets come out late by the length of the stop, and one more than about
+  2.1 ms (2^15 table units) late can make a later copy read as young, so
+  that the copy is dropped. Nothing inside the block bounds the lateness,
+  and the 1 ms limit leaves about half of that range as margin.
+
 * The four MACs' times of day must agree to well within the skew window
   (``WINDOW``, 4.1 us by default), including the difference in the mirror
   paths, or copies will not be matched.
 * The time should not step backwards. After such a step the port's packets
   are late, and merged out of order, until its time passes the old value.
 * A forward step of more than 65.5 us holds lookups for 2,048 core cycles
-  (1.4 us).
+  (1.4 us). A step of 2.1 ms or more also clears the table, so copies on
+  either side of it are all forwarded.
 
 FCS
 ---
@@ -111,11 +118,11 @@ Packets that have no decision when a reset takes effect lose their handles
 and never get one. The queue manager gives them up, by forwarding or
 discarding them under its own rule.
 
-* Port reset. Keep ``dec_ready`` high while ``portN_rst_n`` is low. The
-  port's decisions that were already under way then come out within about
-  20 ns, before the reset can end, and match as usual. When the reset ends,
-  the port's packets still without a decision are given up, and the next
-  decision for that port has handle 0. If ``dec_ready`` is held low through
+* Port reset. ``dec_ready`` must be kept high while ``portN_rst_n`` is
+  low. The port's decisions that were already under way then drain within
+  about 20 ns, before a reset of the minimum length ends, and match as
+  usual. When the reset ends, the port's packets still without a decision
+  are given up, and the next decision for that port has handle 0. If ``dec_ready`` is held low through
   a port reset, those leftover decisions come out after the reset ends,
   where they cannot be told apart from new handles.
 * Core reset. ``dec_valid`` may still be transferred in the first 3 core
@@ -177,8 +184,8 @@ Hardened partition
 
 ``dedup_port`` is hardened once and placed four times as ``u_port0`` to
 ``u_port3``, in a row along the south edge of the top in orientation R0,
-with channels of at most 10 um. All four use the same views (LEF, Liberty
-for each corner, netlist). Nothing in the partition depends on its
+8.64 um apart. Its die is 100.9 um x 81.5 um in the first layout runs. All
+four use the same views (LEF, Liberty for each corner, netlist). Nothing in the partition depends on its
 position. Its ring node takes its place from the hop count, and its scan
 chains from the top's wiring. The partition routes M1 to M6 and has its
 supply pins on M6, which the top's M7 straps reach.
@@ -187,6 +194,30 @@ The partition's stream and port clock pins are on its south edge, straight
 above the top's pins for that port, and its descriptor, core clock and scan
 pins on its north edge. Its ring enters on the west and leaves on the east,
 so neighbours connect across the channel.
+
+The partition is timed against these budgets, outside delay at each port
+counted from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the partition
+   * - ``in_*`` stream inputs
+     - 480 ps
+   * - ``in_ready``
+     - 530 ps
+   * - ``desc_*``, ``wmark_*``, ``port_present``, ``desc_credit``
+     - 60% of the core period (406.7 ps)
+   * - ring inputs and outputs
+     - 2.2 ns
+   * - scan ports in the functional mode
+     - 20% of the core period + 200 ps
+   * - every port in scan shift
+     - 2.2 ns
+
+The top's own budgets are 30 ps tighter at the stream ports, which covers
+its port buffer and wire. ``scan_en`` is held at 0 in the functional mode.
 
 Power
 =====

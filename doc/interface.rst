@@ -155,6 +155,9 @@ until the beat is transferred.
 * ``in_ready`` is low during a reset of the port or the core and until the
   port has its configuration after one. With fewer than 8 hash lanes it is
   also low between beats.
+* After any reset the port accepts beats and drops them until the next SOP,
+  so a MAC that resumes in the middle of a packet does no harm. That packet
+  gets no descriptor and no decision.
 
 Decisions
 ---------
@@ -172,6 +175,11 @@ core reset withdraws it.
   exception.
 * With ``dec_ready`` high a decision follows its merge in at most 8 core
   cycles.
+* A copy whose age lies within 3 units (192 ns) below ``WINDOW`` may be
+  dropped or forwarded, and either is correct. The lookup measures the age
+  against the packet's time, but the ager clears entries by their age
+  against ``now``, which can be slightly ahead of that packet. Ages further
+  from the window edge give the decision of the age rule.
 
 Partition ports
 ===============
@@ -280,8 +288,9 @@ Register ring
 
 The ring runs on ``ring_clk`` from ``ring_in`` through the top node and
 ``u_port0`` to ``u_port3`` back to ``ring_out``. Every node registers each
-word, so a word leaves ``ring_out`` five ring cycles after it entered. A
-cycle with ``ring_*_valid`` low is idle.
+word, and ``ring_out`` is driven straight from the output registers of
+``u_port3``, so a word leaves ``ring_out`` five ring cycles after it
+entered. A cycle with ``ring_*_valid`` low is idle.
 
 An access is two valid words, a header and then a data word, with any
 number of idle cycles between them. Every valid word on the ring belongs to
@@ -411,7 +420,7 @@ Partition registers (hop 1 to 4)
      - ``PACKET_COUNT``
      - ro
      - 0
-     - descriptors written
+     - descriptors written, which is also the next handle
    * - 0x003
      - ``STALL_COUNT``
      - ro
@@ -473,6 +482,13 @@ Where requests meet
        lookup sees the bucket wholly before or wholly after an ager write.
    * - Lookup and ager on one bank, other buckets
      - The lookup takes the bank and the ager waits for a free cycle.
+   * - Ager visit kept waiting for 64 cycles
+     - The top stops issuing lookups for a few cycles, until the visit can
+       no longer be cancelled. This hold (``ager_hold``) is internal, not a
+       port. It is seen only as a short gap in the decisions, and it does
+       not occur with random signatures.
+   * - A copy within 3 units below the window edge
+     - Either decision, as stated under Decisions.
    * - Equal timestamps on two ports
      - The lower port's descriptor is merged first, in every phase of the
        clocks and handshakes. Of two copies with no earlier copy stored, the
@@ -483,7 +499,14 @@ Where requests meet
      - Order is kept, since times are compared modulo 2^48.
    * - A descriptor older than ``now`` (late)
      - Merged at once, counted in ``LATE_COUNT``, looked up with a negative
-       age counted as zero. A late copy within the window is dropped.
+       age counted as zero. A late copy within the window is dropped. A
+       descriptor more than about 2^15 units (2.1 ms) late leaves an entry
+       that can make a later copy read as young and be dropped. The
+       integration rule on stopped port clocks keeps lateness below that.
+   * - ``now`` steps forward by more than 1,024 units
+     - Lookups stop for 2,048 core cycles. After a step of 2^15 units or
+       more the table is also cleared, so copies across the step are
+       forwarded.
    * - Ring write during traffic
      - The old value holds until the new one reaches the domain, at most 8
        ring cycles after the node stores it. Packets around that moment may

@@ -21,12 +21,13 @@ We build it in ASAP7 as two levels:
   table macros, the decision queue and the ring node of the top.
 
 The size estimate is 65,000 cells per partition and 33,000 in the top, with
-2 SRAM macros in each partition and 32 in the top. The parameter
-``HASH_LANES`` of the partition sets the hash width. It is 8 by default and
-4 to 8 are accepted. With L lanes a 1024-bit beat takes ceil(8/L) port
-cycles, so at 4 lanes a port is rated 400GbE and the block falls to about
-195,000 cells. The top instantiates the partition without overriding the
-parameter, so the value is the one set in the partition itself.
+2 SRAM macros in each partition and 32 in the top. Synthesis gives far fewer
+cells (see Size below). The parameter ``HASH_LANES`` of the partition sets
+the hash width. It is 8 by default and 4 to 8 are accepted. With L lanes a
+1024-bit beat takes ceil(8/L) port cycles, so at 4 lanes a port is rated
+400GbE and the block falls to about 195,000 cells (estimate). The top
+instantiates the partition without overriding the parameter, so the value
+is the one set in the partition itself.
 
 Clocks and modes
 ================
@@ -133,6 +134,12 @@ While the core is in reset, and during the table clear that follows,
 ``dec_valid`` is low and the merge is held. After any reset the merge also
 waits until the core has its first configuration word.
 
+The MAC may resume in the middle of a packet after any reset, so the port
+side accepts beats and drops them until the next SOP. Resets clear the valid
+flags and the control state only. Data registers such as ``desc_*`` and
+``ring_out_data`` keep their last value, which is never used while its
+valid flag is low.
+
 Minimum length
 --------------
 
@@ -213,7 +220,20 @@ of a port carrying it stays still for about 160 core cycles. With
 must be raised to 512.
 
 A descriptor released while older than ``now`` (below) is late. It is looked
-up at once like any other and counted in ``LATE_COUNT``.
+up at once like any other and counted in ``LATE_COUNT``. Lateness is judged
+when the lookup takes the descriptor, against a value of ``now`` that can be
+up to two cycles old.
+
+Nothing in the design bounds how late a descriptor can be. A port whose
+clock stops keeps its packets until the clock runs again, and they are then
+late by the length of the stop. We state this as a limit of the design:
+
+* A port whose MAC clock stops for more than 1 ms must be reset.
+
+The reason is the 16-bit first-seen time (see the ager below). A descriptor
+more than about 2^15 units (2.1 ms) late makes an entry whose age a later
+copy reads as negative, and so as young, before the ager reaches it. The
+1 ms limit plus one ager sweep leaves about half of that range as margin.
 
 Port partition
 ==============
@@ -231,8 +251,8 @@ lanes:
    * - Step
      - Work
    * - Input
-     - Input register with a skid buffer, so ``in_ready`` comes from a
-       register.
+     - Input register, the only storage for a beat. ``in_ready`` is a
+       register computed one cycle ahead.
    * - Field mask
      - Header offsets and kind are latched at SOP. A 128-bit byte mask is
        decoded for the beat and the masked beat is registered.
@@ -248,6 +268,13 @@ lanes:
    * - Descriptor
      - At EOP the length is folded in and the descriptor is written to the
        queue. At most one descriptor is written per port cycle.
+
+There is no skid buffer behind the input register. The next value of
+``in_ready`` depends only on state that the port side knows one cycle in
+advance: the lane-group counter, reset and configuration, and the queue room
+counted with an SOP taken in the same cycle. No beat therefore arrives that
+cannot be taken. A 1,024-bit skid buffer would cost about 2,000 cells that
+never hold data.
 
 Field mask
 ----------
@@ -364,7 +391,9 @@ been sent:
   descriptor's timestamp,
 * otherwise it holds.
 
-``wmark_valid`` rises once a watermark is known after reset.
+``wmark_valid`` rises once a watermark is known after reset. No descriptor
+is sent while the partition's own ``port_present`` is low, because the top
+flushes whatever arrives in that time.
 
 Time
 ====
@@ -409,8 +438,8 @@ queue at the merge, and one port alone can be popped in every cycle.
 Core pipeline
 -------------
 
-One descriptor enters per cycle. Nothing stalls except through
-``dec_ready``.
+One descriptor enters per cycle. The merge stops only for ``dec_ready``,
+the jump hold and ``ager_hold``, and the stages from L1 on never stall.
 
 .. list-table::
    :header-rows: 1
@@ -420,22 +449,26 @@ One descriptor enters per cycle. Nothing stalls except through
      - Work
    * - M
      - Four-way merge (below). The popped queue refills its head in the same
-       cycle.
+       cycle, and the popped descriptor is registered in the issue register,
+       which feeds L1.
    * - L1
      - Bucket index ``signature[9:0]``, with bank = index[9:7] and row =
        index[6:0], and tag ``signature[53:10]``. The address is registered
        and replicated for each bank cluster.
    * - L2
      - The four macros of the addressed bank are read. Only that bank's read
-       enable is set. The macros sample the address at the end of L2.
+       enable is set. The macros sample the address at the end of L2. The
+       index is compared with the four lookups ahead, and the tag with the
+       previous lookup.
    * - L3
      - Each cluster gates its read data by the registered bank select, and
-       an OR tree carries the 4 x 64 bits to the centre, registered.
+       an OR tree carries the 4 x 64 bits to the centre, registered. The
+       three older updates that the macros cannot return are checked
+       against the tag and window here.
    * - L4
-     - Forwarding, compare and decision. The bucket is merged with every
-       update that the macros cannot yet return, newest first. Then the
-       tags are compared, the age is checked and the decision and the new
-       entry are formed.
+     - Forwarding of the previous lookup's update, compare and decision.
+       The tags are compared, the age is checked and the decision and the
+       new entry are formed.
    * - L5
      - The update is registered at the centre, and the decision enters the
        decision queue.
@@ -444,9 +477,10 @@ One descriptor enters per cycle. Nothing stalls except through
        one changed way is written at the end of L6.
 
 The forwarding in L4 is the critical loop, because the previous lookup's
-update feeds the next lookup's compare in one cycle. The comparisons that do
-not depend on the previous result (same index, same tag as the previous
-lookup) are made one stage earlier.
+update feeds the next lookup's compare in one cycle. Only that newest update
+is merged in L4. Everything that does not depend on the previous result is
+done earlier: the index and tag compares in L2, and the older three updates
+in L3. ``LOOKUP_LATENCY`` is 5 cycles from issue to result.
 
 Merge
 -----
@@ -461,26 +495,52 @@ candidate is already the oldest head.
 This makes the order of equal times independent of clock phases. Copies
 with equal timestamps on two ports always reach the lookup lower port first.
 
-The merge issues only when the decision queue can take the result:
-in flight (M to L5) + decision queue count < 8.
+The merge keeps its six pairwise order bits (one per pair of ports) in
+registers. Each queue provides two lookahead times for the next cycle, one
+if it is not popped (``stay_time``) and one if it is (``next_time``), so the
+order bits for every outcome of this cycle's pop are formed in advance and
+the pop uses only registered bits.
+
+The merge issues only while fewer than 8 descriptors are outstanding
+between their pop and their hand-over at the decision port (see the
+decision queue below).
 
 Now and the jump hold
 ---------------------
 
 ``now`` is a 48-bit time in the core, the merge frontier. It is the oldest
 of (head timestamp when the queue is not empty, else watermark) over the
-present ports that have a watermark or a head. When no port is present it is
-the newest watermark seen. It only moves forward, in the modular sense, and
-it advances while ports are idle because their watermarks follow the live
-time of day.
+ports that take part in the merge and have a watermark or a head. It only
+moves forward, in the modular sense, and it advances while ports are idle
+because their watermarks follow the live time of day.
 
-When ``now`` moves forward by more than 1,024 units (65.5 us) in one step,
-the merge is held for 2,048 core cycles, so no lookup issues. Without
-lookups the ager visits one bucket per cycle, so the hold covers one full
-sweep from any starting point, and every entry that the jump left expired or
-out of range is cleared before the next lookup. A jump happens when a MAC
-steps its time of day. The first value of ``now`` after a core reset is not
-a jump.
+The start-up rule is as follows:
+
+* After a core reset ``now`` has no value. The first value it takes is not a
+  jump.
+* ``now`` does not move while a present port has neither a watermark nor a
+  head, because that port could still deliver an older descriptor.
+* When every port is absent, ``now`` follows the watermarks, taking one port
+  per cycle, so it ends at the newest watermark seen.
+
+A jump happens when a MAC steps its time of day. We hold lookups across it
+so that no lookup reads an age that the jump has taken out of range:
+
+* The merge does not release a head more than 1,024 units (65.5 us) beyond
+  ``now``. It asks for the hold first. ``now`` takes that head's time and
+  the step stops the merge in the same cycle.
+* A watermark that steps ``now`` by more than 1,024 units is caught after
+  the step, and again the merge stops in that cycle.
+* The hold lasts 2,048 core cycles. Without lookups the ager visits one
+  bucket per cycle, so the hold covers a full sweep from any starting point.
+* For a step of 2^15 units (2.1 ms) or more the 16-bit entry times can wrap
+  back into the window, which the ager cannot see. The top then resets the
+  lookup unit once the lookups in flight have finished, which clears the
+  table again (128 cycles). Copies across such a step are not matched.
+
+The first rule held lookups only after the step, which let the head that
+moved ``now`` slip past into the lookup, and it left ages near 2^16 that
+read as young. Both are fixed by the rules above.
 
 Table entry and decisions
 -------------------------
@@ -525,15 +585,16 @@ only on a miss, so at most one valid way of a bucket holds a given tag.
        age (ties to the lower way), with mask = this port, time = packet's
        units
 
-The victim's age is taken as in the table above, against the packet's time,
-with negative ages counted as zero.
+The victim's age is taken as in the table above, against the packet's own
+time and not against ``now``, with negative ages counted as zero.
 
 Forwarding depth
 ----------------
 
-We number the cycles of a lookup Y from its pop in M (cycle 0). Y's macros
-sample the row at the end of cycle 2, and Y is in L4 in cycle 4. A lookup X
-popped k cycles earlier writes its way at the end of cycle 6 - k.
+We number the cycles of a lookup Y from its issue (cycle 0), the cycle
+after its pop in M. Y's macros sample the row at the end of cycle 2, and Y
+is in L4 in cycle 4. A lookup X issued k cycles earlier writes its way at
+the end of cycle 6 - k.
 
 .. list-table::
    :header-rows: 1
@@ -541,26 +602,32 @@ popped k cycles earlier writes its way at the end of cycle 6 - k.
    * - k
      - Where X is when Y is in L4
      - X's write against Y's read
+     - Merged in
    * - 1
      - L5
      - later
+     - L4
    * - 2
      - L6
      - later
+     - L3
    * - 3
      - written at the end of cycle 3
      - later
+     - L3
    * - 4
      - written at the end of cycle 2
      - same edge
+     - L3
    * - 5
      - written at the end of cycle 1
      - earlier, read from the macro
+     -
 
-Four updates are therefore in flight, and L4 forwards all four. At k = 4 a
-read and a write of one row meet at one edge, and our macro model returns X
-for that way, so the design never uses the macro's data in that case. The
-ager never needs forwarding (see below).
+Four updates are therefore in flight. At k = 4 a read and a write of one
+row meet at one edge, and our macro model returns X for that way, so the
+design never uses the macro's data in that case. The ager never needs
+forwarding (see below).
 
 Table clear and ager
 --------------------
@@ -570,31 +637,53 @@ parallel, taking 128 cycles, before the first lookup. The merge, the
 credits and ``dec_valid`` are held meanwhile, and ``TOP_STATUS`` bit 0 rises
 at the end.
 
-The ager visits the buckets in order. A visit reads the bucket's four ways
-in a cycle in which no lookup reads that bank. It then writes zero to every
-way whose age relative to ``now`` is at least ``WINDOW`` or negative, in a
-cycle in which no lookup writes that bank. A visit is cancelled and repeated
-when any lookup of the same bucket is in L1 to L6 at any time between its
-read and its write. A lookup therefore never meets a half-aged bucket, and
-the ager never writes over an update.
+The ager visits the buckets in order. A visit runs in the pipeline slot of
+the lookup then in L1, and only when that slot is empty or on another bank,
+so its read and write never meet a lookup's read or write on one bank. It
+writes zero to every valid way whose age relative to ``now`` is at least
+``WINDOW`` or negative (an aliased entry). A visit is cancelled when a
+lookup of the same bucket is in L2 to L5 as the visit issues, or in L1 to
+L4 as it writes. These are exactly the lookups whose write falls after the
+visit's read and whose read falls at or before the visit's write. The
+cancelled bucket is issued again, so buckets are still visited in order. A
+lookup therefore never meets a half-aged bucket, and the ager never writes
+over an update.
+
+Lookups always win the bank, so traffic that keeps hitting the ager's bank
+could starve it. The ager therefore counts the cycles that its current visit
+has waited, for a busy bank or a cancel. At 64 it raises ``ager_hold``,
+which stops the merge from issuing until the visit's read has issued and
+can no longer be cancelled. A visit thus waits at most about 80 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Sweep of 1,024 buckets
+     - Lookups lost to ``ager_hold``
+   * - none
+     - 1,024 cycles
+     - none
+   * - random signatures at full load (measured)
+     - about 1,300 cycles
+     - none, the hold never rises
+   * - flood of one signature at full load (measured)
+     - about 2,900 cycles
+     - about 4.8%, at most about 17% over a short stretch
+   * - worst case (bound)
+     - about 80,000 cycles (54 us, under 900 units)
+     -
 
 The bounds are:
 
 * ``WINDOW`` has 14 bits, so it is at most 16,383 units (1.05 ms).
-* A sweep takes 1,024 cycles without lookups and about 1,400 at full load
-  with random signatures (estimate), about 1 us or 15 units.
-* An entry is thus cleared at most ``WINDOW`` plus one sweep after it
-  expires, far below 2^15 units (2.10 ms). Every age that a lookup or the
-  ager reads lies inside the signed range, although the 16-bit field wraps
-  every 4.19 ms.
-
-Lookups always win the bank, so the sweep time assumes traffic that leaves
-the ager's bank free in some cycles. The margin is 16,385 units (1.05 ms, 1.5
-million cycles). Only traffic that reads or writes the ager's current bank
-in nearly every cycle for that long could delay a sweep past the bound.
-Random signatures make that improbable, but crafted packets can produce it.
-A repeat of a packet more than 2^15 units after the stored copy would then
-read as young and be dropped.
+* An entry is cleared at most ``WINDOW`` plus one sweep after it expires,
+  about 17,300 units at worst, far below 2^15 units (2.10 ms). Every age
+  that a lookup or the ager reads lies inside the signed range, although
+  the 16-bit field wraps every 4.19 ms.
+* The one case that the ager cannot cover is a descriptor that is itself
+  more than about 2^15 units late. That is the lateness limit stated under
+  port absence.
 
 False matches
 -------------
@@ -608,12 +697,23 @@ rate. Real traffic leaves ways empty or expired and does better.
 Decision queue
 --------------
 
-The decision queue has 8 entries and its head register drives ``dec_*``.
-The in-flight rule keeps the results outstanding (M to L5 plus queued) at
-8 or fewer, so a result always has room and ``dec_ready`` low never loses
-one. With ``dec_ready`` high six results are in flight and at most one is
-queued, so the merge issues in every cycle. From the pop in M to
-``dec_valid`` takes at most 8 core cycles when ``dec_ready`` is high.
+The decision queue is a head register, which drives ``dec_*``, and 7
+buffered entries behind it, 8 in all. Every result is written into the
+buffer, and the head register skips it when it takes the result directly.
+``dec_ready`` only enables the head register and its read pointer, so it
+passes two gates before the registers.
+
+An outstanding count covers every descriptor from its pop to its hand-over
+and is kept as an 8-bit thermometer code, which moves by one place per
+cycle. The merge issues only while fewer than 8 are outstanding, so a
+result always has room and ``dec_ready`` low never loses one.
+
+From a pop it takes 6 cycles to the lookup result (one in the merge's issue
+register and ``LOOKUP_LATENCY``), and one more into the head register when
+the queue is empty. With ``dec_ready`` high 7 descriptors are outstanding,
+so the merge issues in every cycle, and ``dec_valid`` follows the pop within
+8 core cycles. A descriptor popped in the cycle in which ``ager_hold``
+rises waits in the issue register until the hold ends.
 
 Throughput
 ==========
@@ -685,17 +785,67 @@ count. At frame sizes of 256 bytes and more, only 261 to 313, 389 to 424,
 517 to 535 and 645 to 646 bytes fall short. The block itself takes one beat
 in every port cycle at any size.
 
+Size
+====
+
+Synthesis at the slow corner gives these sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Cells
+     - Flops
+     - Clock gates
+     - Macros
+   * - ``dedup_port``, ``HASH_LANES`` 8
+     - 65,000
+     - 26,819
+     - 3,878
+     - 643
+     - 2
+   * - ``dedup_port``, ``HASH_LANES`` 4 (trial)
+     -
+     - 18,072
+     -
+     -
+     - 2
+   * - ``dedup_top`` without the partitions
+     - 33,000
+     - 32,114
+     - 9,854
+     - 1,403
+     - 32
+   * - Whole block (4 partitions and the top)
+     - 295,000
+     - 139,390
+     -
+     -
+     - 40
+
+The block is about 53% below the estimate. Almost all of the difference is
+in the partition's hash. The lane and combine matrices are XORs of the same input
+bits over and over, and synthesis shares far more terms among them than the
+estimate assumed. The top is close to its estimate.
+
+``HASH_LANES`` stays at 8. It is the largest accepted value, so it gives the
+size nearest to the estimate, and it is the only value that keeps the ports
+at 800GbE.
+
 Floorplan
 =========
+
+The figures in this section are from the first layout runs.
 
 Partition floorplan
 -------------------
 
-The partition is about 1.25 to 1, with the core sized from the first
-synthesis at 66% starting utilization of cells and macros together. At an
-average cell of about 0.17 um^2, 65,000 cells take 11,000 um^2, and with the
-two macros (560 um^2) the core at 66% is about 17,600 um^2, or 150 um x 120
-um (estimate).
+The partition is about 1.25 to 1, with the core sized from the synthesized
+netlist at 66% starting utilization of cells and macros together. The core
+is 96.6 um x 77.2 um (7,458 um^2), so 66% gives 4,920 um^2, of which the two
+macros take 562 um^2 and the 26,819 cells the rest. With margins of 2.16 um
+the die is 100.9 um x 81.5 um.
 
 .. list-table::
    :header-rows: 1
@@ -712,35 +862,50 @@ um (estimate).
    * - East
      - ring out
 
-The south edge carries 1,103 pins, 136 nm a pin on 150 um, which is about
-three M5 tracks (48 nm pitch) each. The lanes are placed west to east in the
-order of their ``in_data`` bits, each lane's XOR matrix above its own pins,
-so the data flows north to the state update and the descriptor logic. The
-two queue macros stand near the north edge beside the core-side logic, with
-their pin edges facing it. Routing uses M1 to M6, with supply straps on M5
-and M6 and the block's supply pins on M6.
+The south edge carries 1,103 pins on about 95 um between its corner
+keep-outs, 86 nm a pin, which is under two M5 tracks (48 nm pitch) each. The
+lanes are placed west to east in the order of their ``in_data`` bits, each
+lane's XOR matrix above its own pins, so the data flows north to the state
+update and the descriptor logic. The two queue macros stand against the east
+edge near the north side, in R0, with their pins facing west into the
+core-side logic. Routing uses M1 to M6, with supply straps on M5 and M6 and
+the block's supply pins on M6.
 
 Top floorplan
 -------------
 
 The four partitions stand in a row along the south edge in orientation R0,
-each under its MAC, with channels of at most 10 um. The stream pins of each
-partition lie straight below it on the top's south edge. Above them, from
-south to north:
+each under its MAC, 8.64 um apart. The stream pins of each partition lie
+straight below it on the top's south edge. Above them, from south to north:
 
-* a band with the link stages, the merge queues and the merge at the
-  centre,
-* the lookup pipeline,
-* the table as two rows of four bank clusters, centred on the die. A
-  cluster is two facing pairs of macros, in R0 and MY, with their pins
-  towards a logic channel between them,
-* the decision logic and the decision pins along the north edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+   * - partitions
+     - 81.5 um
+   * - link stages, merge queues and the merge at the centre
+     - 25.9 um
+   * - first row of four bank clusters
+     - 67.2 um
+   * - lookup pipeline between the rows
+     - 21.6 um
+   * - second row of four bank clusters
+     - 67.2 um
+   * - decision logic, with the decision pins on the north edge
+     - 17.3 um
+
+A bank cluster holds the four ways of one bank. Ways 0 and 2 stand on the
+west in MY and ways 1 and 3 on the east in R0, with their pins facing each
+other across a 27 um logic channel. Macros and partitions have a halo of
+4.32 um. The width is set by the partitions, 4 x 100.9 um and three channels
+of 8.64 um, and with the side spaces and margins the die is 451.9 um x
+287.0 um.
 
 ``core_clk``, the ring and the scan ports enter on the west edge. Routing
 uses M1 to M7, with M7 over the partitions, and straps on M7 reach the
-partitions' M6 supply pins. The width is set by the partitions at about
-4 x 150 + 3 x 10 um plus margins, 650 um, and the height by the partitions,
-the table (about 150 um) and the bands, about 330 um (estimate).
+partitions' M6 supply pins.
 
 Each macro ``fakeregfile_128x64`` is 8.36 um x 33.6 um, with its 210 signal
 pins on the west edge on M4. Its Liberty view is typical only (setup and
@@ -851,12 +1016,26 @@ between its pins and the partition's.
    * - ring inputs and outputs
      - 2.0 ns
      - 2.2 ns
-     - the return wire from the east partition to the west edge, about 600
+     - the return wire from the east partition to the west edge, about 450
        um buffered, 200 ps
    * - scan ports, and every port in ``shift``
      - 20% of the period
      - 20% of the period + 200 ps
      - the top's wire from its west edge to the farthest partition
+
+In ``func`` the constraints hold ``scan_en`` at 0 by case analysis, because
+it only toggles in ``shift``, which times it. The scan ports of the
+partition still carry 20% of the core period + 200 ps in ``func``, and every
+port of the partition 2.2 ns in ``shift``.
+
+The sign-off command's helper for the mean clock arrival has one known
+limit here. At the top it leaves the hardened partitions' registers out, so
+the top's stream budgets count from the ideal clock edge. The partition's
+view, however, counts its own clock insertion (about 150 to 200 ps) into its
+input hold. The top's hold check at the partitions' stream inputs then reads
+about -190 ps, which is not a real violation. The flow does not buffer these
+4,400 inputs. Our own flat timing script checks them against the flat mean
+arrival instead.
 
 Scan
 ====
@@ -884,10 +1063,26 @@ Chains are stitched by location after global placement, each of at most
      - 16 each, bits [10+16N+15:10+16N]
      - part of the above
 
-T = 10 + 4 x 16 = 74. Ten top chains hold up to 10,000 flops against an
-estimate of 7,500 to 9,600, and sixteen partition chains hold 16,000. The
+T = 10 + 4 x 16 = 74. Ten top chains hold up to 10,000 flops against the
+top's 9,854, and sixteen partition chains hold 16,000 against 3,878. The
 scan check in CI holds the longest chain to 1,000 flops. At 100 MHz a full
-chain shifts in 10 us.
+chain shifts in 10 us. The first layout runs stitched these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Longest chain
+     - Lockup latches
+   * - ``dedup_port``
+     - 16
+     - 243 flops
+     - 33
+   * - ``dedup_top``, own chains
+     - 10
+     - 967 flops
+     - 20
 
 Power
 =====
@@ -930,7 +1125,7 @@ Targets
    * - Utilization
      - 66% at the start in the partition
    * - Top channels
-     - at most 10 um
+     - at most 10 um (8.64 um as built)
    * - Routing layers
      - M1 to M6 partition, M1 to M7 top
    * - Static IR drop
@@ -946,23 +1141,133 @@ Targets
    * - Reset length
      - at least 40 ns, every reset
    * - Size (estimate)
-     - 65,000 cells per partition, 33,000 in the top
+     - 65,000 cells per partition, 33,000 in the top (synthesized 26,819
+       and 32,114)
 
 Verification
 ============
 
 The reference model computes the signatures and decisions as this
 specification defines them. The self-checking testbench drives the top and
-tests the partitions where they stand. Its sustained workload prints ``FIGURE port_stall_cycles`` and
-``FIGURE lookups_per_kcycle``, and gives the activity for power. The runs
-that cover the review's findings are listed in the design review table.
+tests the partitions where they stand. Its runs are:
 
-Two small models check the protocols at the smallest size at which requests
-collide. The port-to-core model has two ports with the fewest queue slots,
-credits and distinct times that still let descriptors meet. It keeps the
-reset sequencing, credits, watermarks, port absence and the release rule
-with equal times, and leaves out a core reset of a running system (which
-returns to the start state), the ring transport apart from ``PORT_ENABLE``
-and the configuration wait, ``LATE_COUNT``, ``now`` and the input skid
-buffer. The lookup model, with the table, forwarding, clear and ager cycle
-by cycle, is planned.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - four ports at 800GbE pacing with 256-byte packets (``FIGURE
+       port_stall_cycles``, must be 0), then every port saturated with
+       64-byte packets (``FIGURE lookups_per_kcycle``, must be 1000)
+   * - ``+test=one_port``
+     - each port alone at one 64-byte packet per port cycle, and a backlog
+       draining behind a 9,000-byte packet on another port
+   * - ``+test=port_reset``
+     - each port reset alone in mid-traffic with a backlog, returning on a
+       non-default ``MASK_CTRL`` with handles from 0
+   * - ``+test=core_reset``
+     - six core resets of 40 ns at different offsets, ``dec_valid`` low, and
+       copies of earlier packets forwarded afterwards
+   * - ``+test=resets``
+     - all resets together in mid-traffic, the ring reset alone, and a core
+       and port reset followed by a port reset
+   * - ``+test=stalls``
+     - a stopped port clock, a time of day held while idle, ``dec_ready``
+       low for 400 cycles at full load, and the watchdog delay against
+       ``WATCHDOG``
+   * - ``+test=ring``
+     - reset values, read-write, read-only and unknown addresses during
+       traffic, a port disabled and enabled again at full rate, the
+       counters, and the ager's sweeps with every port disabled
+   * - ``+test=random +seed=1``
+     - random ports, lengths, gaps, ``dec_ready`` and ``MASK_CTRL``
+   * - ``+case=copies``
+     - copies at 41 lengths that differ in TTL, checksums, VLAN tags and
+       fill after the end, and ``MASK_CTRL`` with classes turned off
+   * - ``+case=order``
+     - equal timestamps on two to four ports in many phases, and the wrap
+       at 2^48
+   * - ``+case=aging``
+     - window edges, a late descriptor from a disabled port (dropped, with
+       ``LATE_COUNT`` at 1), and a repeat after 2^16 + 5 units (forwarded)
+   * - ``+case=bucket``
+     - lookups of one bucket back to back, eviction by age, and copies 1 to
+       16 cycles apart
+
+The bench accepts either decision in the band of 3 units below the window
+edge (see the interface description). It runs the top only with the
+default ``HASH_LANES`` of 8, because the top may not override it. The core
+reset is tried at 6 offsets and each port reset at one, not in every cycle
+of every crossing.
+
+A separate four-state run (``make xcheck``) starts from X and checks that no
+control output of the top is unknown after reset.
+
+Models
+======
+
+Two Murphi models (``make model``) check the descriptor path and the lookup
+pipeline at the smallest size at which requests collide. Each run takes
+well under the five-minute limit, about 220 s in all on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Model
+     - Size
+     - Run
+   * - ``port_core.m``
+     - port 0 in full (port side, a two-slot queue, the handshake, the core
+       side with two credits, the link stages), port 1 simplified, two
+       packets per port, three SOP times
+     - three absence scenarios (port reset, ``PORT_ENABLE`` change,
+       watchdog expiry), 1.3 to 2.1 million states, 28 to 55 s each
+   * - ``lookup_pipeline.m``
+     - ``dedup_lookup`` cycle by cycle with 2 buckets on 2 banks, 2 ways,
+       3-bit first-seen times, an ager sweeping 5 indices
+     - 2.78 million states, 71 s
+
+The port model checks queue ownership, that every descriptor is released
+once and in handle order, merge order with ties to the lower port, the
+watermark promise, credit conservation, deadlock and that the drained state
+is always reachable. It leaves out the bit-level synchronisers, a core reset
+of a running system (which returns to the start state), the ring transport
+apart from ``PORT_ENABLE``, ``LATE_COUNT``, ``now`` and the prefetch.
+
+The lookup model compares every decision with a reference table updated
+atomically in issue order. It checks that no decision or ager visit uses a
+way read at the edge of a write, that lookup and ager writes never meet on
+one bank, that the ager never clears a live entry, and that ``ager_hold``
+always ends. It leaves out the decision queue, the jump hold and the table
+flush, the counters, and the split of the age compare.
+
+Both models fail as they should when a fault is planted (``--faults``):
+discarding credits on an absence without a reset, and forwarding one update
+fewer.
+
+The models found:
+
+* Nothing bounds how late a descriptor can be. One released more than about
+  2^15 units (2.1 ms) late makes an entry that later reads as young. We
+  state this as a limit (a port whose clock stops for more than 1 ms must be
+  reset).
+* A lookup that cancels an ager visit also cancels its first retry. In the
+  model ``ager_hold`` lasted at most 13 cycles.
+* Two visits of one bucket must be at least 5 cycles apart. This holds in
+  the full table, but not in a reduced one.
+* Two lookups of one bucket 4 cycles apart are the case that the forwarding
+  fault shows.
+
+They also settled these rules, which the design follows:
+
+* The partition's core side sends no descriptor while its ``port_present``
+  is low.
+* The held word of the handshake is not cleared by a reset, so the extra
+  word taken after a one-sided reset repeats the last one.
+* The partition's core side leaves reset only after both synchronisers of
+  the handshake have settled and the top has seen ``port_present`` low.
+* The watchdog also counts while ``wmark_valid`` is low.
+* Only ``port_present`` low flushes a port's queue and drops its credits.
