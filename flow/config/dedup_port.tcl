@@ -9,6 +9,7 @@ set place_site asap7sc7p5t
 set queue_macro_master fakeregfile_128x64
 set queue_macro_order {*sig_ram* *meta_ram*} ;# north to south along the east edge
 set macro_orientation {*sig_ram* R0 *meta_ram* R0}
+set macro_pin_tracks {M3 0.021 M5 0.030} ;# pin centre past a track, as in the column that routed cleanly
 set macro_halo 2.16                   ;# rows are cut this far around every macro
 set macro_channel 6.0                 ;# band on the pin edge held at reduced density
 set macro_channel_density 40
