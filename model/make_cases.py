@@ -25,6 +25,7 @@ RECORD_EXPECT = 0x45
 RECORD_WRITE = 0x52
 RECORD_READ = 0x51
 RECORD_ADVANCE = 0x41
+RECORD_CLOCK = 0x43
 RECORD_END = 0x5A
 
 ADDRESS_MASK_CTRL = 0x000
@@ -166,6 +167,9 @@ class Case:
         self.streams = None
         return merged
 
+    def clock(self, port, period_ps):
+        self.words.append(RECORD_CLOCK << 56 | port << 48 | period_ps)
+
     def advance(self, target, step):
         self.words.append(RECORD_ADVANCE << 56 | target % TIME_MODULUS)
         self.words.append(step)
@@ -295,6 +299,28 @@ def case_order():
                     recent.append(content)
                 case.send(content, port, slot, rng.randrange(0, 6))
     case.close_phase()
+
+    # one port a step of 1 or 2 ns older than another, on a long packet that is still in
+    # progress when the newer port's short packet reaches the merge. The older port's clock
+    # also runs slower than 900 MHz, so its handshake meets the core clock in other phases.
+    start = 64 * QUANTUM
+    for older in range(PORTS):
+        for newer in range(PORTS):
+            if newer == older:
+                continue
+            for low_bits, step, period in ((0, 1, 1500), (4, 1, 2500), (0, 2, 1110),
+                                           (4, 2, 1110)):
+                offsets = [low_bits + 8] * PORTS
+                offsets[older] = low_bits
+                offsets[newer] = low_bits + step
+                case.clock(older, period)
+                case.phase(start, offsets)
+                for slot in range(3):
+                    case.send(make_content(rng, 1024), older, slot)
+                    case.send(make_content(rng, 64), newer, slot, delay=slot)
+                case.close_phase()
+                start += 16 * QUANTUM
+        case.clock(older, round(PORT_PERIOD * 1000))
 
     case.check_counters()
     return case

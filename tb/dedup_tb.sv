@@ -4,13 +4,15 @@ module dedup_tb;
   import dedup_tb_pkg::*;
 
   localparam int PORTS = 4;
-  localparam realtime PORT_HALF_PERIOD = 0.555;
+  localparam realtime PORT_PERIOD = 1.110;
   localparam realtime RING_HALF_PERIOD = 2.5;
   localparam realtime RESET_LENGTH = 40.0;
   localparam int CASE_WORDS = 1 << 18;
   // Hits this close below the window may be missed because the ager compares with the merge
   // frontier, which can be slightly ahead of the packet, so either decision is accepted.
   localparam int WINDOW_MARGIN = 3;
+  // The watermark reaches the watchdog through a handshake whose phase varies by a few cycles.
+  localparam int WATCHDOG_TOLERANCE = 12;
 
   // CLOCKS AND RESETS
   realtime core_half_period = 0.33895;
@@ -18,6 +20,7 @@ module dedup_tb;
   logic ring_clk = 1'b0;
   logic [PORTS-1:0] port_clk = '0;
   bit [PORTS-1:0] port_clock_stopped = '0;
+  realtime port_period [PORTS] = '{default: PORT_PERIOD};   // a MAC may run slower than 900 MHz
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   logic [PORTS-1:0] port_rst_n = '0;
@@ -151,7 +154,7 @@ module dedup_tb;
     initial begin
       #(0.05 + 0.237 * port);
       forever begin
-        #(PORT_HALF_PERIOD);
+        #(port_period[port] / 2.0);
         if (!(port_clock_stopped[port] && !port_clk[port])) port_clk[port] = ~port_clk[port];
       end
     end
@@ -191,6 +194,9 @@ module dedup_tb;
   bit          driver_active [PORTS] = '{default: 1'b0};
   packet_t     driver_packet [PORTS];
   int          driver_beat [PORTS] = '{default: 0};
+  bit          driver_gap [PORTS] = '{default: 1'b0};     // in_valid low before the next beat
+  int          gap_percent = 0;
+  bit          wide_headers = 1'b0;                        // header offsets anywhere in 0 to 127
   bit [PORTS-1:0] port_in_reset = '1;          // raw reset of the port or the core is asserted
   int          reset_cycles [PORTS] = '{default: 0};
   longint      stall_cycles [PORTS] = '{default: 0};
@@ -274,6 +280,7 @@ module dedup_tb;
       load = 1'b0;
       if (port_in_reset[port]) begin
         driver_active[port] = 1'b0;
+        driver_gap[port] = 1'b0;
         in_valid[port] <= 1'b0;
       end else begin
         if (in_valid[port] && in_ready[port] && driver_active[port]) begin
@@ -296,8 +303,13 @@ module dedup_tb;
         end
         if (!driver_active[port]) begin
           in_valid[port] <= 1'b0;
-        end else if (load) begin
+        end else if (load && driver_beat[port] > 0 && !driver_packet[port].timed &&
+                     int'($urandom % 100) < gap_percent) begin
+          in_valid[port] <= 1'b0;
+          driver_gap[port] = 1'b1;
+        end else if (load || driver_gap[port]) begin
           int beats;
+          driver_gap[port] = 1'b0;
           beats = beat_count(driver_packet[port].length);
           in_valid[port] <= 1'b1;
           in_data[port] <= make_beat(driver_packet[port], driver_beat[port]);
@@ -467,6 +479,7 @@ module dedup_tb;
   longint         decisions = 0;
   longint         drops = 0;
   longint         core_cycles = 0;
+  longint         decision_cycle [PORTS] = '{default: 0};
   int             core_reset_cycles = 0;
   int             trace_bucket = -1;
   bit             trace_decisions = 1'b0;
@@ -539,6 +552,7 @@ module dedup_tb;
     end
     decisions++;
     if (dec_drop) drops++;
+    decision_cycle[port] = core_cycles;
   endtask
 
   always @(posedge core_clk) begin
@@ -575,12 +589,11 @@ module dedup_tb;
   end
 
   // Ring words are driven from a clocked block, as the port streams are.
-  logic [15:0] ring_send [$];
+  logic [16:0] ring_send [$];                 // valid and word, so idle cycles can be queued
 
   always @(posedge ring_clk) begin
     if (ring_send.size() > 0) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data <= ring_send.pop_front();
+      {ring_in_valid, ring_in_data} <= ring_send.pop_front();
     end else begin
       ring_in_valid <= 1'b0;
     end
@@ -592,8 +605,9 @@ module dedup_tb;
     logic [15:0] header;
     @(posedge ring_clk);
     ring_words.delete();
-    ring_send.push_back({read ? 2'b10 : 2'b01, 3'(hop), address});
-    ring_send.push_back(data);
+    ring_send.push_back({1'b1, read ? 2'b10 : 2'b01, 3'(hop), address});
+    repeat ($urandom % 3) ring_send.push_back(17'h0);
+    ring_send.push_back({1'b1, data});
     waited = 0;
     while (ring_words.size() < 2) begin
       @(posedge ring_clk);
@@ -639,6 +653,9 @@ module dedup_tb;
   longint unsigned pool_content [64];
   int              pool_length [64];
   int              pool_count = 0;
+  bit              capture_contents = 1'b0;
+  packet_t         captured [$];
+  int              captured_port [$];
 
   function automatic packet_t shape_packet(longint unsigned content, int length);
     packet_t packet;
@@ -651,7 +668,12 @@ module dedup_tb;
     if (tags == 3) tags = 0;
     packet.l3_offset = 14 + 4 * tags;
     packet.l4_offset = packet.l3_offset + (packet.kind[0] ? 20 : 40);
+    if (wide_headers) begin
+      packet.l3_offset = int'((content >> 21) % 128);
+      packet.l4_offset = int'((content >> 28) % 128);
+    end
     header_end = packet.l4_offset + (packet.kind[2] ? 20 : 8);
+    if (header_end < packet.l3_offset + 12) header_end = packet.l3_offset + 12;
     packet.length = length < header_end ? header_end : length;
     packet.variant = {$urandom, $urandom};
     packet.from_case = 1'b0;
@@ -690,6 +712,10 @@ module dedup_tb;
       if (port_queue[port].size() < 4) begin
         packet_t packet;
         packet = new_packet(random_length(length_min, length_max), copy_percent);
+        if (capture_contents) begin
+          captured.push_back(packet);
+          captured_port.push_back(port);
+        end
         packet.start_ns = period_ns > 0 ? next_start : 0.0;
         next_start += period_ns;
         port_queue[port].push_back(packet);
@@ -801,7 +827,7 @@ module dedup_tb;
       in_l4_offset[port] = 7'($urandom);
       in_hdr_kind[port] = 4'($urandom);
     end
-    repeat (6) if ($urandom % 2) ring_send.push_back(16'($urandom));
+    repeat (6) if ($urandom % 2) ring_send.push_back({1'b1, 16'($urandom)});
     #($urandom % 1000 * 0.001);
     assert_resets(1'b1, '1, 1'b1);
     #(RESET_LENGTH);
@@ -856,6 +882,10 @@ module dedup_tb;
           index += 2;
           while (time_mode[0] != TIME_HOLD || time_mode[1] != TIME_HOLD ||
                  time_mode[2] != TIME_HOLD || time_mode[3] != TIME_HOLD) #10;
+        end
+        8'h43: begin
+          port_period[int'(word[49:48])] = real'(word[31:0]) / 1000.0;
+          index++;
         end
         8'h50: run_case_phase(index);
         8'h5A: return;
@@ -917,6 +947,94 @@ module dedup_tb;
     #30;
   endtask
 
+  // STATUS AND COUNTER CHECKS
+  // Idle ports whose time of day runs move their watermarks, so none may read as absent.
+  task automatic check_idle_status();
+    #400;
+    ring_check(0, TOP_STATUS, 16'h0001, 16'h00F1);
+  endtask
+
+  task automatic check_port_counters();
+    #300;
+    for (int port = 0; port < PORTS; port++) begin
+      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port]));
+      ring_check(port + 1, PORT_STALL_COUNT, 16'(stall_cycles[port]));
+    end
+  endtask
+
+  function automatic int occupied_ways();
+    int count;
+    count = 0;
+    for (int bucket = 0; bucket < 1024; bucket++)
+      for (int way = 0; way < 4; way++) count += int'(table_mask[bucket][way] != 0);
+    return count;
+  endfunction
+
+  // Cycles from the moment a port's time of day stops to the merge of a packet that its
+  // watermark held back, which waits for the watchdog of the stopped port.
+  task automatic watchdog_delay(int port, int limit, output longint cycles);
+    int other;
+    packet_t packet;
+    other = (port + 1) % PORTS;
+    ring_write(0, TOP_WATCHDOG, 16'(limit));
+    settle_configuration();
+    drain();
+    #100;
+    @(posedge port_clk[port]);
+    time_mode[port] = TIME_HOLD;
+    cycles = core_cycles;
+    #5;
+    packet = new_packet(64, 0);
+    port_queue[other].push_back(packet);
+    wait (expected[other].size() > 0);
+    wait (expected[other].size() == 0);
+    cycles = decision_cycle[other] - cycles;
+    set_live_time(port, live_time(other), 1);
+    #100;
+  endtask
+
+  // Two sets of entries a little over half a window apart: the ager must clear the first in
+  // every bank without touching the second, and count each cleared way exactly once.
+  task automatic check_aging();
+    realtime first_end;
+
+    // after a core reset nothing has aged
+    pulse_resets(1'b1, '0, 1'b0);
+    wait_ports_ready();
+    #300;
+    ring_check(0, TOP_AGED_COUNT, 16'h0000);
+
+    feed_ports('1, 250.0, 0.0, 60, 64, 0);
+    drain();
+    first_end = $realtime;
+    #1700;
+    capture_contents = 1'b1;
+    captured.delete();
+    captured_port.delete();
+    feed_ports('1, 250.0, 0.0, 60, 64, 0);
+    capture_contents = 1'b0;
+    drain();
+
+    // copies of the second set on another port, once the first set has expired and been swept
+    #(first_end + 5000.0 - $realtime);
+    for (int index = 0; index < captured.size(); index++) begin
+      int port;
+      port = (captured_port[index] + 1 + index % 3) % PORTS;
+      port_queue[port].push_back(captured[index]);
+      while (port_queue[port].size() > 8) #2;
+    end
+    drain();
+
+    // with every port disabled, now still follows the watermarks and the sweeps go on
+    ring_write(0, TOP_PORT_ENABLE, 16'h0000);
+    #6000;
+    ring_check(0, TOP_AGED_COUNT, 16'(occupied_ways()));
+    #2000;
+    ring_check(0, TOP_AGED_COUNT, 16'(occupied_ways()));
+    ring_write(0, TOP_PORT_ENABLE, 16'h000F);
+    settle_configuration();
+  endtask
+
   // TESTS
   task automatic test_workload();
     realtime paced_ns;
@@ -959,10 +1077,10 @@ module dedup_tb;
     longint start_cycles;
     int gap_cycles;
 
-    // one port at one 64-byte packet per port cycle, the others idle
-    for (int port = 0; port < PORTS; port += 2) begin
+    // one port at one 64-byte packet per port cycle, the others idle; past handle 2047
+    for (int port = 0; port < PORTS; port++) begin
       stalls_before = stall_cycles[port];
-      feed_ports(4'(1 << port), 400.0, 0.0, 60, 64, 20);
+      feed_ports(4'(1 << port), 2400.0, 0.0, 60, 64, 20);
       drain();
       if (stall_cycles[port] != stalls_before)
         fail($sformatf("port %0d stalled %0d cycles alone at full rate", port,
@@ -970,12 +1088,12 @@ module dedup_tb;
     end
 
     // a backlog behind a long packet on another port drains one per core cycle
-    for (int trial = 0; trial < 2; trial++) begin
+    for (int trial = 0; trial < PORTS; trial++) begin
       packet_t long_packet;
       int long_port;
       int busy_port;
-      long_port = trial == 0 ? 1 : 3;
-      busy_port = trial == 0 ? 0 : 2;
+      long_port = (trial + 1) % PORTS;
+      busy_port = trial;
       long_packet = new_packet(9000, 0);
       port_queue[long_port].push_back(long_packet);
       wait (driver_active[long_port]);
@@ -1001,6 +1119,7 @@ module dedup_tb;
 
   task automatic test_port_reset();
     check_order = 1'b0;
+    wide_headers = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
       ring_write(port + 1, PORT_MASK_CTRL, 4'hE);
       settle_configuration();
@@ -1026,6 +1145,7 @@ module dedup_tb;
 
   task automatic test_core_reset();
     check_order = 1'b0;
+    wide_headers = 1'b1;
     for (int trial = 0; trial < 6; trial++) begin
       fork
         feed_ports('1, 300.0, 3.0, 60, 300, 40);
@@ -1038,6 +1158,8 @@ module dedup_tb;
         end
       join
       drain();
+      ring_check(0, TOP_AGED_COUNT, 16'h0000);
+      if (trial % 2 == 0) check_idle_status();
     end
     // copies of packets seen before the last reset are forwarded
     feed_ports('1, 250.0, 6.0, 60, 300, 95);
@@ -1049,6 +1171,7 @@ module dedup_tb;
 
     // all resets together at the minimum length, in mid-traffic
     check_order = 1'b0;
+    wide_headers = 1'b1;
     for (int trial = 0; trial < 2; trial++) begin
       fork
         feed_ports('1, 350.0, 3.0, 60, 300, 40);
@@ -1156,6 +1279,25 @@ module dedup_tb;
       end
     join
     drain();
+    check_port_counters();
+
+    // the watchdog expires once its count reaches WATCHDOG, so the delay follows the limit
+    for (int port = 0; port < PORTS; port++) begin
+      int limits [3] = '{100, 200, 1000};
+      longint reference;
+      longint delay;
+      watchdog_delay(port, 256, reference);
+      foreach (limits[index]) begin
+        watchdog_delay(port, limits[index], delay);
+        if (delay - reference > limits[index] - 256 + WATCHDOG_TOLERANCE ||
+            delay - reference < limits[index] - 256 - WATCHDOG_TOLERANCE)
+          fail($sformatf("port %0d: watchdog %0d held the merge %0d cycles, %0d at 256", port,
+                         limits[index], delay, reference));
+      end
+    end
+    ring_write(0, TOP_WATCHDOG, 16'h0100);
+    settle_configuration();
+    check_idle_status();
   endtask
 
   task automatic test_ring();
@@ -1174,7 +1316,18 @@ module dedup_tb;
     end
     ring_check(0, 11'h100, 16'h0000);
 
+    // an address that differs from a register in one high bit is unknown
+    for (int hop = 0; hop <= PORTS; hop++) begin
+      for (int bit_index = 2; bit_index < 11; bit_index++)
+        ring_write(hop, 11'(1 << bit_index), 16'h0000);
+      for (int bit_index = 3; bit_index < 11; bit_index++)
+        ring_check(hop, 11'(1 << bit_index) | 11'h001, 16'h0000);
+    end
+    ring_check(0, TOP_WINDOW, 16'h0040);
+    for (int port = 0; port < PORTS; port++) ring_check(port + 1, PORT_MASK_CTRL, 16'h000F);
+
     // reads and writes during traffic
+    wide_headers = 1'b1;
     check_order = 1'b0;
     fork
       feed_ports('1, 1000.0, 4.0, 60, 600, 40);
@@ -1217,9 +1370,14 @@ module dedup_tb;
       ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port]));
       ring_check(port + 1, PORT_STALL_COUNT, 16'(stall_cycles[port]));
     end
+    check_idle_status();
+
+    check_aging();
   endtask
 
   task automatic test_random();
+    wide_headers = 1'b1;
+    gap_percent = 15;
     for (int round = 0; round < 4; round++) begin
       bit [PORTS-1:0] ports;
       int longest;
@@ -1237,6 +1395,8 @@ module dedup_tb;
       ready_mode = READY_HIGH;
       drain();
     end
+    gap_percent = 0;
+    check_port_counters();
   endtask
 
   // MAIN

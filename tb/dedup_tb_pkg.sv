@@ -6,7 +6,7 @@ package dedup_tb_pkg;
   localparam int          UNIT_SHIFT   = 6;
   localparam longint      UNIT_MODULUS = 64'd1 << 42;
   localparam longint      AGER_LIMIT   = 64'd1 << 15;
-  localparam int          MAX_FIELDS   = 32;
+  localparam int          MAX_FIELDS   = 160;
 
   localparam logic [3:0] KIND_IPV4 = 4'd1;
   localparam logic [3:0] KIND_IPV6 = 4'd2;
