@@ -186,6 +186,13 @@ xcheck:
 check-flow:
 	$(PNR_RUN) scripts/check_flow.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_flow.log
 
+# PICTURE
+# The README's layout picture of a level, drawn from its final DEF by the open layout viewer.
+picture:
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(LEVEL).png \
+	    openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+
 # LANDING CHECKS
 ci:
 	bash scripts/ci.sh
@@ -209,6 +216,33 @@ scan:
 	    $(if $(filter dedup_top,$(LEVEL)),--port-netlist $(SCAN_PORT_NETLIST))
 	$(SCAN_RUN) -f $(SCAN_DIR)/sources.f +chains=$(SCAN_DIR)/chains.txt 2>&1 | tee $(SCAN_DIR)/run.log
 	grep -qx 'SCAN PASS' $(SCAN_DIR)/run.log
+
+# OWN SIGN-OFF SCRIPTS
+# Targets that the sign-off command does not measure. STAGE picks another database of the level and LIMITS a file
+# of other limits (tests/cases/own_checks). The hold table and flat timing start one session per mode and corner
+# with the same command.
+OWN_CHECK_RUN = PNR_RUN="$(PNR_RUN)" $(PNR_RUN)
+
+.PHONY: hold-table clock-report cell-report flat-timing own-checks
+
+hold-table clock-report cell-report:
+	@mkdir -p $(BUILD_DIR)/logs
+	$(OWN_CHECK_RUN) scripts/$(subst -,_,$@).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(subst -,_,$@).log
+
+flat-timing:
+	@mkdir -p $(BUILD)/dedup_top/logs
+	TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(BUILD)/dedup_port $(OWN_CHECK_RUN) scripts/flat_timing.tcl 2>&1 | \
+	    tee $(BUILD)/dedup_top/logs/flat_timing.log
+
+own-checks:
+	status=0; \
+	for level in $(LEVELS); do \
+	    for check in hold-table clock-report cell-report; do \
+	        $(MAKE) $$check LEVEL=$$level || status=1; \
+	    done; \
+	done; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,0 +1,261 @@
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set repo_dir [file dirname [file dirname [file normalize [info script]]]]
+set top_dir [file normalize [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "$repo_dir/build/dedup_top"}]]
+set port_dir [file normalize [expr {[info exists ::env(PORT_DIR)] ? $::env(PORT_DIR) : "$repo_dir/build/dedup_port"}]]
+set report_dir $top_dir/reports
+file mkdir $report_dir $top_dir/logs
+set_thread_count $threads
+
+set top_module dedup_top
+set block_module dedup_port
+
+# LIMITS
+set limits {setup_slack_ps 0.0 hold_slack_ps 0.0 core_skew_ps 120}
+# A limits file may only tighten or loosen known limits, so an unknown key fails.
+if {[info exists ::env(LIMITS)]} {
+    if {![file exists $::env(LIMITS)]} {
+        puts "missing limits file $::env(LIMITS)"
+        puts "FLAT_TIMING FAIL"
+        exit 1
+    }
+    set channel [open $::env(LIMITS)]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*([A-Za-z_.]+)\s*=\s*([-+0-9.eE]+)\s*$} $line -> key value]} {
+            if {![dict exists $limits $key]} {
+                puts "unknown limit $key in $::env(LIMITS)"
+                puts "FLAT_TIMING FAIL"
+                exit 1
+            }
+            dict set limits $key $value
+        } elseif {![regexp {^\s*(#.*)?$} $line]} {
+            puts "unreadable line in $::env(LIMITS): $line"
+            puts "FLAT_TIMING FAIL"
+            exit 1
+        }
+    }
+    close $channel
+}
+
+set modes {func shift}
+set corners {ss ff}
+set corner_tag {ss SS ff FF}
+
+# FINAL FILES
+# Each level's final netlist and parasitics are timed together. The top must have reached its final stage.
+set missing {}
+foreach file [list $top_dir/6_final.odb $top_dir/6_final.v $top_dir/6_final.spef \
+        $port_dir/6_final.v $port_dir/6_final.spef] {
+    if {![file exists $file]} {
+        lappend missing $file
+    }
+}
+if {[llength $missing] > 0} {
+    foreach file $missing {
+        puts "missing $file"
+    }
+    if {![file exists $top_dir/6_final.odb]} {
+        puts "$top_module has no final database yet, so the hierarchy cannot be timed flat"
+    }
+    puts "FLAT_TIMING FAIL"
+    exit 1
+}
+
+# TIMING SESSION
+# Each mode and corner is timed in a session of its own, so that clock latencies of one corner never mix with
+# another's. The calling session starts one for each pair.
+if {[info exists ::env(FLAT_TIMING_SESSION)]} {
+    lassign $::env(FLAT_TIMING_SESSION) mode corner
+    set tag [dict get $corner_tag $corner]
+
+    set lef_dir $platform_dir/lef
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    read_lef $lef_dir/fakeregfile_128x64.lef
+    foreach vt {RVT LVT SLVT} {
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    }
+    read_liberty $lib_dir/fakeregfile_128x64.lib
+
+    # The partition's module comes from its own netlist, so no abstract of it is read.
+    read_verilog $top_dir/6_final.v
+    read_verilog $port_dir/6_final.v
+    link_design -hier $top_module
+
+    set partitions {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq $block_module} {
+            lappend partitions [get_full_name $cell]
+        }
+    }
+    if {[llength $partitions] == 0} {
+        puts "SESSION_ERROR no instance of $block_module in $top_module"
+        exit 1
+    }
+
+    set ::clock_tree_built 1
+    read_sdc $repo_dir/constraints/$top_module.$mode.sdc
+
+    # PARTITION CROSSINGS
+    # The top's constraints name only the crossings of its own logic. Timed flat, the crossings inside each
+    # partition between its port clock and the core and ring clocks take the exceptions of the partition's
+    # functional constraints, since they would otherwise be timed as synchronous paths between unrelated edges.
+    if {$mode eq "func"} {
+        set core_clock [get_clocks core_clk]
+        set ring_clock [get_clocks ring_clk]
+        set core_period [get_property $core_clock period]
+        foreach port_clock [get_clocks port*_clk] {
+            set port_period [get_property $port_clock period]
+            set_max_delay $core_period -ignore_clock_latency -from $port_clock -to $core_clock
+            set_max_delay $core_period -ignore_clock_latency -from $core_clock -to $port_clock
+            set_max_delay $port_period -ignore_clock_latency -from $ring_clock -to $port_clock
+            set_max_delay $port_period -ignore_clock_latency -from $port_clock -to $ring_clock
+            foreach {from to} [list $port_clock $core_clock $core_clock $port_clock $ring_clock $port_clock \
+                    $port_clock $ring_clock] {
+                set_false_path -hold -from $from -to $to
+            }
+        }
+    }
+
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    read_spef $top_dir/6_final.spef
+    foreach partition [lsort $partitions] {
+        read_spef -path $partition $port_dir/6_final.spef
+    }
+
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    # A slack this large means that no check of that kind was found.
+    if {$setup > 1e-6 || $hold > 1e-6} {
+        puts "SESSION_ERROR no setup or no hold check timed"
+        exit 1
+    }
+    foreach {kind slack} [list setup $setup hold $hold] {
+        set delay [expr {$kind eq "setup" ? "max" : "min"}]
+        set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+        puts [format "SESSION_RESULT %s %.1f %s" $kind [expr {$slack * 1e12}] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+
+    # CORE CLOCK SKEW
+    # Late arrivals at every register clock pin of core_clk, in the top and in every partition. Macro pins are
+    # counted apart.
+    set registers {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend registers [list $arrival [get_full_name $pin]]
+        }
+    }
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [sta::db_to_sta_pin $iterm]
+            if {$pin eq "NULL" || $pin eq "" || ![get_property $pin is_clock]} {
+                continue
+            }
+            if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                lappend macros [list $arrival [get_full_name $pin]]
+            }
+        }
+    }
+    if {[llength $registers] == 0} {
+        puts "SESSION_ERROR no core_clk register has a clock arrival"
+        exit 1
+    }
+    set registers [lsort -real -index 0 $registers]
+    puts [format "SESSION_SKEW %d %.1f %.1f %s %s" [llength $registers] [lindex $registers 0 0] \
+        [lindex $registers end 0] [lindex $registers 0 1] [lindex $registers end 1]]
+    if {[llength $macros] > 0} {
+        set macros [lsort -real -index 0 $macros]
+        puts [format "SESSION_MACROS %d %.1f %.1f" [llength $macros] [lindex $macros 0 0] [lindex $macros end 0]]
+    }
+    exit 0
+}
+
+# SESSIONS
+set session_command [expr {[info exists ::env(PNR_RUN)] ? $::env(PNR_RUN) : [list [info nameofexecutable] -exit]}]
+set failed 0
+foreach mode $modes {
+    foreach corner $corners {
+        set tag [dict get $corner_tag $corner]
+        set log $top_dir/logs/flat_timing_${mode}_$corner.log
+        set ::env(FLAT_TIMING_SESSION) [list $mode $corner]
+        set status [catch {exec {*}$session_command [file normalize [info script]] >& $log}]
+        unset ::env(FLAT_TIMING_SESSION)
+        set output [read [set channel [open $log]]]
+        close $channel
+
+        set results {}
+        foreach {line kind slack endpoint} [regexp -all -inline -line {^SESSION_RESULT (\S+) (\S+) (.*)$} $output] {
+            dict set results $kind [list $slack $endpoint]
+        }
+        if {$status != 0 || [dict size $results] != 2} {
+            set reason "session failed, see $log"
+            regexp -line {^SESSION_ERROR (.*)$} $output -> reason
+            puts "flat $mode $tag: not timed ($reason), FAIL"
+            set failed 1
+            continue
+        }
+        dict for {kind result} $results {
+            lassign $result slack endpoint
+            set verdict [expr {$slack >= [dict get $limits ${kind}_slack_ps] ? "PASS" : "FAIL"}]
+            if {$verdict eq "FAIL"} {
+                set failed 1
+            }
+            puts [format "flat %s %s: worst %s slack %.1f ps at %s, %s" $mode $tag $kind $slack $endpoint $verdict]
+        }
+
+        # The skew target is judged on the functional tree at the slow corner, the others are for reference.
+        if {[regexp -line {^SESSION_SKEW (\S+) (\S+) (\S+) (\S+) (\S+)$} $output -> count earliest latest \
+                earliest_pin latest_pin]} {
+            set skew [expr {$latest - $earliest}]
+            set line [format "flat %s %s core_clk: %d registers, latency %.1f to %.1f ps, skew %.1f ps" \
+                $mode $tag $count $earliest $latest $skew]
+            if {$mode eq "func" && $corner eq "ss"} {
+                set verdict [expr {$skew <= [dict get $limits core_skew_ps] ? "PASS" : "FAIL"}]
+                if {$verdict eq "FAIL"} {
+                    set failed 1
+                }
+                append line ", target [dict get $limits core_skew_ps] ps, $verdict"
+                puts $line
+                puts "    earliest $earliest_pin, latest $latest_pin"
+            } else {
+                puts $line
+            }
+            if {[regexp -line {^SESSION_MACROS (\S+) (\S+) (\S+)$} $output -> count low high]} {
+                puts [format "flat %s %s core_clk macros: %d clock pins, latency %.1f to %.1f ps" \
+                    $mode $tag $count $low $high]
+            }
+        } elseif {$mode eq "func" && $corner eq "ss"} {
+            puts "flat $mode $tag core_clk: no skew measured, FAIL"
+            set failed 1
+        }
+    }
+}
+
+if {$failed} {
+    puts "FLAT_TIMING FAIL"
+    exit 1
+}
+puts "FLAT_TIMING PASS"
+exit 0
