@@ -48,7 +48,8 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports port_rst_n]
 # Asynchronous input, no hold relation.
 set_false_path -hold -from [get_ports port_rst_n]
-# Same bound for the ring reset, which is also synchronised into the port and core sides of its handshakes.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# The ring reset is also synchronised into the port and core sides of its handshakes. At the top it arrives from
+# the west edge across the row of partitions, so it takes two core periods, well inside the 40 ns minimum length.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports ring_rst_n]
 # Asynchronous input, no hold relation.
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -23,8 +23,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports core_rst_n]
-# Same bound for the ring reset.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# The ring reset crosses the die from the west edge to the farthest partition's ring node. Its edge is seen by
+# each domain's synchroniser within the 40 ns minimum reset length anyway, so two core periods bound that wire.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports ring_rst_n]
 # Asynchronous input, no hold relation.
 set_false_path -hold -from [get_ports ring_rst_n]
 # The port resets go only into their partitions, with the same bound.
