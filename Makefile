@@ -14,25 +14,27 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: ci check-flow all flow port top synth floorplan place cts grt route final views equiv early check-floorplan model bench xcheck \
+.PHONY: ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
         signoff port-views clean FORCE
 
 all: flow
 
 # STAGE FILES
-STAGES = floorplan place cts grt route final
+STAGES = floorplan place cts grt route eco final
 STAGE_OUTPUT_floorplan = 2_floorplan.odb
 STAGE_OUTPUT_place = 3_place.odb
 STAGE_OUTPUT_cts = 4_cts.odb
 STAGE_OUTPUT_grt = 5_1_grt.odb
 STAGE_OUTPUT_route = 5_2_route.odb
+STAGE_OUTPUT_eco = 5_3_eco.odb
 STAGE_OUTPUT_final = 6_final.odb
 STAGE_INPUT_floorplan = 1_synth.v
 STAGE_INPUT_place = 2_floorplan.odb
 STAGE_INPUT_cts = 3_place.odb
 STAGE_INPUT_grt = 4_cts.odb
 STAGE_INPUT_route = 5_1_grt.odb
-STAGE_INPUT_final = 5_2_route.odb
+STAGE_INPUT_eco = 5_2_route.odb
+STAGE_INPUT_final = 5_3_eco.odb
 
 RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL).*))
@@ -84,7 +86,7 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 # ABSTRACT AND TIMING VIEWS
 # Each corner's view is written in a session of its own, since a session with several corners loaded gives every
 # view the slow clock-to-output.
-VIEW_CORNERS = ss ff
+VIEW_CORNERS = ss tt ff
 
 $(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb
 $(STAMPS)/views.sha: private STAMP_FILES = $(BUILD_DIR)/6_final.odb flow/scripts/views.tcl $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
@@ -109,14 +111,14 @@ port-views:
 
 # LEVELS
 port:
-	$(MAKE) route LEVEL=dedup_port
+	$(MAKE) eco LEVEL=dedup_port
 
 top:
-	$(MAKE) route LEVEL=dedup_top
+	$(MAKE) eco LEVEL=dedup_top
 
 flow:
-	$(MAKE) route LEVEL=dedup_port
-	$(MAKE) route LEVEL=dedup_top
+	$(MAKE) eco LEVEL=dedup_port
+	$(MAKE) eco LEVEL=dedup_top
 
 # CHECKS
 # The last netlist of the flow is proved against the RTL: the final one if the layout got that far.

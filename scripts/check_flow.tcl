@@ -3,7 +3,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 # STAGE
 # The latest stage that the flow reached is judged, so CI reports the level as far as it goes.
 set stage ""
-foreach candidate {5_2_route 5_1_grt 4_cts 3_place} {
+foreach candidate {5_3_eco 5_2_route 5_1_grt 4_cts 3_place} {
     if {[file exists $build_dir/$candidate.odb]} {
         set stage $candidate
         break
@@ -63,7 +63,7 @@ read_constraints
 
 # Parasitics follow the stage: extracted after detailed routing, estimated before.
 set_wire_parasitics
-if {$stage eq "5_2_route"} {
+if {$stage in {5_2_route 5_3_eco}} {
     extract_wire_parasitics $build_dir/check_flow.spef
 } elseif {$stage eq "5_1_grt"} {
     estimate_parasitics -global_routing
@@ -85,7 +85,7 @@ foreach net {VDD VSS} {
 }
 
 # ROUTING
-if {$stage eq "5_2_route"} {
+if {$stage in {5_2_route 5_3_eco}} {
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
@@ -98,7 +98,7 @@ if {$stage eq "5_2_route"} {
     }
     judge unrouted [expr {$unrouted == 0}] "$unrouted nets without wires"
 
-    set drc_report $report_dir/5_2_route.drc.rpt
+    set drc_report $report_dir/$stage.drc.rpt
     if {![file exists $drc_report]} {
         judge drc 0 "no router DRC report"
     } else {

@@ -34,7 +34,7 @@ step xcheck make xcheck THREADS="$threads"
 # FLOW AT FULL SIZE
 # The partition goes to its final stage, since the top reads its abstract and timing views.
 step "flow dedup_port" make views LEVEL=dedup_port THREADS="$threads"
-step "flow dedup_top" make route LEVEL=dedup_top THREADS="$threads"
+step "flow dedup_top" make eco LEVEL=dedup_top THREADS="$threads"
 
 # CHECKS OF THE PLACED AND ROUTED LEVELS
 for level in dedup_port dedup_top; do

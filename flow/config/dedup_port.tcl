@@ -46,6 +46,7 @@ set scan_port_clock core_clk          ;# clock of the scan ports in the function
 # PLACEMENT
 set place_density 0.72
 set max_fanout 24
+set port_buffers 1                    ;# a buffer at every switching port, for the top's wires
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DLL*}  ;# DFFHQx4 has no scan twin
 
 # CLOCK TREE

@@ -24,11 +24,15 @@ set macro_halo 4.32                     ;# rows are cut this far around macros a
 set macro_channel_density 40
 
 # PINS
-# The stream pins of each partition are placed straight below its own pins on the south edge.
+# The stream pins of each partition are placed straight below its own pins on the south edge. The partitions'
+# scan pins sit at the east end of their north edges and get a fifth of the core period across the die, so
+# their top pins come lowest on the west edge, the farthest partition first.
 set pin_sides {
     south {port*_clk port*_rst_n port*_in_*}
     north {dec_valid dec_ready dec_port* dec_handle* dec_drop dec_signature*}
-    west  {core_clk core_rst_n ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*
+    west  {scan_in[58-73] scan_out[58-73] scan_in[42-57] scan_out[42-57] scan_in[26-41] scan_out[26-41]
+           scan_in[10-25] scan_out[10-25]
+           core_clk core_rst_n ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*
            scan_en scan_in* scan_out*}
     east  {}
 }
@@ -53,9 +57,11 @@ set scan_band_height 10.8
 set lockup_master DLLx1_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1_q*}
 set scan_port_clock core_clk          ;# clock of the scan ports in the functional mode
+set scan_chain_port_ends 1            ;# chains start and end at the flops nearest their scan pins
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.70
+set place_timing_repair 1
 set max_fanout 24
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DLL*}  ;# DFFHQx4 has no scan twin
 
@@ -72,7 +78,7 @@ set max_routing_layer M7
 set min_clock_layer M4
 set layer_adjustment 0.25
 set hold_margin 15                    ;# routed hold read about 13 ps below the global-route estimate
-set setup_margin 0
+set setup_margin 15                  ;# routed setup read up to 45 ps below the global-route repair
 
 # FINAL
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -31,7 +31,7 @@ if {[info exists block_master]} {
 # CORNERS
 set lib_dir $platform_dir/lib/NLDM
 set corner_names {ss ff}
-set corner_tag {ss SS ff FF}
+set corner_tag {ss SS tt TT ff FF}
 # A timing view is written in a session with its own corner alone.
 if {[info exists ::env(CORNER)]} {
     set corner_names [list $::env(CORNER)]
@@ -85,6 +85,11 @@ proc read_constraints {} {
         set sdc $::env(SDC_FILE)
     }
     read_sdc $sdc
+    # Settings for the layout alone, which sign-off never reads.
+    set flow_constraints $repo_dir/constraints/$level.flow.tcl
+    if {[file exists $flow_constraints]} {
+        source $flow_constraints
+    }
 }
 
 # The extraction rules hold one process corner, so one SPEF serves both timing corners.

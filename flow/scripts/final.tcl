@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set start [clock seconds]
 
-load_stage 5_2_route
+load_stage 5_3_eco
 set ::clock_tree_built 1
 read_constraints
 set_wire_parasitics

@@ -18,7 +18,7 @@ foreach inst $ordered_blocks {
     }
     place_fixed $inst $block_x $block_y [macro_orientation_for [$inst getName]]
     puts [format "floorplan: partition %s at %.3f %.3f" [$inst getName] $block_x $block_y]
-    set block_x [expr {$block_x + $block_width + $block_channel}]
+    set block_x [snap_up [expr {$block_x + $block_width + $block_channel}] $block_x_step]
 }
 
 # TABLE
@@ -28,6 +28,27 @@ set table_width [expr {4 * $cluster_width + 3 * $cluster_gap}]
 set table_x [expr {$core_llx + ($core_width - $table_width) / 2.0}]
 set table_y [expr {$block_y + $block_height + $merge_band}]
 set pin_channels {}
+
+# Each macro pin must lie between two M3 tracks, where the router reaches it from the west along M4. With a track
+# inside the 24 nm pin, the router put its access on the pin itself, against the ends of the macro's M4 supply
+# bars, and left thousands of spacing faults in the clusters where that happened.
+set pin_track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+lassign [$pin_track_grid getGridPatternX 0] pin_track_origin pin_track_count pin_track_step
+set pin_track_offset [to_dbu 0.021]     ;# pin centre past the track, as in the clusters that routed cleanly
+
+proc align_pins_to_tracks {inst} {
+    global pin_track_origin pin_track_step pin_track_offset
+    set pin_box [[[$inst getMaster] findMTerm rdata_out\[0\]] getBBox]
+    lassign [$inst getLocation] x y
+    set pin_center [expr {$x + ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$inst getOrient] eq "MY"} {
+        set pin_center [expr {$x + [[$inst getMaster] getWidth] - ([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    }
+    set error [expr {($pin_center - $pin_track_origin - $pin_track_offset) % $pin_track_step}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - $error}] $y
+    $inst setPlacementStatus FIRM
+}
 
 foreach inst $macros {
     set name [$inst getName]
@@ -48,6 +69,8 @@ foreach inst $macros {
     set x [expr {$core_llx + [snap_down [expr {$x - $core_llx}] $site_width]}]
     set y [snap_down [expr {$cluster_y + ($way / 2) * $macro_height}] $macro_y_step]
     place_fixed $inst $x $y $orient
+    align_pins_to_tracks $inst
+    set x [microns [lindex [$inst getLocation] 0]]
     if {$way == 0} {
         set channel_llx [expr {$x + $macro_width + $macro_halo}]
         lappend pin_channels [list $channel_llx $y [expr {$channel_llx + $cluster_channel - 2 * $macro_halo}] \

@@ -15,14 +15,34 @@ stage_time "place: global placement" $start
 
 # SCAN CHAINS
 scan_stitch_chains $scan_chain_count $scan_chain_limit $scan_band_height $lockup_master $sync_first_stage_pattern \
-    $scan_port_clock
+    $scan_port_clock [expr {[info exists scan_chain_port_ends] && $scan_chain_port_ends}]
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own where the level's settings ask for it. scan_en is held by case
+# analysis in func, which would leave it out of the port buffers and out of slew repair, so its case is lifted
+# while the buffers and the repair are made.
+unset_case_analysis [get_ports scan_en]
+if {[info exists port_buffers] && $port_buffers} {
+    buffer_ports -inputs -outputs
+}
 
 # REPAIR
 # The fanout bound gives scan_en and the synchronised resets a buffer tree.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 stage_time "place: repair_design" $start
+
+# TIMING REPAIR
+# At the top, the long wires (partition scan ports, table read data, merge) are buffered for timing here, on
+# legal places, so that the clock tree stage starts near closure.
+if {[info exists place_timing_repair] && $place_timing_repair} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup
+    stage_time "place: repair_timing" $start
+}
 
 # DETAILED PLACEMENT
 detailed_placement

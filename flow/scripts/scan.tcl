@@ -182,16 +182,56 @@ proc location_order {flops} {
     return [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 3 $flops]]]
 }
 
-proc scan_stitch_chains {chain_count chain_limit band_height lockup_master_name first_stage_pattern port_domain} {
+proc port_center {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The keyed flop of the given list that stands nearest to a point, left out of the list by the caller.
+proc nearest_flop {flops point first_stage_pattern} {
+    lassign $point px py
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $flops {
+        set inst [lindex $flop 4]
+        if {![string match $first_stage_pattern [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    return $best
+}
+
+proc scan_stitch_chains {chain_count chain_limit band_height lockup_master_name first_stage_pattern port_domain
+                         {ends_at_ports 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {int($band_height * $dbu)}]
     set lockup_master [find_master $lockup_master_name]
 
+    # A synchroniser's first stage may feed only its second stage, so the second stage is left out of the
+    # ordering and stitched right behind its first stage.
+    set follower {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [string match $first_stage_pattern [$inst getName]]} {
+            set partner [$block findInst [string map {stage1_q stage2_q} [$inst getName]]]
+            if {$partner ne "NULL" && [string match SDFH* [[$partner getMaster] getName]]} {
+                dict set follower [$inst getName] $partner
+            }
+        }
+    }
+    set followers [lmap partner [dict values $follower] {$partner getName}]
+
     set flops {}
     set per_domain {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getName] in $followers} {
             continue
         }
         set domain [clock_root [[$inst findITerm CLK] getNet]]
@@ -220,6 +260,28 @@ proc scan_stitch_chains {chain_count chain_limit band_height lockup_master_name 
             lappend others $keyed
         }
     }
+
+    # END FLOPS
+    # Where scan ports get a fifth of the core period in the functional mode, each chain starts at the home flop
+    # nearest its scan_in pin and ends at the one nearest its scan_out pin. The rest of the chain may be far away,
+    # since a flop-to-flop scan path has the whole period.
+    set heads {}
+    set tails {}
+    for {set chain 0} {$ends_at_ports && $chain < $chain_count} {incr chain} {
+        foreach {direction ends} {in heads out tails} {
+            set bterm [$block findBTerm "scan_${direction}\[$chain\]"]
+            if {$bterm eq "NULL"} {
+                error "scan: no port scan_${direction}\[$chain\]"
+            }
+            set index [nearest_flop $home [port_center $bterm] $first_stage_pattern]
+            if {$index < 0} {
+                error "scan: no flop of $port_domain for the end of chain $chain"
+            }
+            lappend $ends [lindex $home $index]
+            set home [lreplace $home $index $index]
+        }
+    }
+
     set home_pieces [split_evenly [location_order $home] $chain_count]
     set other_pieces [split_evenly [location_order $others] $chain_count]
 
@@ -228,8 +290,8 @@ proc scan_stitch_chains {chain_count chain_limit band_height lockup_master_name 
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set home_piece [lindex $home_pieces $chain]
         set half [expr {[llength $home_piece] / 2}]
-        set members [concat [lrange $home_piece 0 [expr {$half - 1}]] [lindex $other_pieces $chain] \
-            [lrange $home_piece $half end]]
+        set members [concat [lrange $heads $chain $chain] [lrange $home_piece 0 [expr {$half - 1}]] \
+            [lindex $other_pieces $chain] [lrange $home_piece $half end] [lrange $tails $chain $chain]]
         set length [llength $members]
         if {$length > $chain_limit} {
             error "scan: chain $chain has $length flops, over the limit of $chain_limit"
@@ -262,7 +324,19 @@ proc scan_stitch_chains {chain_count chain_limit band_height lockup_master_name 
         set previous_domain ""
         set previous_clock ""
         set previous_inst ""
+        set stitched {}
         foreach member $members {
+            lappend stitched $member
+            set name [[lindex $member 4] getName]
+            if {[dict exists $follower $name]} {
+                lappend stitched [lreplace $member 4 4 [dict get $follower $name]]
+            }
+        }
+        set longest [expr {max($longest, [llength $stitched])}]
+        if {[llength $stitched] > $chain_limit} {
+            error "scan: chain $chain has [llength $stitched] flops, over the limit of $chain_limit"
+        }
+        foreach member $stitched {
             lassign $member rank domain row along inst
             if {$previous_domain ne "" && $domain ne $previous_domain} {
                 set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
@@ -291,7 +365,7 @@ proc scan_stitch_chains {chain_count chain_limit band_height lockup_master_name 
         $scan_out connect $previous_net
     }
     remove_dangling_ties
-    puts "scan: $total flops in $chain_count chains, longest $longest, $lockups lockup latches"
+    puts "scan: [expr {$total + [dict size $follower]}] flops in $chain_count chains, longest $longest, $lockups lockup latches"
     foreach {domain count} $per_domain {
         puts "scan: domain $domain $count flops"
     }

@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] common.tcl]
+set start [clock seconds]
+
+load_stage 5_2_route
+set ::clock_tree_built 1
+
+# SHIFT-MODE CONSTRAINTS
+# The earlier stages repair hold with the func constraints, whose crossings have no hold relation. In shift all
+# clocks are timed together, so a few paths between domains (held words of the handshakes, lockup latches) still
+# miss hold after routing. This stage repairs them on the routed database with the shift constraints alone.
+read_sdc $repo_dir/constraints/$level.shift.sdc
+set_wire_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+extract_wire_parasitics $build_dir/5_3_eco.before.spef
+puts [format "eco: shift-mode worst hold before repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Cells that are already placed keep their places and sizes where the repair leaves them, so that only new and
+# resized cells move.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Slew is repaired first on the routed wires: a few hold buffers of the earlier stages drive long wires.
+global_route -start_incremental
+repair_design
+# The parasitics here are extracted from the routed wires, so the margin is only a few picoseconds.
+set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 3}]
+repair_timing -hold -hold_margin $eco_margin
+set kept {}
+set changed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend kept $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+foreach inst $kept {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new or resized cell has changed its pins, so its old wires go and the router redoes it.
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+puts "eco: [llength $changed] new or resized cells, $rerouted nets to reroute"
+global_route -end_incremental
+
+# ROUTE
+# The router reroutes only what the repair touched.
+set drc_report $report_dir/5_3_eco.drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set violations [regexp -all {violation type:} [read [open $drc_report]]]
+}
+puts "eco: $violations violations left"
+save_stage 5_3_eco
+
+extract_wire_parasitics $build_dir/5_3_eco.spef
+puts [format "eco: shift-mode worst hold after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+stage_time eco $start
