@@ -79,3 +79,45 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.2]
 output_ns = [0.0, 2.2]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock domain; transparent only while shift clocks are low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_descriptor_queue.u_pointer_sync.acknowledge_q", "u_descriptor_queue.u_pointer_sync.request_q", "u_registers.u_config_sync.acknowledge_q", "u_registers.u_config_sync.held_q", "u_registers.u_config_sync.request_q"]
+reason = "toggle handshakes of the descriptor queue and the ring configuration, each bit through dedup_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_side.port_present"]
+to = ["u_registers.u_status_sync.stage1_q"]
+reason = "port_present is read by the ring node through dedup_sync as a status bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_control.u_ring_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "raw ring reset into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_reset_control.u_port_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core and port resets into the port side's synchronisers, which request the port side's reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.port_reset_q", "u_reset_control.u_core_reset_sync.stage2_q", "u_reset_control.u_ring_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "a synchronised reset taken into another domain's synchroniser, so either side of a crossing clears both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_config_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.held_q"]
+reason = "held words of the toggle handshakes, taken only when the synchronised toggle says they are stable"

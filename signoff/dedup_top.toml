@@ -22,8 +22,8 @@ model = ["tests/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "dedup_port"
 lef = "build/dedup_port/views/dedup_port.lef"
-gds = "build/dedup_port/6_final.gds"
-lib = { slow = "build/dedup_port/views/dedup_port_slow.lib", typical = "build/dedup_port/views/dedup_port_typical.lib", fast = "build/dedup_port/views/dedup_port_fast.lib" }
+gds = "build/dedup_port/views/dedup_port.gds"
+lib = { slow = "build/dedup_port/views/dedup_port_ss.lib", typical = "build/dedup_port/views/dedup_port_tt.lib", fast = "build/dedup_port/views/dedup_port_ff.lib" }
 report = "build/signoff/dedup_port/report.json"
 
 [[inserted]]
@@ -37,3 +37,8 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 patch = "tests/faults/table_clear_one_row.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock domain; transparent only while shift clocks are low"
