@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ps at the slow corner (setup) and the fast corner (hold)
+as the flow's own report gives it, with the func constraints; area is the standard-cell design area. Sign-off's
+figures are in ``signoff.csv`` once a whole run has been recorded. Each run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01_trial_synthesis.rst>`__
+     - both
+     - synthesis
+     - -312 (estimate, top)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r02 <r02_top_rtl_timing.rst>`__
+     - dedup_top
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r03 <r03_first_layouts.rst>`__
+     - dedup_port
+     - final
+     - +41.8
+     - 0
+     - +8.6
+     - 335 tracks, free
+     - 0
+     - 5,801
+   * - `r03 <r03_first_layouts.rst>`__
+     - dedup_top
+     - detailed route
+     - -107.2 (cts)
+     - -15,274 (cts)
+     - -189.6 (cts)
+     - none
+     - 3,342
+     - 52,285 (cts)
+   * - `r04 <r04_partition_macro_pins.rst>`__
+     - dedup_port
+     - detailed route
+     - +44.8
+     - 0
+     - +10.0
+     - 83 tracks, free
+     - 619
+     - 5,497
+   * - `r04 <r04_partition_macro_pins.rst>`__
+     - dedup_port
+     - final
+     - +43.0
+     - 0
+     - +10.0
+     - 83 tracks, free
+     - 0
+     - 5,497
+   * - `r05 <r05_partition_signoff.rst>`__
+     - dedup_port
+     - sign-off, SIGNOFF PASS
+     - +76.2
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 4,912
