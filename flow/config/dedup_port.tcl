@@ -66,3 +66,6 @@ set setup_margin 0
 
 # FINAL
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# ECO
+set eco_repairs {slew shift_hold}      ;# slew on routed wires, then hold with the shift constraints

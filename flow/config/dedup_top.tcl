@@ -26,10 +26,11 @@ set macro_channel_density 40
 # PINS
 # The stream pins of each partition are placed straight below its own pins on the south edge. The partitions'
 # scan pins sit at the east end of their north edges and get a fifth of the core period across the die, so
-# their top pins come lowest on the west edge, the farthest partition first.
+# their top pins come lowest on the west edge, the farthest partition first. dec_ready has 300 ps of the
+# period outside and feeds clock gates, so the decision pins are kept together with it in the middle.
 set pin_sides {
     south {port*_clk port*_rst_n port*_in_*}
-    north {dec_valid dec_ready dec_port* dec_handle* dec_drop dec_signature*}
+    north {dec_signature[0-31] dec_valid dec_ready dec_drop dec_port* dec_handle* dec_signature[32-63]}
     west  {scan_in[58-73] scan_out[58-73] scan_in[42-57] scan_out[42-57] scan_in[26-41] scan_out[26-41]
            scan_in[10-25] scan_out[10-25]
            core_clk core_rst_n ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*
@@ -37,6 +38,7 @@ set pin_sides {
     east  {}
 }
 set pin_layers {south M5 north M5 west M4 east M4}
+set decision_pin_span 160.0           ;# centred on the north edge, over the decision queue
 set pin_corner_keepout 3.0
 
 # POWER
@@ -69,7 +71,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DLL*}  ;# DFFHQx4 has no 
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 60
-set cts_macro_buffer BUFx4_ASAP7_75t_L ;# drives the clock pins of one macro
+set cts_macro_buffer BUFx12f_ASAP7_75t_L ;# drives the clock pins of one macro
 set cts_insertion_target {core_clk 650 ring_clk 650}
 
 # ROUTING
@@ -82,3 +84,6 @@ set setup_margin 15                  ;# routed setup read up to 45 ps below the 
 
 # FINAL
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# ECO
+set eco_repairs {}                     ;# the routed database passes through; the shift repair cannot see func setup

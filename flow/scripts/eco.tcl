@@ -23,12 +23,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # REPAIR
-# Slew is repaired first on the routed wires: a few hold buffers of the earlier stages drive long wires.
+# Slew is repaired first on the routed wires: a few hold buffers of the earlier stages drive long wires. The
+# repairs run where the level's settings ask for them, because this session cannot see the func mode's setup:
+# at the top they put buffers on dec_ready and lost more than 100 ps there, and its shift-mode misses are the
+# partitions' stream inputs, which no buffer in the top should take.
+set repairs [expr {[info exists eco_repairs] ? $eco_repairs : {slew shift_hold}}]
 global_route -start_incremental
-repair_design
+if {"slew" in $repairs} {
+    repair_design
+}
 # The parasitics here are extracted from the routed wires, so the margin is only a few picoseconds.
 set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 3}]
-repair_timing -hold -hold_margin $eco_margin
+if {"shift_hold" in $repairs} {
+    repair_timing -hold -hold_margin $eco_margin
+}
 set kept {}
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {

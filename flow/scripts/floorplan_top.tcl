@@ -119,6 +119,11 @@ proc place_top_pins {side_pins} {
         if {$side eq "west"} {
             set from [expr {[microns [lindex [inst_box [lindex $ordered_blocks 0]] 3]] + $pin_corner_keepout}]
         }
+        # Decision pins stay over the decision queue at the middle of the north edge.
+        if {$side eq "north"} {
+            set from [expr {($length - $::decision_pin_span) / 2.0}]
+            set to [expr {($length + $::decision_pin_span) / 2.0}]
+        }
         place_edge_pins $side $names [dict get $pin_layers $side] $from $to
         puts "floorplan: [llength $names] pins on the $side edge"
     }
