@@ -200,11 +200,17 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
+# Every check runs even after one fails, so that a run shows all that is open.
 signoff:
 	$(MAKE) views LEVEL=dedup_port
 	$(MAKE) final LEVEL=dedup_top
-	$(SIGNOFF_RUN) signoff/dedup_port.toml
-	$(SIGNOFF_RUN) signoff/dedup_top.toml
+	status=0; \
+	$(SIGNOFF_RUN) signoff/dedup_port.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/dedup_top.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) scan LEVEL=dedup_port || status=1; \
+	$(MAKE) scan LEVEL=dedup_top || status=1; \
+	exit $$status
 
 # SCAN SHIFT
 # Every chain of a level's final netlist is shifted through in shift mode. The top reads the partition's netlist.

@@ -80,3 +80,12 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - n/a
      - 0
      - 4,912
+   * - `r06 <r06_top_closure.rst>`__
+     - dedup_top
+     - final
+     - -20.4
+     - -63.6
+     - +11.9
+     - 939 edges, free
+     - 0
+     - 50,950

@@ -42,3 +42,34 @@ says = "XCHECK FAIL"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain changes clock domain; transparent only while shift clocks are low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "port*_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.ring_rst_n", "u_port*.port_rst_n"]
+modes = ["func"]
+reason = "raw resets into the partitions' reset pins; inside, each feeds only its synchronisers, as the partition's own crossings check shows"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_ring_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core and ring resets into the top's two-flop synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_q", "u_ring_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "a synchronised reset taken into the other domain's synchroniser, so either side of the ring crossing clears both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_crossing.acknowledge_q", "u_registers.u_crossing.held_q", "u_registers.u_crossing.request_q"]
+reason = "toggle handshake of the ring configuration and counters, each bit through dedup_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_crossing.return_held_q"]
+reason = "held word of counters and status, taken only when the synchronised acknowledge says it is stable"
