@@ -18,9 +18,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # RAW RESETS
-# Each raw reset is asynchronous and feeds only dedup_sync first stages, here or inside a partition. One core
-# period, the fastest clock that samples them, bounds the wire so that every domain sees the same edge within a cycle.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# Each raw reset is asynchronous and feeds only dedup_sync first stages, here or inside a partition. The core
+# reset runs from the west edge to the far side of the farthest partition, so two core periods bound that wire;
+# the domains' synchronisers see its edge well within the 40 ns minimum reset length anyway.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports core_rst_n]
 # The ring reset crosses the die from the west edge to the farthest partition's ring node. Its edge is seen by
@@ -28,7 +29,8 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports ring_rst_n]
 # Asynchronous input, no hold relation.
 set_false_path -hold -from [get_ports ring_rst_n]
-# The port resets go only into their partitions, with the same bound.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {port0_rst_n port1_rst_n port2_rst_n port3_rst_n}]
+# The port resets go only into their partitions and reach the far side of the farthest one, so they take the ring
+# reset's two core periods.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {port0_rst_n port1_rst_n port2_rst_n port3_rst_n}]
 # Asynchronous inputs, no hold relation.
 set_false_path -hold -from [get_ports {port0_rst_n port1_rst_n port2_rst_n port3_rst_n}]

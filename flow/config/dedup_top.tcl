@@ -45,9 +45,11 @@ set pin_corner_keepout 3.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pdn_pin_layers {M7}
+# The 32 table macros draw 2 mW each through their M4 bars into the M5 straps, so M5 is twice as dense and M6
+# twice as wide as in the partition: with the partition's straps the top dropped 2.5% at the table.
 set pdn_straps {
-    M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-    M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+    M5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+    M6 {width 0.576 spacing 0.096 pitch 5.4 offset 0.513}
     M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
 }
 set pdn_m7_cut_pitch {0.34 0.08}
