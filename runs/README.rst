@@ -89,3 +89,12 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - 939 edges, free
      - 0
      - 50,950
+   * - `r08 <r08_top_grid_and_resets.rst>`__
+     - dedup_top
+     - final
+     - +8.9
+     - 0
+     - +11.5
+     - n/a
+     - 0
+     - n/a
