@@ -184,7 +184,7 @@ Hardened partition
 
 ``dedup_port`` is hardened once and placed four times as ``u_port0`` to
 ``u_port3``, in a row along the south edge of the top in orientation R0,
-8.64 um apart. Its die is 100.9 um x 81.5 um in the first layout runs. All
+8.86 um apart. Its die is 100.9 um x 81.5 um. All
 four use the same views (LEF, Liberty for each corner, netlist). Nothing in the partition depends on its
 position. Its ring node takes its place from the hop count, and its scan
 chains from the top's wiring. The partition routes M1 to M6 and has its

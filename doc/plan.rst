@@ -875,7 +875,8 @@ Top floorplan
 -------------
 
 The four partitions stand in a row along the south edge in orientation R0,
-each under its MAC, 8.64 um apart. The stream pins of each partition lie
+each under its MAC, 8.86 um apart (each origin is rounded to the 0.432 um step
+that keeps the partition's pins on the M5 grid). The stream pins of each partition lie
 straight below it on the top's south edge. Above them, from south to north:
 
 .. list-table::
@@ -900,8 +901,8 @@ A bank cluster holds the four ways of one bank. Ways 0 and 2 stand on the
 west in MY and ways 1 and 3 on the east in R0, with their pins facing each
 other across a 27 um logic channel. Macros and partitions have a halo of
 4.32 um. The width is set by the partitions, 4 x 100.9 um and three channels
-of 8.64 um, and with the side spaces and margins the die is 451.9 um x
-287.0 um.
+of 8.86 um, and with the margins the die is 442.4 um x 285.1 um (core
+438.0 um x 280.8 um).
 
 ``core_clk``, the ring and the scan ports enter on the west edge. Routing
 uses M1 to M7, with M7 over the partitions, and straps on M7 reach the
@@ -1125,7 +1126,7 @@ Targets
    * - Utilization
      - 66% at the start in the partition
    * - Top channels
-     - at most 10 um (8.64 um as built)
+     - at most 10 um (8.86 um as built)
    * - Routing layers
      - M1 to M6 partition, M1 to M7 top
    * - Static IR drop
