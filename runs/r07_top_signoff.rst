@@ -3,7 +3,10 @@ r07: first whole sign-off run of the top, and the own checks
 
 The top was taken through a whole sign-off run (``signoff run signoff/dedup_top.toml -j 6``) on its final
 database of r06, with the partition's views and report from r05, and through the own checks (``make
-own-checks``). It did not pass. The lines that failed::
+own-checks``). It did not pass (``SIGNOFF FAIL dedup_top: 26 passed; failed: crossings, ir, slack, electrical, record``).
+DRC, LVS, routing, the RTL and equivalence checks, gate simulation, mutants, the levels check against the
+partition's passing run and the planted fault of the four-state check all passed; the report's lines are in
+``excerpts/signoff_dedup_top.txt``. The lines that failed::
 
     FAIL  crossings    121 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to
                        u_core_reset_sync.stage1_q (core_clk), core_rst_n to u_port0.core_rst_n ...
