@@ -100,10 +100,12 @@ $(BUILD_DIR)/views/$(LEVEL).lef: $(STAMPS)/views.sha
 
 views: $(BUILD_DIR)/views/$(LEVEL).lef
 
-# The top reads the partition's abstract and timing views, so its floorplan waits for the partition's final stage.
+# The top reads the partition's abstract and timing views, so its floorplan waits for the partition's final stage,
+# and every stage of the top reruns when the views' content changes: a new timing view leaves the floorplan as it
+# was but changes what placement, the tree and the repairs see.
 ifeq ($(LEVEL),dedup_top)
 $(STAMPS)/floorplan.sha: port-views
-$(STAMPS)/floorplan.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
+$(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha: private STAMP_FOLDERS = $(PORT_VIEWS)))
 endif
 
 port-views:

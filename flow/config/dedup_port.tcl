@@ -47,6 +47,7 @@ set scan_port_clock core_clk          ;# clock of the scan ports in the function
 set place_density 0.72
 set max_fanout 24
 set port_buffers 1                    ;# a buffer at every switching port, for the top's wires
+set port_buffer_cell BUFx4_ASAP7_75t_R ;# kept as placed: repair must not shrink it or move the port's load inward
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DLL*}  ;# DFFHQx4 has no scan twin
 
 # CLOCK TREE

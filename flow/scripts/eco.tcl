@@ -9,6 +9,10 @@ set ::clock_tree_built 1
 # clocks are timed together, so a few paths between domains (held words of the handshakes, lockup latches) still
 # miss hold after routing. This stage repairs them on the routed database with the shift constraints alone.
 read_sdc $repo_dir/constraints/$level.shift.sdc
+set flow_constraints $repo_dir/constraints/$level.flow.tcl
+if {[file exists $flow_constraints]} {
+    source $flow_constraints
+}
 set_wire_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -36,6 +40,11 @@ if {"slew" in $repairs} {
 set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 3}]
 if {"shift_hold" in $repairs} {
     repair_timing -hold -hold_margin $eco_margin
+    # A hold buffer can land on a long wire, as on the shared read address of the partition's two macros, so
+    # slew is repaired once more behind the hold repair.
+    if {"slew" in $repairs} {
+        repair_design
+    }
 }
 set kept {}
 set changed {}

@@ -23,7 +23,52 @@ scan_stitch_chains $scan_chain_count $scan_chain_limit $scan_band_height $lockup
 # while the buffers and the repair are made.
 unset_case_analysis [get_ports scan_en]
 if {[info exists port_buffers] && $port_buffers} {
-    buffer_ports -inputs -outputs
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+    # The buffers stay as placed, at the pins and at this size. Left free, repair had turned ring outputs into
+    # delay cells (263 ps of slew into 11.5 fF in the timing view) and removed the buffer behind ring_in_valid,
+    # whose pin then carried 13 fF of wire and loads 66 um into the partition.
+    # buffer_ports leaves out an input that only feeds clock gates' enables (ring_in_valid): it gets one here.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}
+            || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell && [llength [$net getITerms]] == 1} {
+                set buffered 1
+            }
+        }
+        if {!$buffered} {
+            set box [$bterm getBBox]
+            set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+            insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
+                -buffer_name input_[$bterm getName]
+            puts "place: buffer put behind [$bterm getName]"
+        }
+    }
+    set kept_buffers 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $port_buffer_cell} {
+                $inst setDoNotTouch 1
+                incr kept_buffers
+            }
+        }
+    }
+    puts "place: $kept_buffers port buffers kept"
 }
 
 # REPAIR

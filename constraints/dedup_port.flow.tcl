@@ -1,0 +1,16 @@
+# MACRO INPUT HOLD (core_clk)
+# Settings for the layout alone, which sign-off never reads. Flat timing across the hierarchy read hold at the
+# queue macros' write inputs up to 24 ps worse than the partition alone, where the top's tree drives the
+# partition's clock pin with another slew and the macros' own branch answers to it differently from the
+# registers'. The layout therefore repairs hold at the macros' clock pins with 25 ps more uncertainty; every
+# other endpoint keeps the constraints' own.
+set macro_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]] {
+    if {[get_property $pin name] in {wclk rclk}} {
+        lappend macro_clock_pins $pin
+    }
+}
+if {[llength $macro_clock_pins] != 4} {
+    error "macro input hold: [llength $macro_clock_pins] macro clock pins found, 4 expected"
+}
+set_clock_uncertainty -hold 35 $macro_clock_pins
