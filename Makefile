@@ -73,6 +73,7 @@ synth: $(BUILD_DIR)/1_synth.v
 define layout_stage
 $(STAMPS)/$(1).sha: $(BUILD_DIR)/$(STAGE_INPUT_$(1))
 $(STAMPS)/$(1).sha: private STAMP_FILES = $(BUILD_DIR)/$(STAGE_INPUT_$(1)) flow/scripts/$(1).tcl $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
+$(STAMPS)/$(1).sha: private STAMP_WORDS = $(PNR_RUN) $(CTS_OPTIONS)
 
 $(BUILD_DIR)/$(STAGE_OUTPUT_$(1)): $(STAMPS)/$(1).sha
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports

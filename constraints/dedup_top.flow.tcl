@@ -9,3 +9,25 @@ foreach port {0 1 2 3} {
     set partition_inputs [get_pins [lmap field $stream_fields {string cat u_port${port}/in_ $field}]]
     set_false_path -hold -from $stream_ports -to $partition_inputs
 }
+
+# PARTITION OUTPUTS INTO THE LINK STAGES (core_clk)
+# Flat timing across the hierarchy read hold at the first link stage, which takes the partitions' descriptor,
+# watermark and presence outputs, about 10 ps worse at FF than the top did with the partitions' timing views
+# (-2.3 ps flat against +8.3 ps). The layout therefore repairs hold at those registers with 20 ps more
+# uncertainty; every other endpoint keeps the constraints' own.
+set link_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical {g_port*.u_link.stage1_*}]] {
+    if {[get_property $pin name] eq "CLK"} {
+        lappend link_clock_pins $pin
+    }
+}
+if {[llength $link_clock_pins] < 4} {
+    error "link stage hold: [llength $link_clock_pins] clock pins of first link stages found"
+}
+set_clock_uncertainty -hold 30 $link_clock_pins
+puts "flow constraints: [llength $link_clock_pins] first link stage clock pins with 20 ps more hold uncertainty"
+
+# SLEW RESERVE
+# Routed wires added slew beyond what repair before routing saw: the scan_en tree reached 333.5 ps at a clock
+# gate's SE pin against the cells' 320 ps. The layout's repairs therefore aim at 270 ps everywhere.
+set_max_transition 270 [current_design]

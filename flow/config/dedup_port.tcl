@@ -70,3 +70,4 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # ECO
 set eco_repairs {slew shift_hold}      ;# slew on routed wires, then hold with the shift constraints
+set eco_hold_margin 15                 ;# flat timing read hold inside the partition up to 10 ps worse than alone

@@ -25,19 +25,22 @@ set macro_channel_density 40
 
 # PINS
 # The stream pins of each partition are placed straight below its own pins on the south edge. The partitions'
-# scan pins sit at the east end of their north edges and get a fifth of the core period across the die, so
-# their top pins come lowest on the west edge, the farthest partition first. dec_ready has 300 ps of the
-# period outside and feeds clock gates, so the decision pins are kept together with it in the middle.
+# scan pins sit at the east end of their north edges and get a fifth of the core period (plus the shares that
+# the partitions keep) across the die: the chains of u_port2 and u_port3 end on the east edge, the farthest
+# partition lowest, and those of u_port0 and u_port1 lowest on the west edge, the farthest partition first.
+# From u_port3 to the west edge the chain ends missed by up to 20 ps after routing. dec_ready has 300 ps of the
+# period outside and feeds clock gates, so the decision pins are kept together with it in the middle. A pin
+# goes to the first side whose patterns name it.
 set pin_sides {
     south {port*_clk port*_rst_n port*_in_*}
     north {dec_signature[0-31] dec_valid dec_ready dec_drop dec_port* dec_handle* dec_signature[32-63]}
-    west  {scan_in[58-73] scan_out[58-73] scan_in[42-57] scan_out[42-57] scan_in[26-41] scan_out[26-41]
-           scan_in[10-25] scan_out[10-25]
+    east  {scan_in[42-57] scan_out[42-57] scan_in[58-73] scan_out[58-73]}
+    west  {scan_in[26-41] scan_out[26-41] scan_in[10-25] scan_out[10-25]
            core_clk core_rst_n ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*
            scan_en scan_in* scan_out*}
-    east  {}
 }
 set pin_layers {south M5 north M5 west M4 east M4}
+set east_pin_span 30.0               ;# scan pins of u_port2 and u_port3, just above them
 set decision_pin_span 160.0           ;# centred on the north edge, over the decision queue
 set pin_corner_keepout 3.0
 
@@ -53,6 +56,13 @@ set pdn_straps {
     M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
 }
 set pdn_m7_cut_pitch {0.34 0.08}
+# Each partition's current enters its M6 supply pins at their middle and runs along them to the nearest M7
+# crossing, so the drop read at a partition followed how far the nearest M7 strap happened to pass its middle
+# (0.5% at u_port0, 1.8% at u_port3). The M7 pitch is therefore a twelfth of the partitions' pitch (9.126 um for
+# 109.512), placed so that a pair of straps stands astride the middle of every partition; the pitch and offset
+# given under pdn_straps are replaced by these.
+set m7_straps_per_partition 12
+set m7_offset_origin -0.272             ;# pdngen draws each pair VSS first; this centres the pair's gap on the middle
 
 # SCAN
 set scan_chain_count 10
@@ -67,6 +77,9 @@ set scan_chain_port_ends 1            ;# chains start and end at the flops neare
 set place_density 0.70
 set place_timing_repair 1
 set max_fanout 24
+set port_buffers logic                ;# a buffer at each port whose net reaches the top's own cells; the ports that
+                                      ;# go only into partition pins meet the partition's own port buffer there
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DLL*}  ;# DFFHQx4 has no scan twin
 
 # CLOCK TREE
@@ -74,6 +87,8 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew 60
 set cts_macro_buffer BUFx12f_ASAP7_75t_L ;# drives the clock pins of one macro
+set cts_macro_buffer_gap 3.0           ;# um past the halo: two of these at a row's end beside the halo drew the
+                                      ;# worst static drop of the die (10.5 mV on VDD)
 set cts_insertion_target {core_clk 650 ring_clk 650}
 
 # ROUTING
@@ -88,4 +103,6 @@ set setup_margin 15                  ;# routed setup read up to 45 ps below the 
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # ECO
-set eco_repairs {}                     ;# the routed database passes through; the shift repair cannot see func setup
+set eco_repairs {setup}                ;# func setup on the extracted routed wires; a slew repair here buffered 406
+                                      ;# long wires and cost 45 ps of setup; the shift repair cannot see func setup
+set eco_setup_margin 20                ;# the routed repair at 5 ps left 13.6 ps of a lookup path missing

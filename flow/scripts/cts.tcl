@@ -82,11 +82,13 @@ dict for {key pins} $branches {
         dict set leaf_cache $root_name [leaf_buffers $root_net]
     }
 
-    # The buffer stands just outside the halo in front of the pin edge, level with the clock pins.
+    # The buffer stands just outside the halo in front of the pin edge, level with the clock pins, and a level's
+    # settings may keep it farther from the halo (cts_macro_buffer_gap), off the rails' ends.
     set box [$macro getBBox]
     set pin_box [[lindex $pins 0 0] getBBox]
     set edge_x [expr {[$macro getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-    set step [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+    set gap [expr {[info exists cts_macro_buffer_gap] ? $cts_macro_buffer_gap : 1.0}]
+    set step [expr {round(($macro_halo + $gap) * [$block getDbUnitsPerMicron])}]
     set x [expr {[$macro getOrient] eq "MY" ? $edge_x + $step : $edge_x - $step}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 

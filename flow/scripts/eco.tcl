@@ -4,20 +4,32 @@ set start [clock seconds]
 load_stage 5_2_route
 set ::clock_tree_built 1
 
-# SHIFT-MODE CONSTRAINTS
-# The earlier stages repair hold with the func constraints, whose crossings have no hold relation. In shift all
-# clocks are timed together, so a few paths between domains (held words of the handshakes, lockup latches) still
-# miss hold after routing. This stage repairs them on the routed database with the shift constraints alone.
-read_sdc $repo_dir/constraints/$level.shift.sdc
-set flow_constraints $repo_dir/constraints/$level.flow.tcl
-if {[file exists $flow_constraints]} {
-    source $flow_constraints
+# CONSTRAINTS
+# A session holds one mode's constraints, so the stage repairs in one mode, chosen by the level's settings:
+# - shift: the earlier stages repair hold with the func constraints, whose crossings have no hold relation. In
+#   shift all clocks are timed together, so a few paths between domains (held words of the handshakes, lockup
+#   latches) still miss hold after routing; they are repaired here with the shift constraints.
+# - func: the last setup misses of the routed database are repaired on its extracted wires.
+set repairs [expr {[info exists eco_repairs] ? $eco_repairs : {slew shift_hold}}]
+set eco_mode [expr {"setup" in $repairs ? "func" : "shift"}]
+if {"setup" in $repairs && "shift_hold" in $repairs} {
+    error "eco: setup (func) and shift_hold (shift) need sessions of their own"
+}
+if {$eco_mode eq "func"} {
+    read_constraints
+} else {
+    read_sdc $repo_dir/constraints/$level.shift.sdc
+    set flow_constraints $repo_dir/constraints/$level.flow.tcl
+    if {[file exists $flow_constraints]} {
+        source $flow_constraints
+    }
 }
 set_wire_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 extract_wire_parasitics $build_dir/5_3_eco.before.spef
-puts [format "eco: shift-mode worst hold before repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [format "eco: %s-mode worst setup %.1f ps, worst hold %.1f ps before repair" $eco_mode \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Cells that are already placed keep their places and sizes where the repair leaves them, so that only new and
 # resized cells move.
@@ -28,13 +40,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # REPAIR
 # Slew is repaired first on the routed wires: a few hold buffers of the earlier stages drive long wires. The
-# repairs run where the level's settings ask for them, because this session cannot see the func mode's setup:
-# at the top they put buffers on dec_ready and lost more than 100 ps there, and its shift-mode misses are the
-# partitions' stream inputs, which no buffer in the top should take.
-set repairs [expr {[info exists eco_repairs] ? $eco_repairs : {slew shift_hold}}]
+# shift-mode repairs run only where the level's settings ask for them, because that session cannot see the func
+# mode's setup: at the top they put buffers on dec_ready and lost more than 100 ps there, and its shift-mode
+# misses are the partitions' stream inputs, which no buffer in the top should take.
 global_route -start_incremental
+# In func, scan_en is held at 0 by case analysis, which would leave its tree out of the slew repair although
+# sign-off measures slew on it; its case is lifted while slew is repaired.
+proc repair_slew {} {
+    if {$::eco_mode eq "func"} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        repair_design
+    }
+}
 if {"slew" in $repairs} {
-    repair_design
+    repair_slew
+}
+if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
 }
 # The parasitics here are extracted from the routed wires, so the margin is only a few picoseconds.
 set eco_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 3}]
@@ -43,7 +68,7 @@ if {"shift_hold" in $repairs} {
     # A hold buffer can land on a long wire, as on the shared read address of the partition's two macros, so
     # slew is repaired once more behind the hold repair.
     if {"slew" in $repairs} {
-        repair_design
+        repair_slew
     }
 }
 set kept {}
@@ -94,5 +119,6 @@ puts "eco: $violations violations left"
 save_stage 5_3_eco
 
 extract_wire_parasitics $build_dir/5_3_eco.spef
-puts [format "eco: shift-mode worst hold after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [format "eco: %s-mode worst setup %.1f ps, worst hold %.1f ps after repair" $eco_mode \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 stage_time eco $start

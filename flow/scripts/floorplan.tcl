@@ -255,6 +255,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# A hardened partition draws its current along each of its M6 supply pins from the middle of the pin, so at the
+# top the M7 straps can be set so that a pair stands astride the middle of every partition: their pitch is a
+# whole fraction of the partitions' pitch, and their offset puts a VDD strap just west of the first partition's
+# middle and its VSS strap just east of it.
+if {[info exists m7_straps_per_partition] && [llength $blocks] > 1} {
+    set strap [dict get $pdn_straps M7]
+    set first [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $blocks] 0]
+    set second [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $blocks] 1]
+    set partition_pitch [expr {[[$second getBBox] xMin] - [[$first getBBox] xMin]}]
+    if {$partition_pitch % $m7_straps_per_partition != 0} {
+        error "floorplan: the partitions' pitch of [microns $partition_pitch] um has no whole fraction $m7_straps_per_partition"
+    }
+    set middle [expr {([[$first getBBox] xMin] + [[$first getBBox] xMax]) / 2}]
+    set pitch [expr {$partition_pitch / $m7_straps_per_partition}]
+    set west_edge [expr {$middle - [to_dbu [dict get $strap spacing]] / 2 - [to_dbu [dict get $strap width]]}]
+    set offset [expr {($west_edge - [to_dbu $core_llx] - [to_dbu $m7_offset_origin]) % $pitch}]
+    dict set strap pitch [microns $pitch]
+    dict set strap offset [microns $offset]
+    dict set pdn_straps M7 $strap
+    puts [format "floorplan: M7 straps at a pitch of %.3f um and an offset of %.3f um" [microns $pitch] [microns $offset]]
+}
 dict for {layer strap} $pdn_straps {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
@@ -276,6 +297,28 @@ if {[info exists block_master]} {
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $pdn_m7_cut_pitch
 }
 pdngen
+
+# Each partition's middle must have a VDD strap and a VSS strap within half a strap's width of it.
+if {[info exists m7_straps_per_partition]} {
+    foreach inst $blocks {
+        set middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+        foreach net_name {VDD VSS} {
+            set nearest ""
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+                        continue
+                    }
+                    set distance [expr {max(0, [$box xMin] - $middle, $middle - [$box xMax])}]
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set nearest $distance
+                    }
+                }
+            }
+            puts [format "floorplan: %s M7 strap %.3f um from the middle of %s" $net_name [microns $nearest] [$inst getName]]
+        }
+    }
+}
 
 # REPORTS
 set core_box [$block getCoreArea]

@@ -115,9 +115,13 @@ proc place_top_pins {side_pins} {
         set length [expr {$side eq "north" ? $die_width : $die_height}]
         set from $pin_corner_keepout
         set to [expr {$length - $pin_corner_keepout}]
-        # West pins stay above the partitions, whose ring and scan pins they feed from the north.
-        if {$side eq "west"} {
+        # West and east pins stay above the partitions, whose ring and scan pins they feed from the north. The
+        # east pins (chain ends of the eastern partitions) keep to a band of their own just above them.
+        if {$side in {west east}} {
             set from [expr {[microns [lindex [inst_box [lindex $ordered_blocks 0]] 3]] + $pin_corner_keepout}]
+        }
+        if {$side eq "east" && [info exists ::east_pin_span]} {
+            set to [expr {$from + $::east_pin_span}]
         }
         # Decision pins stay over the decision queue at the middle of the north edge.
         if {$side eq "north"} {

@@ -18,16 +18,18 @@ scan_stitch_chains $scan_chain_count $scan_chain_limit $scan_band_height $lockup
     $scan_port_clock [expr {[info exists scan_chain_port_ends] && $scan_chain_port_ends}]
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own where the level's settings ask for it. scan_en is held by case
-# analysis in func, which would leave it out of the port buffers and out of slew repair, so its case is lifted
-# while the buffers and the repair are made.
+# Every port that switches gets a buffer of its own where the level's settings ask for it: port_buffers 1 buffers
+# every port; "logic" buffers the ports whose nets reach the level's own cells, and leaves the ports that go only
+# into hardened partitions, whose pins meet the partitions' own port buffers. scan_en is held by case analysis in
+# func, which would leave it out of the port buffers and out of slew repair, so its case is lifted while the
+# buffers and the repair are made.
 unset_case_analysis [get_ports scan_en]
-if {[info exists port_buffers] && $port_buffers} {
-    buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-    # The buffers stay as placed, at the pins and at this size. Left free, repair had turned ring outputs into
-    # delay cells (263 ps of slew into 11.5 fF in the timing view) and removed the buffer behind ring_in_valid,
-    # whose pin then carried 13 fF of wire and loads 66 um into the partition.
-    # buffer_ports leaves out an input that only feeds clock gates' enables (ring_in_valid): it gets one here.
+if {[info exists port_buffers] && $port_buffers ne "0"} {
+    if {$port_buffers ne "logic"} {
+        buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+    }
+    # buffer_ports leaves out an input that only feeds clock gates' enables (ring_in_valid in the partition), and
+    # in "logic" mode no port is left to it: those ports get their buffer here, right after the port's driver.
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -36,24 +38,48 @@ if {[info exists port_buffers] && $port_buffers} {
     }
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}
+        if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] in {POWER GROUND CLOCK}
             || [$bterm getName] in $clock_ports} {
             continue
         }
-        set buffered 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_cell && [llength [$net getITerms]] == 1} {
-                set buffered 1
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $port_buffer_cell} {
+            continue
+        }
+        if {$port_buffers eq "logic" && [info exists block_master]} {
+            set only_partitions 1
+            foreach iterm $iterms {
+                if {[[[$iterm getInst] getMaster] getName] ne $block_master} {
+                    set only_partitions 0
+                }
+            }
+            if {$only_partitions} {
+                continue
             }
         }
-        if {!$buffered} {
-            set box [$bterm getBBox]
-            set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-            insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
-                -buffer_name input_[$bterm getName]
-            puts "place: buffer put behind [$bterm getName]"
+        set box [$bterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        # An input's buffer drives all that the port drove; an output's drives the port alone, since the net's
+        # driver may feed the level's own logic too (a chain's last flop feeds its scan_out and a decision output).
+        if {[$bterm getIoType] eq "INPUT"} {
+            set sta_net [get_nets -quiet [$net getName]]
+            if {[llength $sta_net] != 1} {
+                error "place: no single net [$net getName] for the buffer of port [$bterm getName]"
+            }
+            set target [list -net $sta_net]
+        } else {
+            set target [list -load_pins [get_ports [$bterm getName]]]
         }
+        insert_buffer -buffer_cell $port_buffer_cell {*}$target -location $location \
+            -buffer_name port_buffer_[regsub -all {[][]} [$bterm getName] _]
+        puts "place: buffer put at port [$bterm getName]"
     }
+    # The buffers stay as placed, at the pins and at this size. Left free, repair had turned the partition's ring
+    # outputs into delay cells (263 ps of slew into 11.5 fF in the timing view) and removed the buffer behind
+    # ring_in_valid, whose pin then carried 13 fF of wire and loads 66 um into the partition.
     set kept_buffers 0
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
