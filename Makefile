@@ -234,7 +234,7 @@ scan:
 # with the same command.
 OWN_CHECK_RUN = PNR_RUN="$(PNR_RUN)" $(PNR_RUN)
 
-.PHONY: hold-table clock-report cell-report flat-timing own-checks
+.PHONY: hold-table clock-report cell-report flat-timing port-buffers own-checks own-check-faults
 
 hold-table clock-report cell-report:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -245,6 +245,20 @@ flat-timing:
 	TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(BUILD)/dedup_port $(OWN_CHECK_RUN) scripts/flat_timing.tcl 2>&1 | \
 	    tee $(BUILD)/dedup_top/logs/flat_timing.log
 
+# The top's ports that go straight into a partition meet the partition's own port buffer, which sign-off cannot
+# see in the partition's abstract. One session reads the partition, the next the top.
+PORT_BUFFER_TABLE = $(BUILD)/dedup_top/reports/port_buffers_partition.txt
+port-buffers:
+	@mkdir -p $(BUILD)/dedup_top/logs $(BUILD)/dedup_top/reports
+	PHASE=partition TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(BUILD)/dedup_port \
+	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee $(BUILD)/dedup_top/logs/port_buffers.log
+	PHASE=top TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(BUILD)/dedup_port \
+	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee -a $(BUILD)/dedup_top/logs/port_buffers.log
+
+# Each own check once on limits that it must fail (tests/cases/own_checks).
+own-check-faults:
+	bash scripts/own_check_faults.sh
+
 own-checks:
 	status=0; \
 	for level in $(LEVELS); do \
@@ -253,6 +267,7 @@ own-checks:
 	    done; \
 	done; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) port-buffers || status=1; \
 	exit $$status
 
 clean:
