@@ -37,7 +37,13 @@ set_thread_count $threads
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# The top's decision output registers stay ungated: behind their clock gate the tree clocked them up to 40 ps
+# after the mean of the top's port registers at SS, where sign-off allows 5% of the period (33.9 ps).
+if {$level eq "dedup_top"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -except {u_decision.dec_*}
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 # Port delays count from the mean clock arrival at the registers once the tree is built, so the estimate adds no
 # tree delay at the ports.
