@@ -37,8 +37,9 @@ set_thread_count $threads
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# The top's decision output registers stay ungated: behind their clock gate the tree clocked them up to 40 ps
-# after the mean of the top's port registers at SS, where sign-off allows 5% of the period (33.9 ps).
+# The top's decision output registers stay ungated. Behind their clock gate the tree clocked them up to 40 ps
+# after the mean of the top's port registers at SS, where sign-off allows 5% of the period (33.9 ps); ungated they
+# still came 46.5 ps after it on the next layout, so the gate was not the cause (listed in signoff/pending).
 if {$level eq "dedup_top"} {
     set_clock_gating -cells ICGx1_ASAP7_75t_R -except {u_decision.dec_*}
 } else {
