@@ -197,7 +197,8 @@ Found later
 ===========
 
 These faults were found after the two reviews. L1 was found in the review
-of the lookup unit and L3 by the lookup model.
+of the lookup unit and L3 by the lookup model; L4 to L9 by sign-off runs and
+the own checks on the layouts.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,43 @@ of the lookup unit and L3 by the lookup model.
      - None in the design. It is a limit of the sign-off helper, and the
        flow does not buffer these 4,400 inputs.
      - our flat timing script, against the flat mean arrival
+   * - L5
+     - Repair inside the partition turned its ring output buffers into
+       delay cells and removed the buffer behind ``ring_in_valid``, so six
+       ring inputs of the top broke the slew limit (362 ps against 302 ps).
+     - minor
+     - Fixed in the layout. Every switching pin of the partition keeps a
+       BUFx4 at the pin, out of repair's reach.
+     - sign-off's electrical check at the top; ``make port-buffers``
+   * - L6
+     - The static drop at each partition depended on how far the nearest
+       top M7 strap passed the partition's middle, where its current enters
+       its M6 supply pins: 1.8% at u_port3 against 1.5%.
+     - minor
+     - Fixed in the layout. The top's M7 pitch is a twelfth of the
+       partitions' pitch, with a strap pair astride each middle.
+     - sign-off's IR check; the floorplan stage checks the straps' places
+   * - L7
+     - The top's stages after the floorplan did not rerun when the
+       partition's timing views changed, so a top could be placed against
+       old views.
+     - minor
+     - Fixed in the Makefile: every stage of the top holds the views'
+       content in its stamp.
+     - none beyond the stamps themselves
+   * - L8
+     - The top's core_clk registers spread over 82.4 ps against the 60 ps
+       target. The tree builder leaves registers behind clock gates up to
+       about 75 ps late.
+     - minor
+     - Open. Tighter bounds and stronger tree buffers did not bring it
+       under 60 ps.
+     - ``make clock-report LEVEL=dedup_top`` (listed in ``signoff/pending``)
+   * - L9
+     - The top's decision output registers are clocked up to 46.5 ps after
+       the mean of its port registers at SS, against 33.9 ps (5% of the
+       period).
+     - minor
+     - Open. Leaving them ungated did not help (39.8 ps with the gate);
+       the decision band needs an earlier branch of the tree.
+     - sign-off's clocks check (listed in ``signoff/pending``)

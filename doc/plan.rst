@@ -813,13 +813,13 @@ Synthesis at the slow corner gives these sizes:
      - 2
    * - ``dedup_top`` without the partitions
      - 33,000
-     - 32,114
+     - 32,208
      - 9,854
-     - 1,403
+     - 1,389
      - 32
    * - Whole block (4 partitions and the top)
      - 295,000
-     - 139,390
+     - 139,484
      -
      -
      - 40
@@ -833,10 +833,44 @@ estimate assumed. The top is close to its estimate.
 size nearest to the estimate, and it is the only value that keeps the ports
 at 800GbE.
 
+RTL freeze
+==========
+
+RTL freeze is declared with the commit that adds this section. The RTL
+(``rtl/``) is that of commit ``013cb6c``, unchanged since: the layouts of
+run r09 (commit ``510aeac``) meet setup and hold after routing at both
+levels (partition +81.1 ps setup and +11.9 ps hold in sign-off, top +24.9 ps
+and +12.2 ps in the flow's routed report), the partition signs off, and no
+report, review or failing test calls for an RTL change. The one miss that
+the top's sign-off found beyond its listed items, the decision outputs'
+clock arrival, is one of the clock tree (see Scan), not of the RTL. The merge's 42-bit compare, which came within
+44 to 49 ps of the period in some earlier placements, is left as it is. From
+here an RTL change needs a reason from a report, a review or a failing test.
+
+The frozen floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization
+   * - ``dedup_port``
+     - 100.872 x 81.540
+     - 96.552 x 77.220
+     - 65.7% of cells and macros at the start, 75.3% placed and routed
+   * - ``dedup_top``
+     - 442.368 x 285.120
+     - 438.048 x 280.800
+     - 38.5% of cells, macros and partitions at the start, 41.4% placed
+       and routed
+
 Floorplan
 =========
 
-The figures in this section are from the first layout runs.
+The outlines in this section are those of the frozen floorplan (see RTL
+freeze below).
 
 Partition floorplan
 -------------------
@@ -904,9 +938,20 @@ other across a 27 um logic channel. Macros and partitions have a halo of
 of 8.86 um, and with the margins the die is 442.4 um x 285.1 um (core
 438.0 um x 280.8 um).
 
-``core_clk``, the ring and the scan ports enter on the west edge. Routing
+``core_clk``, the ring, the top's scan ports and the chain ends of u_port0
+and u_port1 enter on the west edge; the chain ends of u_port2 and u_port3
+leave on the east edge, just above u_port3, since from there the west edge
+is 400 um away and a fifth of the core period did not cover it. Routing
 uses M1 to M7, with M7 over the partitions, and straps on M7 reach the
 partitions' M6 supply pins.
+
+A partition draws its current along each of its M6 supply pins from the
+pin's middle (so the sign-off IR analysis models a hardened block), and the
+drop at a partition followed how far the nearest M7 strap passed its middle:
+0.5% at u_port0 and 1.8% at u_port3 with straps at a 10.8 um pitch. The top's
+M7 straps therefore stand at a twelfth of the partitions' pitch (9.144 um for
+109.728 um), placed so that a VDD and a VSS strap stand astride the middle
+of every partition; the floorplan stage checks it.
 
 Each macro ``fakeregfile_128x64`` is 8.36 um x 33.6 um, with its 210 signal
 pins on the west edge on M4. Its Liberty view is typical only (setup and
@@ -967,6 +1012,15 @@ flops and their read pins on ``core_clk`` flops, and each clock pin takes
 its lead from its own tree. The same trees serve in ``shift``, so the lead
 holds there too.
 
+As built, the tree builder puts the macros' clock pins on branches of
+their own that arrive after their flops rather than before, and hold repair
+covers the inputs instead (see the records in ``runs/``). Flat timing across
+the hierarchy read the partition's macro write inputs up to 24 ps worse than
+the partition alone, so the partition's layout repairs hold at its macros'
+clock pins with 25 ps more uncertainty (``constraints/dedup_port.flow.tcl``,
+which sign-off never reads), and its routed hold repair keeps 15 ps
+everywhere else.
+
 The lead costs setup only on the flop-to-macro paths, which are a single
 short wire, and it helps the read paths from 218 ps clock to output. Without
 it, each of the 2,560 inputs at the top would need a hold cell, and at about
@@ -992,7 +1046,8 @@ between its pins and the partition's.
    * - ``in_*`` inputs (port clock)
      - 450 ps
      - 480 ps
-     - the top's port buffer and a few um of wire, 30 ps
+     - a few um of the top's wire into the partition's own port buffer,
+       with 30 ps to spare
    * - ``in_ready`` output
      - 500 ps
      - 530 ps
@@ -1022,7 +1077,9 @@ between its pins and the partition's.
    * - scan ports, and every port in ``shift``
      - 20% of the period
      - 20% of the period + 200 ps
-     - the top's wire from its west edge to the farthest partition
+     - the top's wire from the nearer of the west and east edges to the
+       farthest partition (u_port0 and u_port1 chains end west, u_port2 and
+       u_port3 east)
 
 In ``func`` the constraints hold ``scan_en`` at 0 by case analysis, because
 it only toggles in ``shift``, which times it. The scan ports of the
@@ -1042,7 +1099,11 @@ Scan
 ====
 
 All flops are SDFH scan flops. Synthesis infers ICGx1 clock gates from the
-register enables, and their SE pins are tied to ``scan_en``. A DLLx1
+register enables, and their SE pins are tied to ``scan_en``. The top's
+decision output registers (``dec_*``) stay ungated. Behind their gate the
+tree clocked them up to 40 ps after the mean of the top's port registers,
+where sign-off allows 5% of the period; ungated they came 46.5 ps after it,
+so their place in the tree is the cause, and that miss is still open. A DLLx1
 lockup latch is placed at each change of domain in a chain, because the
 insertion of the port and core trees differs by up to 270 ps (650 - 380).
 Chains are stitched by location after global placement, each of at most
@@ -1084,6 +1145,16 @@ chain shifts in 10 us. The first layout runs stitched these chains:
      - 10
      - 967 flops
      - 20
+
+Capture is timed in ``func``, where the crossings between the port and core
+clocks have no hold relation. Flat timing in ``shift`` finds that once the
+top's ``core_clk`` tree is joined to a partition's trees, the core clock
+reaches the handshake held words of the descriptor queue about 100 ps after
+the port clock (hold -110 ps at their D pins, which ``scan_en`` deselects
+during shift). A capture that pulses a port clock and ``core_clk`` together
+must therefore leave those held words out, or pulse the two domains in
+separate capture cycles. This is a rule for the test program, which this
+project does not write.
 
 Power
 =====
@@ -1143,7 +1214,7 @@ Targets
      - at least 40 ns, every reset
    * - Size (estimate)
      - 65,000 cells per partition, 33,000 in the top (synthesized 26,819
-       and 32,114)
+       and 32,208)
 
 Verification
 ============

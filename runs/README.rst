@@ -98,3 +98,21 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - n/a
      - 0
      - n/a
+   * - `r09 <r09_ports_grid_freeze.rst>`__
+     - dedup_port
+     - sign-off, SIGNOFF PASS
+     - +57.7
+     - 0
+     - +4.5 (at a macro pin with 25 ps more uncertainty)
+     - 153 tracks, routed clean
+     - 0
+     - 5,026
+   * - `r09 <r09_ports_grid_freeze.rst>`__
+     - dedup_top
+     - sign-off, whole run
+     - +24.9
+     - 0
+     - +12.2 (20 ps more uncertainty at the link stages)
+     - 114 tracks, routed clean
+     - 0
+     - 8,484
