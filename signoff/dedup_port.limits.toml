@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 130000
+cells = 54000
 
 [limits]
 ir_drop_pct = 1.5
@@ -51,3 +51,7 @@ uncertainty_ns = [0.010, 0.120]
 [[goal]]
 figure = "bench_port_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 8226

@@ -101,3 +101,7 @@ min = 1000
 [[goal]]
 figure = "bench_port_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 126130
