@@ -12,7 +12,7 @@ PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # The top's tree is built to 40 ps, of which the builder keeps a reserve for routing (CTS-0911): a top built to
 # 60 ps read 60.1 ps at its registers after routing. Registers behind clock gates still come up to about 74 ps
 # after the gates' ungated neighbours (CTS-0927), so the top's core_clk registers read 65.5 ps at 40 ps too.
-CTS_OPTIONS = -max_skew $(if $(filter dedup_top,$(LEVEL)),40,60)
+CTS_OPTIONS = -max_skew $(if $(filter dedup_top,$(LEVEL)),25,60)
 export CTS_OPTIONS
 
 # EQUIVALENCE
