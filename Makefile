@@ -182,8 +182,11 @@ bench: $(BENCH_DIR)/dedup_tb
 	exit $$status
 
 # Four-state run from reset: no control output of the top may stay unknown.
+# The simulator ends with success either way, so the verdict is read from the log.
 xcheck:
-	$(XCHECK_RUN) $(RTL) tests/models/fakeregfile_128x64.sv tests/xcheck/dedup_xcheck_tb.sv
+	@mkdir -p $(BUILD)/xcheck
+	$(XCHECK_RUN) $(RTL) tests/models/fakeregfile_128x64.sv tests/xcheck/dedup_xcheck_tb.sv 2>&1 | tee $(BUILD)/xcheck/run.log
+	grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
 
 # FLOW CHECK
 # The last stage reached is held to its constraints, placement, supplies, routing and slack, and the rows of
@@ -213,6 +216,7 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan LEVEL=dedup_port || status=1; \
 	$(MAKE) scan LEVEL=dedup_top || status=1; \
+	$(MAKE) xcheck || status=1; \
 	exit $$status
 
 # SCAN SHIFT
