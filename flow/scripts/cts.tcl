@@ -22,9 +22,160 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# LOCAL CLOCK DRIVERS
+# At a level that sets cts_leaf_clocks, every register of those clocks takes its clock from a cell placed with it:
+# its clock gate, or a leaf buffer for a small cluster of ungated registers. The tree is then built down to these
+# drivers, so gated and ungated registers sit at the same depth. The tree builder otherwise treats a gate's clock
+# pin as a register and leaves the gate's registers a gate delay behind their ungated neighbours.
+proc clock_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+
+proc centre_of {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Registers cut into clusters of at most size registers and span microns: rows of one span, cut along x.
+proc register_clusters {iterms size span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set step [expr {round($span * $dbu)}]
+    set rows {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend rows [expr {$y / $step}] [list $x $iterm]
+    }
+    set clusters {}
+    foreach row [lsort -integer [dict keys $rows]] {
+        set cluster {}
+        set first_x ""
+        foreach entry [lsort -integer -index 0 [dict get $rows $row]] {
+            lassign $entry x iterm
+            if {$first_x ne "" && ($x - $first_x > $step || [llength $cluster] >= $size)} {
+                lappend clusters $cluster
+                set cluster {}
+                set first_x ""
+            }
+            if {$first_x eq ""} {
+                set first_x $x
+            }
+            lappend cluster $iterm
+        }
+        lappend clusters $cluster
+    }
+    return $clusters
+}
+
+# Registers at the top's ports: data pins reached from an input through buffers and inverters alone, and
+# outputs that reach a port the same way.
+proc port_register_names {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set pending [list $net]
+        set seen {}
+        while {[llength $pending] > 0} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {($input && ![$iterm isInputSignal]) || (!$input && ![$iterm isOutputSignal])} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(SDFH|DFF|DLL)} $master]} {
+                    if {!$input || [[$iterm getMTerm] getName] in {D SI}} {
+                        dict set names [$inst getName] 1
+                    }
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+                    if {$next ne "NULL"} {
+                        lappend pending $next
+                    }
+                }
+            }
+        }
+    }
+    return $names
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_clocks [expr {[info exists cts_leaf_clocks] ? $cts_leaf_clocks : {}}]
+set port_leaves {}
+foreach clock_port $leaf_clocks {
+    set clock_net [[$block findBTerm $clock_port] getNet]
+
+    # Port registers get clusters of their own, so that their branch can be trimmed to the mean arrival below.
+    set port_names [port_register_names]
+    set port_registers {}
+    set other_registers {}
+    foreach iterm [clock_registers $clock_net] {
+        if {[dict exists $port_names [[$iterm getInst] getName]]} {
+            lappend port_registers $iterm
+        } else {
+            lappend other_registers $iterm
+        }
+    }
+    set leaf_count 0
+    foreach {kind registers} [list port $port_registers other $other_registers] {
+        foreach cluster [register_clusters $registers $cts_leaf_size $cts_leaf_span] {
+            if {[llength $cluster] == 0} {
+                continue
+            }
+            lassign [centre_of $cluster] x y
+            set buffer [insert_buffer -buffer_cell $cts_leaf_buffer \
+                -load_pins [lmap iterm $cluster {sta::db_to_sta_pin $iterm}] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name ${clock_port}_${kind}_leaf -net_name ${clock_port}_${kind}_leaf]
+            set leaf [$block findInst [get_full_name $buffer]]
+            [[$leaf findITerm Y] getNet] setSigType CLOCK
+            if {$kind eq "port"} {
+                lappend port_leaves $leaf
+            }
+            incr leaf_count
+        }
+    }
+    puts "cts: $clock_port [llength $other_registers] ungated registers and [llength $port_registers] port registers\
+        on $leaf_count leaf buffers of $cts_leaf_buffer"
+}
+if {[llength $leaf_clocks] > 0} {
+    detailed_placement
+}
+
 # CLOCK TREE
-# Options of the place-and-route tool's own, such as its bound on skew, come from the make include.
+# Options of the place-and-route tool's own, such as its bound on skew, come from the make include. With local
+# drivers the tree is built on the clock ports' nets alone, above the drivers.
 set tool_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+set tree_nets {}
+if {[llength $leaf_clocks] > 0} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend tree_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+        }
+    }
+    set tool_options [concat $tool_options [list -clk_nets $tree_nets]]
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$tool_options
 stage_time "cts: tree" $start
 
@@ -116,11 +267,193 @@ dict for {key pins} $branches {
     incr buffer_count
     puts "cts: [$macro getName] [llength $pins] clock pins on $cts_macro_buffer from [$parent_net getName]"
 }
+
+# FAR GATED REGISTERS
+# Placement leaves some gates far from part of their registers. Such a part gets a copy of its gate at its centre,
+# clocked from the tree net of the nearest other gate, so that it sits at the same depth as its neighbours.
+# Moving or copying gates before the tree was tried and made the tree builder's balance worse.
+proc local_drivers {root_net} {
+    set drivers {}
+    set pending [list $root_net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend drivers $inst
+            } elseif {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {[llength [clock_registers $output]] > 0} {
+                    lappend drivers $inst
+                } else {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+proc nearest_gate_net {drivers x y} {
+    set best ""
+    set best_distance 0
+    foreach driver $drivers {
+        if {![string match ICG* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    return [[$best findITerm CLK] getNet]
+}
+
+foreach clock_port $leaf_clocks {
+    set drivers [local_drivers [[$block findBTerm $clock_port] getNet]]
+    set reach [expr {round($cts_gate_reach * $dbu)}]
+    set copies 0
+    set far_gates 0
+    foreach gate $drivers {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set registers [clock_registers $gated_net]
+        lassign [$gate getLocation] gate_x gate_y
+        set farthest 0
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+        }
+        if {$farthest <= $reach} {
+            continue
+        }
+        # The part nearest the gate stays on it, and the gate moves to that part's centre and the tree net there.
+        set parts {}
+        foreach cluster [register_clusters $registers [llength $registers] $cts_gate_reach] {
+            lassign [centre_of $cluster] x y
+            lappend parts [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $cluster]
+        }
+        set parts [lsort -integer -index 0 $parts]
+        foreach part [lrange $parts 1 end] {
+            lassign $part distance x y cluster
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$copies"]
+            $copy_net setSigType CLOCK
+            foreach pin {ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm CLK] connect [nearest_gate_net $drivers $x $y]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm $cluster {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        lassign [lindex $parts 0] distance x y
+        set clock_input [$gate findITerm CLK]
+        set gate_net [nearest_gate_net [lsearch -all -inline -not -exact $drivers $gate] $x $y]
+        $clock_input disconnect
+        $clock_input connect $gate_net
+        $gate setLocation $x $y
+        incr far_gates
+    }
+    puts "cts: $clock_port $far_gates clock gates with registers beyond $cts_gate_reach um, $copies copies"
+}
 global_connect
 
-# REPAIR
+# PORT BRANCHES
+# Sign-off holds every port register within 5% of the period of the mean arrival at the registers. The registers
+# of a port leaf that comes later than cts_port_register_limit are clocked from the leaf's own input instead, and
+# go back if that leaves them farther from the mean.
 set ::clock_tree_built 1
 read_constraints
+proc late_arrival {iterm} {
+    set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    return [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : ""}]
+}
+
+proc leaf_offset {leaf mean} {
+    set arrivals {}
+    foreach iterm [clock_registers [[$leaf findITerm Y] getNet]] {
+        lappend arrivals [late_arrival $iterm]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
+}
+
+proc mean_register_arrival {clock_port} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set arrival [late_arrival $iterm]
+        if {$arrival ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend arrivals $arrival
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+foreach clock_port $leaf_clocks {
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set bypassed {}
+    foreach leaf $port_leaves {
+        set offset [leaf_offset $leaf $mean]
+        if {$offset <= $cts_port_register_limit} {
+            continue
+        }
+        set registers [clock_registers [[$leaf findITerm Y] getNet]]
+        lappend bypassed [list $leaf $registers $offset]
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect [[$leaf findITerm A] getNet]
+        }
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set kept 0
+    foreach entry $bypassed {
+        lassign $entry leaf registers old_offset
+        set arrivals [lmap iterm $registers {late_arrival $iterm}]
+        set offset [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
+        if {abs($offset) > abs($old_offset)} {
+            foreach iterm $registers {
+                $iterm disconnect
+                $iterm connect [[$leaf findITerm Y] getNet]
+            }
+        } else {
+            set output [[$leaf findITerm Y] getNet]
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $output
+            set port_leaves [lsearch -all -inline -not -exact $port_leaves $leaf]
+            incr kept
+        }
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set worst 0
+    foreach leaf $port_leaves {
+        set worst [expr {max($worst, abs([leaf_offset $leaf $mean]))}]
+    }
+    puts [format "cts: %s port leaves: %d of %d late ones bypassed, worst leaf %.1f ps from the mean of %.1f ps" \
+        $clock_port $kept [llength $bypassed] $worst $mean]
+}
+if {[llength $leaf_clocks] > 0} {
+    detailed_placement
+}
+
+# REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
