@@ -1277,6 +1277,56 @@ of every crossing.
 A separate four-state run (``make xcheck``) starts from X and checks that no
 control output of the top is unknown after reset.
 
+Every run also checks each partition at its own watermark ports. While
+``wmark_valid`` is high, ``wmark_time`` must be a time that the port's
+``in_timestamp`` has carried since the port's last reset ended: no older
+than its time of day at the release and no newer than its time of day now.
+It must also never move backwards. The top ignores a partition's watermark
+while its ``port_present`` is low, so only this check sees a partition that
+raises ``wmark_valid`` before the first handshake word has arrived after a
+reset, with the cleared word's time 0.
+
+Mutants the bench cannot catch
+------------------------------
+
+The sign-off command's mutant check on the whole top left five survivors,
+four changes in all. The reset value of ``word_seen_q``
+(``dedup_port_core_side.sv:82``) now fails every run at start-up through the
+watermark check above. Each of the other three was applied by hand in the
+instance named, in a scratch copy of the RTL, and passes all twelve runs.
+Read against the RTL, none of them changes anything at the ports that the
+specification forbids, so no run can catch them:
+
+* ``dedup_lookup_bank.sv:85``: ``write_row_q[4]`` stuck at 0 on the hold
+  path (Yosys's ``$mux``, pin A) in bank 3. Bit 4 of the row register is
+  cleared only in cycles without a clear, update or ager write. In those
+  cycles ``write_ways_q`` is loaded with zero, so the row is not used at the
+  next edge, and every macro write uses a row loaded at the edge before it.
+  The change reaches only the table macros' write address while their write
+  enables are low. Read as the ager's write row stuck at 0 (pin B), the
+  mutant writes the wrong row, and the ring run and the aging case catch it.
+* ``dedup_port_descriptor_writer.sv:94``: ``desc_signature_q[30]`` inverted
+  on the hold path. The bit toggles only in cycles without
+  ``signature_valid``. The queue's write enable is ``desc_valid_q``, which is
+  high only in the cycle after a load, so no toggled bit is ever written.
+  The change reaches only the queue macro's write data while its write
+  enable is low.
+* ``dedup_bundle_sync.sv:93``: ``word_arrived`` inverted as the condition for
+  ``destination_data`` (``u_port0`` and ``u_port3``). The destination
+  register then copies the held word in every cycle except the one in which
+  a word arrives. It takes each new word one or two core cycles before the
+  request has passed the two synchroniser flops, and it already holds that
+  word when it arrives. In a zero-delay simulation the held word changes
+  only at port edges and agrees with the rows written when it was loaded.
+  The core side therefore sends the same descriptors and watermarks in the
+  same order, only up to two core cycles sooner. Around a port reset, one
+  more packet may then get through before the reset instead of being lost,
+  and the interface allows both. The specification sets no lower bound on
+  this latency. What the mutant breaks is the crossing itself: in silicon
+  the 56-bit word would be sampled while it changes, mixing bits of two
+  words. Only a structural check of the crossing or gate-level timing can
+  show that, not a bench at the ports.
+
 Models
 ======
 
