@@ -234,7 +234,7 @@ scan:
 # with the same command.
 OWN_CHECK_RUN = PNR_RUN="$(PNR_RUN)" $(PNR_RUN)
 
-.PHONY: hold-table clock-report cell-report flat-timing port-buffers own-checks own-check-faults
+.PHONY: hold-table clock-report cell-report flat-timing port-buffers own-checks own-check-faults handoff-table
 
 hold-table clock-report cell-report:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -254,6 +254,22 @@ port-buffers:
 	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee $(BUILD)/dedup_top/logs/port_buffers.log
 	PHASE=top TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(BUILD)/dedup_port \
 	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee -a $(BUILD)/dedup_top/logs/port_buffers.log
+
+# HAND-OFF
+# The hand-off targets read the final layouts as they stand and never start a layout stage, because a hand-off of
+# a finished run must not rebuild it when a stamp differs. LAYOUT_RUN and LAYOUT_COMMIT name the run that made the
+# layouts in build/.
+LAYOUT_RUN ?= r09
+LAYOUT_COMMIT ?= 510aeac
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_TABLE ?= doc/hold_handoff.rst
+HANDOFF_COMMIT = $(shell git describe --always --dirty --abbrev=7)
+
+handoff-table:
+	@mkdir -p $(HANDOFF_DIR)/table
+	BUILD=$(BUILD) TABLE=$(HANDOFF_TABLE) LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
+	    HEAD_COMMIT=$(HANDOFF_COMMIT) $(OWN_CHECK_RUN) scripts/handoff_table.tcl 2>&1 | \
+	    tee $(HANDOFF_DIR)/table/handoff_table.log
 
 # Each own check once on limits that it must fail (tests/cases/own_checks).
 own-check-faults:

@@ -33,6 +33,8 @@ expect_fail clock_skew CLOCK_REPORT make clock-report LEVEL=dedup_port LIMITS=$c
 expect_fail cell_limits CELL_REPORT make cell-report LEVEL=dedup_top LIMITS=$cases/cell_limits_unmet.toml
 expect_fail port_buffer_distance PORT_BUFFERS make port-buffers LIMITS=$cases/port_buffer_distance_unmet.toml
 expect_fail flat_skew FLAT_TIMING make flat-timing LIMITS=$cases/flat_skew_unmet.toml
+expect_fail handoff_budget HANDOFF_TABLE make handoff-table HANDOFF_LEVELS=dedup_port \
+    HANDOFF_TABLE=$log_dir/hold_handoff.rst LIMITS=$cases/handoff_budget_unmet.toml
 
 if [ "$bad" -eq 0 ]; then
     echo "OWN_CHECK_FAULTS PASS"
