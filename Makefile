@@ -234,7 +234,7 @@ scan:
 # with the same command.
 OWN_CHECK_RUN = PNR_RUN="$(PNR_RUN)" $(PNR_RUN)
 
-.PHONY: hold-table clock-report cell-report flat-timing port-buffers own-checks own-check-faults handoff-table
+.PHONY: hold-table clock-report cell-report flat-timing port-buffers own-checks own-check-faults handoff-table handoff
 
 hold-table clock-report cell-report:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -263,6 +263,7 @@ LAYOUT_RUN ?= r09
 LAYOUT_COMMIT ?= 510aeac
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_TABLE ?= doc/hold_handoff.rst
+HANDOFF_MODES = func shift
 HANDOFF_COMMIT = $(shell git describe --always --dirty --abbrev=7)
 
 handoff-table:
@@ -270,6 +271,36 @@ handoff-table:
 	BUILD=$(BUILD) TABLE=$(HANDOFF_TABLE) LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
 	    HEAD_COMMIT=$(HANDOFF_COMMIT) $(OWN_CHECK_RUN) scripts/handoff_table.tcl 2>&1 | \
 	    tee $(HANDOFF_DIR)/table/handoff_table.log
+
+# The flow's own view script writes each corner's timing view and the abstract. It runs in a staging folder that
+# links the final database and parasitics, because it writes into the folder it reads from, and the partition's
+# views folder in build/ is an input of every stage of the top.
+handoff: $(LEVELS:%=handoff-%)
+
+handoff-%:
+	@for file in 6_final.odb 6_final.spef 6_final.v 6_final.gds; do \
+	    test -s $(BUILD)/$*/$$file || { echo "missing $(BUILD)/$*/$$file"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)/stage/$* $(HANDOFF_DIR)/$*
+	mkdir -p $(HANDOFF_DIR)/stage/$* $(HANDOFF_DIR)/$*
+	ln -s $(abspath $(BUILD)/$*/6_final.odb) $(abspath $(BUILD)/$*/6_final.spef) $(HANDOFF_DIR)/stage/$*/
+	for corner in $(VIEW_CORNERS); do \
+	    LEVEL=$* BUILD_DIR=$(HANDOFF_DIR)/stage/$* CORNER=$$corner $(PNR_RUN) flow/scripts/views.tcl \
+	        > $(HANDOFF_DIR)/stage/$*/views_$$corner.log 2>&1 || { echo "views $$corner failed, see $(HANDOFF_DIR)/stage/$*/views_$$corner.log"; exit 1; }; \
+	    cp $(HANDOFF_DIR)/stage/$*/views/$*_$$corner.lib $(HANDOFF_DIR)/$*/; \
+	done
+	cp $(HANDOFF_DIR)/stage/$*/views/$*.lef $(HANDOFF_DIR)/$*/
+	for mode in $(HANDOFF_MODES); do \
+	    LEVEL=$* MODE=$$mode BUILD=$(BUILD) OUTPUT=$(HANDOFF_DIR)/$*/$*.$$mode.sdc $(PNR_RUN) scripts/handoff_sdc.tcl \
+	        > $(HANDOFF_DIR)/stage/$*/sdc_$$mode.log 2>&1 || { echo "constraints $$mode failed, see $(HANDOFF_DIR)/stage/$*/sdc_$$mode.log"; exit 1; }; \
+	done
+	cp $(BUILD)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(BUILD)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(BUILD)/$*/6_final.spef $(HANDOFF_DIR)/$*/$*.spef
+	python3 scripts/handoff_check.py --level $* --folder $(HANDOFF_DIR)/$* --corners "$(VIEW_CORNERS)" \
+	    --modes "$(HANDOFF_MODES)" | tee $(HANDOFF_DIR)/stage/$*/check.log
+	cd $(HANDOFF_DIR)/$* && { echo "run $(LAYOUT_RUN), layouts of commit $(LAYOUT_COMMIT), views of commit $(HANDOFF_COMMIT)"; \
+	    sha256sum *; } > ../$*.manifest && mv ../$*.manifest manifest.txt
 
 # Each own check once on limits that it must fail (tests/cases/own_checks).
 own-check-faults:
