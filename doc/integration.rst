@@ -10,6 +10,47 @@ to match decisions to packets. Port names and register addresses are in the
 interface description, and budgets and floorplan figures in the
 specification.
 
+Outline and pins
+================
+
+Both levels are hard macros with their pins on M4 and M5 at the die edge.
+The outlines are those of the frozen floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Routing
+     - Supply pins
+   * - ``dedup_top``
+     - 442.368 x 285.120
+     - M1 to M7
+     - ``VDD``, ``VSS`` on M7
+   * - ``dedup_port``
+     - 100.872 x 81.540
+     - M1 to M6
+     - ``VDD``, ``VSS`` on M6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``dedup_top``
+     - Pins
+   * - South
+     - ``portN_clk``, ``portN_rst_n`` and the parser stream of port N,
+       straight below ``u_portN``
+   * - North
+     - the decision stream with ``dec_ready``, about the middle 160 um
+   * - West
+     - ``core_clk``, ``core_rst_n``, the ring, ``scan_en``, and
+       ``scan_in`` and ``scan_out`` bits [41:0]
+   * - East
+     - ``scan_in`` and ``scan_out`` bits [73:42] (the chains of ``u_port2``
+       and ``u_port3``), just above ``u_port3``
+
+The partition's own pin edges are given under Hardened partition below.
+
 Clocks
 ======
 
@@ -34,6 +75,49 @@ The six clocks are asynchronous to each other, and every crossing inside is
 synchronised. All clocks must run while any reset is asserted. In scan
 shift every clock pin, including the four port clocks, takes the tester's
 100 MHz clock.
+
+The trees were measured at SS on the final layouts of run r09 (commit
+``510aeac``), from the clock pin to the register clock pins. The targets are
+a skew of 60 ps per domain and level and an insertion of 380 ps for the
+port clocks and 650 ps for ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Insertion (ps)
+     - Skew (ps)
+   * - ``dedup_top``
+     - ``core_clk``
+     - 414.9
+     - **82.4, over the target**
+   * - ``dedup_top``
+     - ``ring_clk``
+     - 293.6
+     - 4.9
+   * - ``dedup_top``
+     - ``portN_clk``
+     - 62 to the partition's ``port_clk`` pin
+     - no registers of its own
+   * - ``dedup_port``
+     - ``port_clk``
+     - 167.0
+     - 21.5
+   * - ``dedup_port``
+     - ``core_clk``
+     - 119.7
+     - 12.6
+   * - ``dedup_port``
+     - ``ring_clk``
+     - 137.5
+     - 9.0
+
+The top's ``core_clk`` tree reaches each partition's clock pin early by that
+partition's own insertion. Across the hierarchy ``core_clk`` must stay within
+120 ps. Flat timing of run r09 gave 103.8 ps, but that session read the
+partition's parasitics into ``u_port0`` alone (see Open items), so this
+figure must be measured again.
 
 Resets
 ======
@@ -167,17 +251,36 @@ Scan
 
    * - Chains
      - ``scan_in`` and ``scan_out`` bits
+     - Edge
    * - top's own, 10
      - [9:0]
-   * - ``u_portN``, 16 each
+     - west
+   * - ``u_port0`` and ``u_port1``, 16 each
      - [10+16N+15:10+16N]
+     - west
+   * - ``u_port2`` and ``u_port3``, 16 each
+     - [10+16N+15:10+16N]
+     - east
 
 There are T = 74 chains of at most 1,000 flops each, so a load takes at
 most 1,000 shift cycles at 100 MHz. ``scan_en`` high selects shift in every
-flop and turns on every clock gate. Chains cross clock domains through
-lockup latches, so all clock pins must be pulsed together from the tester.
-Capture is timed in the functional mode. The scan ports of the top are on
-the west edge.
+flop and turns on every clock gate. Chains are stitched by location and
+cross clock domains through DLLx1 lockup latches, 33 in each partition and
+20 in the top's own chains (final databases of run r09). All clock pins must
+therefore be pulsed together from the tester in shift.
+
+Capture is timed in the functional mode, where the crossings between clock
+domains have no hold relation. The test program must follow one rule:
+
+* A capture that pulses both clocks of a crossing in the same cycle must
+  leave the crossing's held-word and synchroniser registers out of the
+  comparison, or pulse the two domains in separate capture cycles. These are
+  the handshake held words of each partition's descriptor queue
+  (``u_descriptor_queue.u_pointer_sync.destination_data``) and the top's ring
+  crossing into ``core_clk`` (``u_registers.u_crossing``). Timed with all
+  clocks together, their D pins miss hold by up to 78 ps flat and 30 ps in
+  the top alone (hold hand-off table). In shift ``scan_en`` deselects D, so
+  the shift itself is safe.
 
 Hardened partition
 ==================
@@ -218,10 +321,176 @@ counted from the mean clock arrival:
 
 The top's own budgets are 30 ps tighter at the stream ports, which covers
 its port buffer and wire. ``scan_en`` is held at 0 in the functional mode.
+At the pins of ``dedup_top`` the broker's side has these shares, counted
+from the mean clock arrival at the top's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of ``dedup_top``
+     - Outside the top
+   * - ``portN_in_*`` stream inputs
+     - 450 ps
+   * - ``portN_in_ready``
+     - 500 ps
+   * - ``dec_*`` outputs
+     - 370 ps
+   * - ``dec_ready``
+     - 300 ps
+   * - ring inputs and outputs
+     - 2.0 ns
+   * - scan ports, and every port in scan shift
+     - 20% of the period
+
 
 Power
 =====
 
-The supply is 0.7 V nominal. The static IR drop limit of 3% per rail is
-shared as 1.5% in each partition and 1.5% in the top. Each SRAM macro is
-taken at 2 mW, 8 mW for the four partitions and 64 mW for the table.
+The supply is 0.7 V nominal. Each level brings ``VDD`` and ``VSS`` out as
+supply pins on its top routing layer (M6 in the partition, M7 in the top),
+and the top's M7 straps reach the partitions' M6 pins, a VDD and a VSS strap
+astride the middle of every partition. The static IR drop limit of 3% per
+rail is shared as 1.5% in each partition and 1.5% in the top (10.5 mV each),
+because the drops add. Sign-off in run r09 measured 0.75% in the partition
+and 0.83% on VDD and 0.89% on VSS in the top. These figures are estimates,
+since each SRAM macro is taken at 2 mW from its typical-only view, 8 mW for
+the four partitions and 64 mW for the table.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/`` from the final layouts in ``build/``, with a
+``manifest.txt`` that names the run and commits and holds the sum of every
+file. It never starts a layout stage. The views of ``dedup_top`` are those
+that the broker places eight times. Those of ``dedup_port`` are the ones
+that the top's layout and sign-off read, byte for byte the same as the
+flow's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 22 22
+
+   * - View
+     - File
+     - Made by
+     - Checked against
+     - Leaves out
+   * - Layout
+     - ``LEVEL.gds``
+     - the final stage, which merges the cells' layouts into the routed
+       DEF (the top's includes the partition's layout)
+     - sign-off's DRC and LVS in run r09, at both levels. The kit has no
+       LVS deck, so LVS traces metal and vias to the cells' pins and
+       extracts no device
+     - the SRAM macros, which have no layout and stay empty cells
+   * - Abstract
+     - ``LEVEL.lef``
+     - the flow's view script, with occupied layers bloated into
+       obstructions
+     - the signal pins of every other view
+     - the inside of the block
+   * - Timing, one per corner
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the flow's view script, one session per corner, from the final
+       database and its parasitics, with the functional constraints read
+       without a driving cell on the ports
+     - the signal pins of every other view. The partition's views are the
+       ones that the top was laid out and signed off with. The top's have
+       not been compared with its own timing.
+     - path exceptions given with ``-through`` or ``-to``, which the model
+       cannot hold, so it may be too tight. Timing at the macros rests on
+       the SRAM's typical-only view and is an estimate
+   * - Netlist
+     - ``LEVEL.v``
+     - the final stage
+     - sign-off's equivalence check (with ``scan_en`` at 0), LVS and gate
+       simulation in run r09, and the signal pins of every other view
+     - the supply connections (``6_final.pwr.v`` in ``build/`` has them)
+   * - Parasitics
+     - ``LEVEL.spef``
+     - the final stage's extraction of the routed database
+     - the abstract's pins, and the hold hand-off table, which finds every
+       driver annotated but the full adders' CON outputs that drive nothing
+       (5,945 per partition)
+     - corner variation, see below
+   * - Constraints, one per mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the mode's constraints read on the final database with all three
+       corners and written out whole
+     - every port named is a pin of the abstract
+     - the layout's own settings (``constraints/LEVEL.flow.tcl``)
+
+The kit's extraction rules hold a single process corner, so the final stage
+extracts once and one file serves every corner: ``LEVEL.spef`` is the SPEF
+of SS, of TT and of FF alike. The timing differences between the corners
+come from the cell libraries alone.
+
+The constraints take each port budget from the register nearest the mean
+clock arrival, and the written file names that register's clock pin as the
+reference (``-reference_pin``). They therefore apply to the netlist with its
+parasitics, not to the abstract. Unlike the timing views they keep the
+driving cell (BUFx4) on the inputs.
+
+Hold
+====
+
+The hold hand-off table (Hold hand-off, generated by ``make
+handoff-table``) gives for each level alone and for the flat
+hierarchy, in each mode and corner, the hold buffers against the 7% budget
+and the worst hold slack with its endpoint. It also says how a hold buffer
+is counted. In run r09 both levels meet hold and the budget in the
+functional mode at every corner, and the partition also in shift. The
+misses are those of the capture rule under Scan.
+
+What sign-off cannot see
+========================
+
+The sign-off command reads each placed partition as its abstract and timing
+view, so two items of the top stay open as limits of the command. An own
+check stands in for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Why sign-off misses it
+     - Own check
+   * - Hold at the partitions' 4,400 stream inputs
+     - The helper for the mean clock arrival leaves the partitions'
+       registers out, so the top's stream budgets count from the ideal edge
+       while each partition's view counts its own clock insertion. The top
+       alone reads about -145 ps there at SS.
+     - ``make flat-timing``, and the flat rows of the hold hand-off table,
+       which time both netlists and every copy's parasitics from the flat
+       mean arrival
+   * - Port buffers at the 4,408 stream ports
+     - A partition is a timing cell to the check, so a top port that goes
+       straight into a partition pin counts as meeting logic, although that
+       pin meets the partition's own port buffer
+     - ``make port-buffers``, which reads both databases: every switching
+       port of the top meets a buffer, the partition's within 30 um of its
+       pin (run r09)
+
+Open items
+==========
+
+* The decision output registers are clocked up to 46.5 ps after the mean of
+  the top's port registers at SS, against 33.9 ps (sign-off, run r09). The
+  next layout should give the decision band an earlier branch of the tree.
+* The top's ``core_clk`` skew is 82.4 ps at SS against 60 ps. The tree
+  builder leaves registers behind clock gates late.
+* Shift-mode hold at the crossings' held words and synchronisers is missed
+  flat at the partitions' descriptor queues and in the top alone at its ring
+  crossing. The capture rule under Scan covers both, but no test program
+  carries it yet, and the top's ring crossing is not yet in the pending
+  list.
+* ``make flat-timing`` reads the partition's parasitics into ``u_port0``
+  alone, since linking names the other copies' modules
+  ``dedup_port_u_port1`` to ``dedup_port_u_port3``. Its figures for the
+  other three copies (hold, and the 103.8 ps of ``core_clk`` skew across the
+  hierarchy) lack their wires. The hold hand-off table finds the copies by
+  either name and checks that each is annotated.
+* Every figure that rests on the SRAM's typical-only view (timing at the
+  macros, power and IR drop) is an estimate.
