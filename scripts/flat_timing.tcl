@@ -40,14 +40,32 @@ if {[info exists ::env(LIMITS)]} {
 }
 
 set modes {func shift}
-set corners {ss ff}
-set corner_tag {ss SS ff FF}
+set corners {ss tt ff}
+set corner_tag {ss SS tt TT ff FF}
+
+# The macro has a typical view only, which serves every corner.
+proc corner_libraries {tag} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        lappend files $::lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            lappend files $::lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        lappend files $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    }
+    lappend files $::lib_dir/fakeregfile_128x64.lib
+    return $files
+}
 
 # FINAL FILES
 # Each level's final netlist and parasitics are timed together. The top must have reached its final stage.
 set missing {}
-foreach file [list $top_dir/6_final.odb $top_dir/6_final.v $top_dir/6_final.spef \
-        $port_dir/6_final.v $port_dir/6_final.spef] {
+set inputs [list $top_dir/6_final.odb $top_dir/6_final.v $top_dir/6_final.spef $port_dir/6_final.v \
+    $port_dir/6_final.spef]
+foreach corner $corners {
+    lappend inputs {*}[corner_libraries [dict get $corner_tag $corner]]
+}
+foreach file $inputs {
     if {![file exists $file]} {
         lappend missing $file
     }
@@ -76,29 +94,32 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
         read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
     read_lef $lef_dir/fakeregfile_128x64.lef
-    foreach vt {RVT LVT SLVT} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-        foreach group {AO OA SIMPLE} {
-            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
-        }
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    foreach file [corner_libraries $tag] {
+        read_liberty $file
     }
-    read_liberty $lib_dir/fakeregfile_128x64.lib
 
     # The partition's module comes from its own netlist, so no abstract of it is read.
     read_verilog $top_dir/6_final.v
     read_verilog $port_dir/6_final.v
     link_design -hier $top_module
 
-    set partitions {}
-    foreach cell [get_cells *] {
-        if {[get_property $cell ref_name] eq $block_module} {
-            lappend partitions [get_full_name $cell]
-        }
-    }
+    # PARTITION COPIES
+    # The copies are named from the top's netlist. Linking gives every copy but the first a module of its own
+    # (dedup_port_u_port1 and so on), so a search by module name finds only u_port0.
+    set channel [open $top_dir/6_final.v]
+    set partitions [lsort [lmap {line name} [regexp -all -inline -line \
+        "^\\s*$block_module\\s+(\\S+)\\s*\\(" [read $channel]] {set name}]]
+    close $channel
     if {[llength $partitions] == 0} {
         puts "SESSION_ERROR no instance of $block_module in $top_module"
         exit 1
+    }
+    foreach partition $partitions {
+        set cell [get_cells -quiet $partition]
+        if {[llength $cell] != 1 || ![get_property $cell is_hierarchical]} {
+            puts "SESSION_ERROR $partition of the top's netlist is not linked to the netlist of $block_module"
+            exit 1
+        }
     }
 
     set ::clock_tree_built 1
@@ -125,12 +146,67 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
         }
     }
 
+    # PARASITICS
+    # Every copy takes the partition's parasitics under its own name. A driver left without parasitics would be
+    # timed on its pin loads alone, so any such driver with a load fails the session. Outputs that drive nothing
+    # (the unused carry of some full adders) have no net in the parasitics and are counted apart.
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     read_spef $top_dir/6_final.spef
-    foreach partition [lsort $partitions] {
+    foreach partition $partitions {
         read_spef -path $partition $port_dir/6_final.spef
     }
+
+    set annotation_file $report_dir/flat_timing_${mode}_${corner}_parasitics.txt
+    file delete $annotation_file
+    report_parasitic_annotation -report_unannotated > $annotation_file
+    set channel [open $annotation_file]
+    set annotation [read $channel]
+    close $channel
+    set unannotated {}
+    set partial {}
+    set section ""
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count kind]} {
+            set section [expr {$kind eq "" ? "unannotated" : "partial"}]
+            dict set found $section $count
+        } elseif {[regexp {^\s+(\S+)$} $line -> pin] && $section ne ""} {
+            lappend $section $pin
+        } elseif {[string trim $line] ne ""} {
+            puts "SESSION_ERROR unparsed line of report_parasitic_annotation: $line"
+            exit 1
+        }
+    }
+    if {![info exists found] || [dict size $found] != 2 || [dict get $found unannotated] != [llength $unannotated] ||
+            [dict get $found partial] != [llength $partial]} {
+        puts "SESSION_ERROR report_parasitic_annotation not read whole, see $annotation_file"
+        exit 1
+    }
+    set loaded {}
+    foreach name $unannotated {
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            lappend loaded $name
+        }
+    }
+    if {[llength $loaded] > 0 || [llength $partial] > 0} {
+        set where [lsort -unique [lmap name [concat $loaded $partial] {
+            expr {[string match */* $name] ? [lindex [split $name /] 0] : $top_module}
+        }]]
+        puts "SESSION_ERROR parasitics missing in [join $where {, }]: [llength $loaded] loaded drivers without\
+            parasitics, [llength $partial] partly annotated (first [lindex [concat $loaded $partial] 0])"
+        exit 1
+    }
+    puts "SESSION_PARASITICS [llength $partitions] [llength $unannotated]"
 
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
@@ -144,6 +220,24 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
         set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
         puts [format "SESSION_RESULT %s %.1f %s" $kind [expr {$slack * 1e12}] \
             [get_full_name [get_property $path endpoint]]]
+    }
+
+    # FAILING ENDPOINTS
+    # Counted by capture clock, with each failing endpoint in a report of its own.
+    foreach {kind delay} {setup max hold min} {
+        set report $report_dir/flat_timing_${mode}_${corner}_$kind.rpt
+        file delete $report
+        set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0]
+        set groups {}
+        foreach path $failing {
+            dict incr groups [get_name [get_property $path endpoint_clock]]
+        }
+        puts "SESSION_FAILING $kind [llength $failing] $groups"
+        if {[llength $failing] > 0} {
+            report_checks -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+                -format end > $report
+        }
     }
 
     # CORE CLOCK SKEW
@@ -209,12 +303,20 @@ foreach mode $modes {
         foreach {line kind slack endpoint} [regexp -all -inline -line {^SESSION_RESULT (\S+) (\S+) (.*)$} $output] {
             dict set results $kind [list $slack $endpoint]
         }
+        # A session that cannot time its pair stops the check, since the next pairs read the same inputs.
         if {$status != 0 || [dict size $results] != 2} {
             set reason "session failed, see $log"
             regexp -line {^SESSION_ERROR (.*)$} $output -> reason
             puts "flat $mode $tag: not timed ($reason), FAIL"
+            puts "FLAT_TIMING FAIL"
+            exit 1
+        }
+        if {[regexp -line {^SESSION_PARASITICS (\S+) (\S+)$} $output -> count unloaded]} {
+            puts "flat $mode $tag: parasitics on the top and on $count partition copies,\
+                $unloaded unloaded drivers without them"
+        } else {
+            puts "flat $mode $tag: no parasitics check in $log, FAIL"
             set failed 1
-            continue
         }
         dict for {kind result} $results {
             lassign $result slack endpoint
@@ -223,6 +325,10 @@ foreach mode $modes {
                 set failed 1
             }
             puts [format "flat %s %s: worst %s slack %.1f ps at %s, %s" $mode $tag $kind $slack $endpoint $verdict]
+            if {[regexp -line "^SESSION_FAILING $kind (\\S+) ?(.*)$" $output -> count groups] && $count > 0} {
+                puts "    $count $kind endpoints below 0 ps ([join [lmap {clock number} $groups {string cat \
+                    "$clock $number"}] {, }]), see $report_dir/flat_timing_${mode}_${corner}_$kind.rpt"
+            }
         }
 
         # The skew target is judged on the functional tree at the slow corner, the others are for reference.
