@@ -146,6 +146,30 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
         }
     }
 
+    # HELD WORDS IN SHIFT (port clock to core_clk)
+    # Each copy takes the exception of the partition's shift constraints, on its own 56 held-word D pins and from
+    # its own port clock alone.
+    if {$mode eq "shift"} {
+        set held_word_count 0
+        foreach partition $partitions {
+            set port_clock [get_property [get_pins $partition/port_clk] clocks]
+            set held_word_pins [get_pins -quiet $partition/u_descriptor_queue.u_pointer_sync.destination_data*/D]
+            if {[llength $held_word_pins] != 56} {
+                puts "SESSION_ERROR held words of $partition: [llength $held_word_pins] D pins found, 56 expected"
+                exit 1
+            }
+            if {[llength $port_clock] != 1} {
+                puts "SESSION_ERROR $partition/port_clk carries [llength $port_clock] clocks, 1 expected"
+                exit 1
+            }
+            # In shift scan_en selects SI, so these D pins take nothing from the port clock, but the cells' hold
+            # check on D has no condition. Capture is timed in func, where this crossing has no hold relation.
+            set_false_path -hold -from $port_clock -to $held_word_pins
+            incr held_word_count [llength $held_word_pins]
+        }
+        puts "SESSION_HELD_WORDS $held_word_count [llength $partitions]"
+    }
+
     # PARASITICS
     # Every copy takes the partition's parasitics under its own name. A driver left without parasitics would be
     # timed on its pin loads alone, so any such driver with a load fails the session. Outputs that drive nothing
@@ -240,6 +264,55 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
         }
     }
 
+    # SCAN CHAIN CROSSINGS
+    # Every change of domain in a chain passes a lockup latch. In shift, the hold check at each latch's D pin and
+    # at the scan input that its Q reaches must both be timed, whatever exceptions the crossings take.
+    if {$mode eq "shift"} {
+        set latches [get_cells -hierarchical scan_lockup_*]
+        set untimed {}
+        set worst {latch {1e30 {}} after {1e30 {}}}
+        foreach latch $latches {
+            set name [get_full_name $latch]
+            foreach {side option pin} [list latch -to D after -through Q] {
+                set path [lindex [find_timing_paths -path_delay min $option [get_pins $name/$pin]] 0]
+                if {$path eq "" || abs([get_property $path slack]) > 1e6} {
+                    lappend untimed $name/$pin
+                    continue
+                }
+                set slack [get_property $path slack]
+                if {$slack < [lindex [dict get $worst $side] 0]} {
+                    dict set worst $side [list $slack [get_full_name [get_property $path endpoint]]]
+                }
+            }
+        }
+        if {[llength $latches] == 0 || [llength $untimed] > 0} {
+            puts "SESSION_ERROR [llength $latches] lockup latches, hold untimed at [llength $untimed]:\
+                [lrange $untimed 0 4]"
+            exit 1
+        }
+        puts [format "SESSION_CHAIN %d %.1f %s %.1f %s" [llength $latches] {*}[dict get $worst latch] \
+            {*}[dict get $worst after]]
+
+        # The held words' scan inputs keep their hold checks, from either clock.
+        set untimed {}
+        set worst {1e30 {}}
+        foreach partition $partitions {
+            foreach pin [get_pins $partition/u_descriptor_queue.u_pointer_sync.destination_data*/SI] {
+                set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+                if {$path eq "" || abs([get_property $path slack]) > 1e6} {
+                    lappend untimed [get_full_name $pin]
+                } elseif {[get_property $path slack] < [lindex $worst 0]} {
+                    set worst [list [get_property $path slack] [get_full_name $pin]]
+                }
+            }
+        }
+        if {[llength $untimed] > 0 || [lindex $worst 1] eq ""} {
+            puts "SESSION_ERROR hold untimed at [llength $untimed] scan inputs of held words: [lrange $untimed 0 4]"
+            exit 1
+        }
+        puts [format "SESSION_HELD_WORD_SI %.1f %s" {*}$worst]
+    }
+
     # CORE CLOCK SKEW
     # Late arrivals at every register clock pin of core_clk, in the top and in every partition. Macro pins are
     # counted apart.
@@ -328,6 +401,32 @@ foreach mode $modes {
             if {[regexp -line "^SESSION_FAILING $kind (\\S+) ?(.*)$" $output -> count groups] && $count > 0} {
                 puts "    $count $kind endpoints below 0 ps ([join [lmap {clock number} $groups {string cat \
                     "$clock $number"}] {, }]), see $report_dir/flat_timing_${mode}_${corner}_$kind.rpt"
+            }
+        }
+
+        # In shift the chain crossings and the held words' scan inputs must have been timed.
+        if {$mode eq "shift"} {
+            if {[regexp -line {^SESSION_HELD_WORDS (\S+) (\S+)$} $output -> pins copies]} {
+                puts "flat $mode $tag: held words, $pins D pins in $copies copies take no hold check from their\
+                    port clock"
+            } else {
+                puts "flat $mode $tag: held-word exception not applied, FAIL"
+                set failed 1
+            }
+            if {[regexp -line {^SESSION_CHAIN (\S+) (\S+) (\S+) (\S+) (\S+)$} $output -> count latch_slack latch_pin \
+                    after_slack after_pin]} {
+                puts [format "flat %s %s: %d lockup latches timed, worst hold %.1f ps at a latch (%s), %.1f ps\
+                    after one (%s)" $mode $tag $count $latch_slack $latch_pin $after_slack $after_pin]
+            } else {
+                puts "flat $mode $tag: chain crossings not reported, FAIL"
+                set failed 1
+            }
+            if {[regexp -line {^SESSION_HELD_WORD_SI (\S+) (\S+)$} $output -> slack pin]} {
+                puts [format "flat %s %s: held words' scan inputs timed, worst hold %.1f ps at %s" $mode $tag \
+                    $slack $pin]
+            } else {
+                puts "flat $mode $tag: held words' scan inputs not reported, FAIL"
+                set failed 1
             }
         }
 
