@@ -240,9 +240,11 @@ hold-table clock-report cell-report:
 	@mkdir -p $(BUILD_DIR)/logs
 	$(OWN_CHECK_RUN) scripts/$(subst -,_,$@).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(subst -,_,$@).log
 
+# FLAT_PORT_DIR lets a fault case give the partition's netlist and parasitics from another folder.
+FLAT_PORT_DIR ?= $(BUILD)/dedup_port
 flat-timing:
 	@mkdir -p $(BUILD)/dedup_top/logs
-	TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(BUILD)/dedup_port $(OWN_CHECK_RUN) scripts/flat_timing.tcl 2>&1 | \
+	TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(FLAT_PORT_DIR) $(OWN_CHECK_RUN) scripts/flat_timing.tcl 2>&1 | \
 	    tee $(BUILD)/dedup_top/logs/flat_timing.log
 
 # The top's ports that go straight into a partition meet the partition's own port buffer, which sign-off cannot

@@ -27,12 +27,65 @@ expect_fail() {
     fi
 }
 
+# Input faults: the check must fail on the input, with the message that names it.
+expect_input_fail() {
+    local name=$1 word=$2 message=$3
+    shift 3
+    local log=$log_dir/$name.log
+    if "$@" >"$log" 2>&1; then
+        echo "fault $name: the check passed on a bad input"
+        bad=1
+    elif ! grep -q "^$word FAIL" "$log"; then
+        echo "fault $name: stopped without its $word FAIL line (see $log)"
+        bad=1
+    elif grep -qE "$message" "$log"; then
+        echo "fault $name: failed as it must ($(grep -m1 -E "$message" "$log"))"
+    else
+        echo "fault $name: failed, but not on the bad input (see $log)"
+        bad=1
+    fi
+}
+
 expect_fail hold_slack HOLD_TABLE make hold-table LEVEL=dedup_port LIMITS=$cases/hold_slack_unmet.toml
 expect_fail hold_buffer_budget HOLD_TABLE make hold-table LEVEL=dedup_port LIMITS=$cases/hold_buffer_budget_unmet.toml
 expect_fail clock_skew CLOCK_REPORT make clock-report LEVEL=dedup_port LIMITS=$cases/clock_skew_unmet.toml
 expect_fail cell_limits CELL_REPORT make cell-report LEVEL=dedup_top LIMITS=$cases/cell_limits_unmet.toml
 expect_fail port_buffer_distance PORT_BUFFERS make port-buffers LIMITS=$cases/port_buffer_distance_unmet.toml
 expect_fail flat_skew FLAT_TIMING make flat-timing LIMITS=$cases/flat_skew_unmet.toml
+
+# FLAT TIMING INPUTS
+# A kit without the TT library of the sequential RVT cells.
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+kit=$log_dir/kit_without_tt/platforms/asap7
+rm -rf "$log_dir/kit_without_tt"
+mkdir -p "$kit/lib/NLDM"
+ln -s "$platform/lef" "$platform/setRC.tcl" "$kit/"
+for library in "$platform"/lib/NLDM/*; do
+    case $library in
+        */asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib) ;;
+        *) ln -s "$library" "$kit/lib/NLDM/" ;;
+    esac
+done
+expect_input_fail flat_tt_library FLAT_TIMING '^missing .*SEQ_RVT_TT' \
+    make flat-timing FLOW_HOME="$PWD/$log_dir/kit_without_tt"
+
+# Partition parasitics that stop after the first 10,000 nets.
+port=$log_dir/port_cut_parasitics
+mkdir -p "$port"
+ln -sf "$PWD/build/dedup_port/6_final.v" "$port/6_final.v"
+awk '/^\*D_NET/ { nets++ } nets <= 10000' build/dedup_port/6_final.spef >"$port/6_final.spef"
+expect_input_fail flat_unannotated FLAT_TIMING 'parasitics missing in u_port0' \
+    make flat-timing FLAT_PORT_DIR="$PWD/$port"
+
+# A partition in which one held-word register has another name.
+port=$log_dir/port_renamed_held_word
+mkdir -p "$port"
+for file in 6_final.v 6_final.spef; do
+    sed -E 's/u_pointer_sync(\\?)\.destination_data(\\?\[55)/u_pointer_sync\1.destination_datum\2/' \
+        "build/dedup_port/$file" >"$port/$file"
+done
+expect_input_fail flat_held_words FLAT_TIMING 'held words of u_port0: 55 D pins found, 56 expected' \
+    make flat-timing FLAT_PORT_DIR="$PWD/$port"
 
 if [ "$bad" -eq 0 ]; then
     echo "OWN_CHECK_FAULTS PASS"
