@@ -176,8 +176,24 @@ There are T = 74 chains of at most 1,000 flops each, so a load takes at
 most 1,000 shift cycles at 100 MHz. ``scan_en`` high selects shift in every
 flop and turns on every clock gate. Chains cross clock domains through
 lockup latches, so all clock pins must be pulsed together from the tester.
-Capture is timed in the functional mode. The scan ports of the top are on
-the west edge.
+The scan ports of the top are on the west edge.
+
+Capture is timed in the functional mode, where the crossings between clock
+domains have no hold relation. In the assembled block ``core_clk`` and
+``ring_clk`` reach the partitions' registers about 150 to 165 ps after the
+port clocks at SS, so a capture that pulses two clocks together would miss
+hold at the far side of these crossings:
+
+* the partitions' held words (``u_descriptor_queue.u_pointer_sync.destination_data``)
+  and return words (``u_registers.u_config_sync.source_return``),
+* the first stages of the partitions' synchronisers from the port clock into
+  ``core_clk`` and ``ring_clk``,
+* the top's ring handshake into ``core_clk`` (``u_registers.u_crossing``).
+
+Such a capture must leave these registers out, or pulse the domains in
+separate capture cycles. In shift ``scan_en`` deselects their D pins, and
+the constraints take hold from the port clock off the held words alone (the
+specification's Scan section gives the figures).
 
 Hardened partition
 ==================

@@ -1146,15 +1146,54 @@ chain shifts in 10 us. The first layout runs stitched these chains:
      - 967 flops
      - 20
 
-Capture is timed in ``func``, where the crossings between the port and core
-clocks have no hold relation. Flat timing in ``shift`` finds that once the
-top's ``core_clk`` tree is joined to a partition's trees, the core clock
-reaches the handshake held words of the descriptor queue about 100 ps after
-the port clock (hold -110 ps at their D pins, which ``scan_en`` deselects
-during shift). A capture that pulses a port clock and ``core_clk`` together
-must therefore leave those held words out, or pulse the two domains in
-separate capture cycles. This is a rule for the test program, which this
-project does not write.
+Capture is timed in ``func``, where the crossings between clock domains
+have no hold relation. In ``shift`` all clocks are timed together, and once
+the top's trees are joined to the partitions' trees, ``core_clk`` and
+``ring_clk`` reach the partitions' registers about 150 to 165 ps after the port
+clocks at SS. Alone, a partition sees its clock pins switch together and its
+port registers clocked after its core registers, so it meets these checks.
+Flat timing on the layouts of commit ``510aeac`` finds hold missed at the
+D pins on the far side of these crossings, which ``scan_en`` deselects
+during shift:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - D pins (worst hold at SS, TT, FF)
+     - Crossing
+     - Endpoints
+     - In shift
+   * - held words, ``u_descriptor_queue.u_pointer_sync.destination_data``
+       (-75.6, -76.2, -78.3 ps)
+     - port to core
+     - 4 x 56
+     - not timed from the port clock
+   * - return words, ``u_registers.u_config_sync.source_return``
+       (-69.1, -73.3, -73.3 ps)
+     - port to ring
+     - 4 x 32
+     - timed, missed
+   * - first synchroniser stages in the partitions: request, acknowledge,
+       reset and status, and at FF two reset synchronisers more
+       (-68.3, -70.7, -70.6 ps)
+     - port to core, port to ring
+     - 16, at FF 22
+     - timed, missed
+   * - the top's ring handshake, ``u_registers.u_crossing``, held word and
+       request synchroniser (-18.7, -24.6, -29.7 ps)
+     - ring to core
+     - 19, 32, 35
+     - timed, missed
+
+The held words' D pins take no hold check from the port clock in ``shift``,
+because ``scan_en`` selects SI there. The partition's shift constraints find
+the 56 pins by name and stop on any other count, and flat timing does the
+same on each copy. Their SI pins, the lockup latches and the scan inputs
+behind them stay timed. The other rows are still timed and missed. A capture
+that pulses two clocks together must therefore leave out every register in
+the table, or pulse the domains in separate capture cycles. This is a rule
+for the test program, which this project does not write.
 
 Power
 =====

@@ -116,3 +116,12 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - 114 tracks, routed clean
      - 0
      - 8,484
+   * - `r10 <r10_flat_timing.rst>`__
+     - both, flat
+     - flat timing on the layouts of r09
+     - +26.6
+     - 0
+     - +7.3 (func); shift missed at the crossings
+     - n/a
+     - n/a
+     - n/a
