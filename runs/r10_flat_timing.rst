@@ -39,8 +39,10 @@ In shift ``scan_en`` selects SI, so the D pins capture nothing, but the cells' h
 The partition's shift constraints now take hold from ``port_clk`` off the 56 held-word D pins
 (``u_descriptor_queue.u_pointer_sync.destination_data``), found by name and counted, and flat timing does the
 same on each copy. Nothing else was excepted. The partition alone keeps its shift hold (+11.0 ps at FF, the
-same as before), and sign-off's timing group on the partition reads the new constraints and passes slack (36
-of 36 items).
+same as before). Sign-off's timing group on the partition, on the unchanged layout with the new constraints,
+passes all eight checks, exceptions included (hold +11.9 ps as in r09). It counts 23 exceptions over 360
+endpoints, where ``runs/signoff.csv`` holds 22 over 304, so the partition's next whole run must be recorded
+again or its check ``record`` fails.
 
 .. list-table::
    :header-rows: 1
