@@ -270,17 +270,21 @@ cross clock domains through DLLx1 lockup latches, 33 in each partition and
 therefore be pulsed together from the tester in shift.
 
 Capture is timed in the functional mode, where the crossings between clock
-domains have no hold relation. The test program must follow one rule:
+domains have no hold relation. In the assembled block ``core_clk`` and
+``ring_clk`` reach the partitions' registers about 150 to 165 ps after the
+port clocks at SS, so a capture that pulses two clocks together would miss
+hold at the far side of these crossings:
 
-* A capture that pulses both clocks of a crossing in the same cycle must
-  leave the crossing's held-word and synchroniser registers out of the
-  comparison, or pulse the two domains in separate capture cycles. These are
-  the handshake held words of each partition's descriptor queue
-  (``u_descriptor_queue.u_pointer_sync.destination_data``) and the top's ring
-  crossing into ``core_clk`` (``u_registers.u_crossing``). Timed with all
-  clocks together, their D pins miss hold by up to 78 ps flat and 30 ps in
-  the top alone (hold hand-off table). In shift ``scan_en`` deselects D, so
-  the shift itself is safe.
+* the partitions' held words (``u_descriptor_queue.u_pointer_sync.destination_data``)
+  and return words (``u_registers.u_config_sync.source_return``),
+* the first stages of the partitions' synchronisers from the port clock into
+  ``core_clk`` and ``ring_clk``,
+* the top's ring handshake into ``core_clk`` (``u_registers.u_crossing``).
+
+Such a capture must leave these registers out, or pulse the domains in
+separate capture cycles. In shift ``scan_en`` deselects their D pins, and
+the constraints take hold from the port clock off the held words alone (the
+specification's Scan section gives the figures).
 
 Hardened partition
 ==================
