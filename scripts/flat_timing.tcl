@@ -146,30 +146,6 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
         }
     }
 
-    # HELD WORDS IN SHIFT (port clock to core_clk)
-    # Each copy takes the exception of the partition's shift constraints, on its own 56 held-word D pins and from
-    # its own port clock alone.
-    if {$mode eq "shift"} {
-        set held_word_count 0
-        foreach partition $partitions {
-            set port_clock [get_property [get_pins $partition/port_clk] clocks]
-            set held_word_pins [get_pins -quiet $partition/u_descriptor_queue.u_pointer_sync.destination_data*/D]
-            if {[llength $held_word_pins] != 56} {
-                puts "SESSION_ERROR held words of $partition: [llength $held_word_pins] D pins found, 56 expected"
-                exit 1
-            }
-            if {[llength $port_clock] != 1} {
-                puts "SESSION_ERROR $partition/port_clk carries [llength $port_clock] clocks, 1 expected"
-                exit 1
-            }
-            # In shift scan_en selects SI, so these D pins take nothing from the port clock, but the cells' hold
-            # check on D has no condition. Capture is timed in func, where this crossing has no hold relation.
-            set_false_path -hold -from $port_clock -to $held_word_pins
-            incr held_word_count [llength $held_word_pins]
-        }
-        puts "SESSION_HELD_WORDS $held_word_count [llength $partitions]"
-    }
-
     # PARASITICS
     # Every copy takes the partition's parasitics under its own name. A driver left without parasitics would be
     # timed on its pin loads alone, so any such driver with a load fails the session. Outputs that drive nothing
@@ -406,13 +382,6 @@ foreach mode $modes {
 
         # In shift the chain crossings and the held words' scan inputs must have been timed.
         if {$mode eq "shift"} {
-            if {[regexp -line {^SESSION_HELD_WORDS (\S+) (\S+)$} $output -> pins copies]} {
-                puts "flat $mode $tag: held words, $pins D pins in $copies copies take no hold check from their\
-                    port clock"
-            } else {
-                puts "flat $mode $tag: held-word exception not applied, FAIL"
-                set failed 1
-            }
             if {[regexp -line {^SESSION_CHAIN (\S+) (\S+) (\S+) (\S+) (\S+)$} $output -> count latch_slack latch_pin \
                     after_slack after_pin]} {
                 puts [format "flat %s %s: %d lockup latches timed, worst hold %.1f ps at a latch (%s), %.1f ps\

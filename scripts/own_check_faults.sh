@@ -79,16 +79,6 @@ awk '/^\*D_NET/ { nets++ } nets <= 10000' build/dedup_port/6_final.spef >"$port/
 expect_input_fail flat_unannotated FLAT_TIMING 'parasitics missing in u_port0' \
     make flat-timing FLAT_PORT_DIR="$PWD/$port"
 
-# A partition in which one held-word register has another name.
-port=$log_dir/port_renamed_held_word
-mkdir -p "$port"
-for file in 6_final.v 6_final.spef; do
-    sed -E 's/u_pointer_sync(\\?)\.destination_data(\\?\[55)/u_pointer_sync\1.destination_datum\2/' \
-        "build/dedup_port/$file" >"$port/$file"
-done
-expect_input_fail flat_held_words FLAT_TIMING 'held words of u_port0: 55 D pins found, 56 expected' \
-    make flat-timing FLAT_PORT_DIR="$PWD/$port"
-
 if [ "$bad" -eq 0 ]; then
     echo "OWN_CHECK_FAULTS PASS"
 else
