@@ -14,3 +14,15 @@ if {[llength $macro_clock_pins] != 4} {
     error "macro input hold: [llength $macro_clock_pins] macro clock pins found, 4 expected"
 }
 set_clock_uncertainty -hold 35 $macro_clock_pins
+
+# CROSSINGS FROM THE PORT CLOCK IN SHIFT (port_clk to core_clk and ring_clk)
+# In shift all clocks are pulsed together. In the assembled block the top's trees bring core_clk and ring_clk to
+# this partition's pins about 150 ps after its port clock at SS (105 ps at FF), which the in_ready budget leaves no
+# room to balance at the top, while its own sign-off sees the pins switch together. Flat timing read hold at the
+# held words, return words and synchroniser first stages up to 78 ps short. The layout therefore repairs hold on
+# every path from port_clk into the other two clocks with 120 ps of uncertainty in shift.
+if {$sdc_mode eq "shift"} {
+    foreach clock {core_clk ring_clk} {
+        set_clock_uncertainty -hold 120 -from [get_clocks port_clk] -to [get_clocks $clock]
+    }
+}
