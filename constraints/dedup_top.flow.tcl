@@ -27,6 +27,14 @@ if {[llength $link_clock_pins] < 4} {
 set_clock_uncertainty -hold 30 $link_clock_pins
 puts "flow constraints: [llength $link_clock_pins] first link stage clock pins with 20 ps more hold uncertainty"
 
+# INPUTS IN SHIFT
+# The layout repairs shift-mode hold for the top's ring handshake into core_clk, whose held words miss by up to
+# 30 ps when all clocks are pulsed together. Its inputs are left to sign-off there, because hold buffers on
+# dec_ready, which feeds clock gates, cost more than 100 ps of func setup in an earlier run.
+if {$sdc_mode eq "shift"} {
+    set_false_path -hold -from [all_inputs]
+}
+
 # SLEW RESERVE
 # Routed wires added slew beyond what repair before routing saw: the scan_en tree reached 333.5 ps at a clock
 # gate's SE pin against the cells' 320 ps. The layout's repairs therefore aim at 270 ps everywhere.

@@ -109,6 +109,7 @@ set setup_margin 15                  ;# routed setup read up to 45 ps below the 
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # ECO
-set eco_repairs {setup}                ;# func setup on the extracted routed wires; a slew repair here buffered 406
-                                      ;# long wires and cost 45 ps of setup; the shift repair cannot see func setup
-set eco_setup_margin 20                ;# the routed repair at 5 ps left 13.6 ps of a lookup path missing
+set eco_repairs {shift_hold}           ;# the ring handshake's held words in shift; routed func setup is met before
+                                      ;# the ECO since the tree of local drivers (+31 ps), and a slew repair here
+                                      ;# buffered 406 long wires and cost 45 ps of setup
+set eco_hold_margin 10
