@@ -21,7 +21,7 @@ set_clock_uncertainty -hold 35 $macro_clock_pins
 # room to balance at the top, while its own sign-off sees the pins switch together. Flat timing read hold at the
 # held words, return words and synchroniser first stages up to 78 ps short. The layout therefore repairs hold on
 # every path from port_clk into the other two clocks with 120 ps of uncertainty in shift.
-if {$sdc_mode eq "shift"} {
+if {$::constraint_mode eq "shift"} {
     foreach clock {core_clk ring_clk} {
         set_clock_uncertainty -hold 120 -from [get_clocks port_clk] -to [get_clocks $clock]
     }

@@ -31,7 +31,7 @@ puts "flow constraints: [llength $link_clock_pins] first link stage clock pins w
 # The layout repairs shift-mode hold for the top's ring handshake into core_clk, whose held words miss by up to
 # 30 ps when all clocks are pulsed together. Its inputs are left to sign-off there, because hold buffers on
 # dec_ready, which feeds clock gates, cost more than 100 ps of func setup in an earlier run.
-if {$sdc_mode eq "shift"} {
+if {$::constraint_mode eq "shift"} {
     set_false_path -hold -from [all_inputs]
 }
 

@@ -85,6 +85,8 @@ proc read_constraints {} {
         set sdc $::env(SDC_FILE)
     }
     read_sdc $sdc
+    # The SDC's own variables stay inside read_sdc, so the layout's settings learn the mode from the file name.
+    set ::constraint_mode [expr {[string match *.shift.sdc $sdc] ? "shift" : "func"}]
     # Settings for the layout alone, which sign-off never reads.
     set flow_constraints $repo_dir/constraints/$level.flow.tcl
     if {[file exists $flow_constraints]} {

@@ -19,6 +19,7 @@ if {$eco_mode eq "func"} {
     read_constraints
 } else {
     read_sdc $repo_dir/constraints/$level.shift.sdc
+    set ::constraint_mode shift
     set flow_constraints $repo_dir/constraints/$level.flow.tcl
     if {[file exists $flow_constraints]} {
         source $flow_constraints
