@@ -81,6 +81,9 @@ set port_buffers logic                ;# a buffer at each port whose net reaches
                                       ;# go only into partition pins meet the partition's own port buffer there
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* DFFHQx4* DLL*}  ;# DFFHQx4 has no scan twin
+# The tree builder sized gates up to ICGx8DC, whose clock pin loads the leaf almost three times as much as ICGx5
+# (5.6 fF against 2.1): a leaf with 19 such gates reached 140 ps of slew and came 100 ps late.
+lappend dont_use_cells ICGx*DC_ASAP7*
 
 # CLOCK TREE
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -95,7 +98,6 @@ set cts_leaf_buffer BUFx6f_ASAP7_75t_L
 set cts_leaf_size 6                    ;# registers a leaf, about a gate's own count
 set cts_leaf_span 10.0                 ;# um
 set cts_gate_reach 30.0                 ;# um from a gate to its farthest register
-set cts_port_register_limit 15         ;# ps from the mean arrival, of 33.9 that sign-off allows
 
 # ROUTING
 set min_routing_layer M2

@@ -126,7 +126,7 @@ set port_leaves {}
 foreach clock_port $leaf_clocks {
     set clock_net [[$block findBTerm $clock_port] getNet]
 
-    # Port registers get clusters of their own, so that their branch can be trimmed to the mean arrival below.
+    # Port registers get clusters of their own, so that no other register's place in a cluster moves them.
     set port_names [port_register_names]
     set port_registers {}
     set other_registers {}
@@ -373,26 +373,19 @@ foreach clock_port $leaf_clocks {
 }
 global_connect
 
-# PORT BRANCHES
-# Sign-off holds every port register within 5% of the period of the mean arrival at the registers. The registers
-# of a port leaf that comes later than cts_port_register_limit are clocked from the leaf's own input instead, and
-# go back if that leaves them farther from the mean.
+# PORT LEAVES
+# Sign-off holds every port register within 5% of the period of the mean arrival at the registers. The port
+# leaves are reported against that mean. Bypassing the late ones was tried: it put up to 18 registers on a net
+# of the tree and raised its slew to 205 ps.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
 proc late_arrival {iterm} {
     set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
     return [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : ""}]
 }
 
-proc leaf_offset {leaf mean} {
-    set arrivals {}
-    foreach iterm [clock_registers [[$leaf findITerm Y] getNet]] {
-        lappend arrivals [late_arrival $iterm]
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
-}
-
-proc mean_register_arrival {clock_port} {
+foreach clock_port $leaf_clocks {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -401,60 +394,19 @@ proc mean_register_arrival {clock_port} {
             lappend arrivals $arrival
         }
     }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-}
-
-foreach clock_port $leaf_clocks {
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
-    set bypassed {}
-    foreach leaf $port_leaves {
-        set offset [leaf_offset $leaf $mean]
-        if {$offset <= $cts_port_register_limit} {
-            continue
-        }
-        set registers [clock_registers [[$leaf findITerm Y] getNet]]
-        lappend bypassed [list $leaf $registers $offset]
-        foreach iterm $registers {
-            $iterm disconnect
-            $iterm connect [[$leaf findITerm A] getNet]
-        }
-    }
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
-    set kept 0
-    foreach entry $bypassed {
-        lassign $entry leaf registers old_offset
-        set arrivals [lmap iterm $registers {late_arrival $iterm}]
-        set offset [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
-        if {abs($offset) > abs($old_offset)} {
-            foreach iterm $registers {
-                $iterm disconnect
-                $iterm connect [[$leaf findITerm Y] getNet]
-            }
-        } else {
-            set output [[$leaf findITerm Y] getNet]
-            odb::dbInst_destroy $leaf
-            odb::dbNet_destroy $output
-            set port_leaves [lsearch -all -inline -not -exact $port_leaves $leaf]
-            incr kept
-        }
-    }
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
     set worst 0
     foreach leaf $port_leaves {
-        set worst [expr {max($worst, abs([leaf_offset $leaf $mean]))}]
+        foreach iterm [clock_registers [[$leaf findITerm Y] getNet]] {
+            set worst [expr {max($worst, abs([late_arrival $iterm] - $mean))}]
+        }
     }
-    puts [format "cts: %s port leaves: %d of %d late ones bypassed, worst leaf %.1f ps from the mean of %.1f ps" \
-        $clock_port $kept [llength $bypassed] $worst $mean]
-}
-if {[llength $leaf_clocks] > 0} {
-    detailed_placement
+    puts [format "cts: %s port registers at most %.1f ps from the mean arrival of %.1f ps, %d registers from %.1f to\
+        %.1f ps" $clock_port $worst $mean [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # REPAIR
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
