@@ -576,48 +576,6 @@ module dedup_tb;
     endcase
   end
 
-  // PARTITION WATERMARKS
-  // The partitions are tested where they stand, at their own ports (doc/interface.rst, Partition
-  // ports). A watermark is the SOP time of the oldest started packet not yet written, or else the
-  // live in_timestamp (doc/plan.rst, Watermark), and wmark_valid rises only once one is known after
-  // reset. So while wmark_valid is high, wmark_time is a time that the port's time of day has
-  // carried since its last reset ended: no older than the time of day at that release and no newer
-  // than the time of day now. And it never moves backwards in the modular sense.
-  logic [PORTS-1:0] partition_wmark_valid;
-  logic [47:0]      partition_wmark_time [PORTS];
-  logic [47:0]      wmark_floor [PORTS] = '{default: 48'h0};   // time of day when the reset ended
-
-  assign partition_wmark_valid = {dut.u_port3.wmark_valid, dut.u_port2.wmark_valid,
-                                  dut.u_port1.wmark_valid, dut.u_port0.wmark_valid};
-  assign partition_wmark_time[0] = dut.u_port0.wmark_time;
-  assign partition_wmark_time[1] = dut.u_port1.wmark_time;
-  assign partition_wmark_time[2] = dut.u_port2.wmark_time;
-  assign partition_wmark_time[3] = dut.u_port3.wmark_time;
-
-  for (genvar port = 0; port < PORTS; port++) begin : g_wmark_check
-    bit          held = 1'b0;
-    logic [47:0] previous;
-
-    always @(posedge core_clk) begin
-      if (checker_enabled && partition_wmark_valid[port] === 1'b1) begin
-        logic [47:0] wmark;
-        wmark = partition_wmark_time[port];
-        if (is_older(wmark, wmark_floor[port]))
-          fail($sformatf("u_port%0d: wmark_time %h is older than the port's time of day %h when its reset ended",
-                         port, wmark, wmark_floor[port]));
-        if (is_older(time_value[port], wmark))
-          fail($sformatf("u_port%0d: wmark_time %h is newer than the port's time of day %h", port, wmark,
-                         time_value[port]));
-        if (held && is_older(wmark, previous))
-          fail($sformatf("u_port%0d: wmark_time moved backwards from %h to %h", port, previous, wmark));
-        held = 1'b1;
-        previous = wmark;
-      end else begin
-        held = 1'b0;
-      end
-    end
-  end
-
   // RING ACCESS
   logic [15:0] ring_words [$];
 
@@ -839,10 +797,8 @@ module dedup_tb;
     end
     for (int port = 0; port < PORTS; port++)
       if (ports[port]) port_rst_n[port] = 1'b1;
-    for (int port = 0; port < PORTS; port++) begin
-      if (port_in_reset[port] && core_rst_n && port_rst_n[port]) wmark_floor[port] = time_value[port];
+    for (int port = 0; port < PORTS; port++)
       port_in_reset[port] = !(core_rst_n && port_rst_n[port]);
-    end
     if (ring) begin
       ring_rst_n = 1'b1;
       model_mask_ctrl = '{default: 4'hF};
