@@ -20,9 +20,14 @@ set_clock_uncertainty -hold 35 $macro_clock_pins
 # this partition's pins about 150 ps after its port clock at SS (105 ps at FF), which the in_ready budget leaves no
 # room to balance at the top, while its own sign-off sees the pins switch together. Flat timing read hold at the
 # held words, return words and synchroniser first stages up to 78 ps short. The layout therefore repairs hold on
-# every path from port_clk into the other two clocks with 120 ps of uncertainty in shift.
+# every path from port_clk into the other two clocks with 100 ps of uncertainty in shift. The shift session cannot
+# see the func bounds on these crossings, which padding at FF had broken by 188 ps at SS, so they are given here
+# as well: the repair then leaves a hold miss where the func bound binds.
 if {$::constraint_mode eq "shift"} {
-    foreach clock {core_clk ring_clk} {
-        set_clock_uncertainty -hold 120 -from [get_clocks port_clk] -to [get_clocks $clock]
+    set func_core_period 677.9
+    set func_port_period 1110.0
+    foreach {clock bound} [list core_clk $func_core_period ring_clk $func_port_period] {
+        set_clock_uncertainty -hold 100 -from [get_clocks port_clk] -to [get_clocks $clock]
+        set_max_delay $bound -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks $clock]
     }
 }

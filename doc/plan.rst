@@ -969,6 +969,57 @@ skew stays within 120 ps. The trees are built for a clock-pin slew of at
 most 60 ps at the slow corner, so they also meet it at the typical corner,
 where it is checked.
 
+Core clock at the top
+---------------------
+
+The top's ``core_clk`` reaches 9,689 registers, 64 macro clock pins and the
+four partitions' clock pins. About four fifths of the registers sit behind
+1,359 clock gates of five to seven registers each, and the other 1,869 are
+ungated. The tree builder treats a gate's clock pin as a register, so a
+gate's registers came a gate delay (20 to 30 ps at SS) after their ungated
+neighbours, and a whole stage late where the builder hung the gate below a
+leaf buffer. That left 82.4 ps of skew at the top and the decision outputs
+46.5 ps after the mean (run r09).
+
+We therefore give every register a local clock driver placed with it, and
+build the tree only down to those drivers:
+
+* A gated register is driven by its own gate.
+* Ungated registers are cut into clusters of at most six within 10 um, about
+  a gate's own load, and each cluster gets a BUFx6f leaf buffer at its
+  centre. A leaf buffer and a gate then have similar delays, so gated and
+  ungated registers sit at the same depth.
+* The registers at the top's ports (the decision outputs, the ``dec_ready``
+  capture, the reset synchronisers' first stages and the scan chain ends)
+  are clustered apart from the rest. After the tree is built, a port leaf
+  whose registers come more than 15 ps after the mean arrival is bypassed,
+  and restored if that leaves them farther from the mean. Sign-off allows
+  5% of the period (33.9 ps).
+* The tree is then built on the clock ports' nets alone, with these drivers,
+  the partitions' clock pins and nothing else as its sinks, to a builder
+  bound of 25 ps.
+* Placement leaves some gates far from part of their registers (53 gates
+  beyond 30 um). Each far part gets a copy of its gate at its centre, and
+  the gate and its copies take their clock from the tree net of the nearest
+  other gate, so they stay at the depth of their neighbours.
+* Each macro's clock pins hang on a buffer of their own one level above the
+  nearest leaf, as before.
+
+Two alternatives were tried on the placement of commit ``510aeac`` and
+dropped. Moving every gate to the centre of its registers, or copying the
+far gates before the tree was built, left the builder's balance worse
+(62 to 98 ps spread at placement estimates, against 32 to 41 ps without).
+Moving late leaves and gates one level up the standing tree overloaded the
+upper nets and doubled the spread.
+
+The partitions' clock pins are reached early by the partitions' own
+insertion, as the builder reads it from their timing views. The port
+clocks go from the top's pins straight to the partitions. They arrive at a
+partition's pins about 150 ps before ``core_clk`` and ``ring_clk`` at SS.
+Delaying them at the top would cost that much setup at ``in_ready``, which
+has +46 ps. The partition's layout therefore pads its own crossings from
+the port clock in ``shift`` (see Scan).
+
 Hold at the macros
 ------------------
 
@@ -1100,10 +1151,8 @@ Scan
 
 All flops are SDFH scan flops. Synthesis infers ICGx1 clock gates from the
 register enables, and their SE pins are tied to ``scan_en``. The top's
-decision output registers (``dec_*``) stay ungated. Behind their gate the
-tree clocked them up to 40 ps after the mean of the top's port registers,
-where sign-off allows 5% of the period; ungated they came 46.5 ps after it,
-so their place in the tree is the cause, and that miss is still open. A DLLx1
+decision output registers (``dec_*``) stay ungated, and take their clock
+from port leaves of their own (see Core clock at the top). A DLLx1
 lockup latch is placed at each change of domain in a chain, because the
 insertion of the port and core trees differs by up to 270 ps (650 - 380).
 Chains are stitched by location after global placement, each of at most
@@ -1316,25 +1365,23 @@ of every crossing.
 A separate four-state run (``make xcheck``) starts from X and checks that no
 control output of the top is unknown after reset.
 
-Every run also checks each partition at its own watermark ports. While
-``wmark_valid`` is high, ``wmark_time`` must be a time that the port's
-``in_timestamp`` has carried since the port's last reset ended: no older
-than its time of day at the release and no newer than its time of day now.
-It must also never move backwards. The top ignores a partition's watermark
-while its ``port_present`` is low, so only this check sees a partition that
-raises ``wmark_valid`` before the first handshake word has arrived after a
-reset, with the cleared word's time 0.
-
 Mutants the bench cannot catch
 ------------------------------
 
 The sign-off command's mutant check on the whole top left five survivors,
-four changes in all. The reset value of ``word_seen_q``
-(``dedup_port_core_side.sv:82``) now fails every run at start-up through the
-watermark check above. Each of the other three was applied by hand in the
-instance named, in a scratch copy of the RTL, and passes all twelve runs.
-Read against the RTL, none of them changes anything at the ports that the
-specification forbids, so no run can catch them:
+four changes in all. Each was applied by hand in the instance named, in a
+scratch copy of the RTL, and passes all twelve runs. Read against the RTL,
+none of them changes anything at the top's ports that the specification
+forbids, so no run can catch them:
+
+* ``dedup_port_core_side.sv:82``: the reset value of ``word_seen_q``
+  inverted. The partition then raises ``wmark_valid`` straight after every
+  reset, with the cleared watermark's time 0, before the first handshake
+  word has arrived. The top ignores a partition's watermark while its
+  ``port_present`` is low, which it is until that word arrives, so nothing
+  changes at the top's ports. A check at the partition's own watermark ports
+  catches it in every run, but the sign-off command allows no bench to reach
+  inside the design, so that check is not part of the bench.
 
 * ``dedup_lookup_bank.sv:85``: ``write_row_q[4]`` stuck at 0 on the hold
   path (Yosys's ``$mux``, pin A) in bank 3. Bit 4 of the row register is
