@@ -21,13 +21,19 @@ set_clock_uncertainty -hold 35 $macro_clock_pins
 # room to balance at the top, while its own sign-off sees the pins switch together. Flat timing read hold at the
 # held words, return words and synchroniser first stages up to 78 ps short. The layout therefore repairs hold on
 # every path from port_clk into the other two clocks with 100 ps of uncertainty in shift. The shift session cannot
-# see the func bounds on these crossings, which padding at FF had broken by 188 ps at SS, so they are given here
-# as well: the repair then leaves a hold miss where the func bound binds.
+# see func setup, which padding at FF had broken by 188 ps at SS on a crossing and by 48 ps on a core_clk path
+# into a padded D pin, so the func bounds are given here as well: the crossings' own, and each clock's period
+# less its setup uncertainty within the clock. The repair then leaves a hold miss where a func bound binds.
 if {$::constraint_mode eq "shift"} {
     set func_core_period 677.9
     set func_port_period 1110.0
+    set func_ring_period 5000.0
     foreach {clock bound} [list core_clk $func_core_period ring_clk $func_port_period] {
         set_clock_uncertainty -hold 100 -from [get_clocks port_clk] -to [get_clocks $clock]
         set_max_delay $bound -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks $clock]
+    }
+    foreach {clock bound} [list core_clk [expr {$func_core_period - 20}] port_clk [expr {$func_port_period - 30}] \
+            ring_clk [expr {$func_ring_period - 120}]] {
+        set_max_delay $bound -from [get_clocks $clock] -to [get_clocks $clock]
     }
 }

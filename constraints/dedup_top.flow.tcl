@@ -31,8 +31,16 @@ puts "flow constraints: [llength $link_clock_pins] first link stage clock pins w
 # The layout repairs shift-mode hold for the top's ring handshake into core_clk, whose held words miss by up to
 # 30 ps when all clocks are pulsed together. Its inputs are left to sign-off there, because hold buffers on
 # dec_ready, which feeds clock gates, cost more than 100 ps of func setup in an earlier run.
+# The shift session cannot see func setup, and padding there once cost 78 ps of it at a macro's write data, so
+# each clock's func period less its setup uncertainty bounds its own paths, and the ring crossing keeps its func
+# bound.
 if {$::constraint_mode eq "shift"} {
     set_false_path -hold -from [all_inputs]
+    set func_core_period 677.9
+    foreach {clock bound} [list core_clk [expr {$func_core_period - 20}] ring_clk [expr {5000.0 - 120}]] {
+        set_max_delay $bound -from [get_clocks $clock] -to [get_clocks $clock]
+    }
+    set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 }
 
 # SLEW RESERVE

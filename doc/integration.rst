@@ -271,20 +271,13 @@ therefore be pulsed together from the tester in shift.
 
 Capture is timed in the functional mode, where the crossings between clock
 domains have no hold relation. In the assembled block ``core_clk`` and
-``ring_clk`` reach the partitions' registers about 150 to 165 ps after the
-port clocks at SS, so a capture that pulses two clocks together would miss
-hold at the far side of these crossings:
-
-* the partitions' held words (``u_descriptor_queue.u_pointer_sync.destination_data``)
-  and return words (``u_registers.u_config_sync.source_return``),
-* the first stages of the partitions' synchronisers from the port clock into
-  ``core_clk`` and ``ring_clk``,
-* the top's ring handshake into ``core_clk`` (``u_registers.u_crossing``).
-
-Such a capture must leave these registers out, or pulse the domains in
-separate capture cycles. In shift ``scan_en`` deselects their D pins, and
-the constraints take hold from the port clock off the held words alone (the
-specification's Scan section gives the figures).
+``ring_clk`` reach the partitions' registers about 150 ps after the port
+clocks at SS. The partition's layout pads its crossings from the port clock
+for this in shift, and the top's layout pads its own ring handshake, so
+that flat timing in shift meets them (the specification's Scan section).
+A capture that pulses two clocks together relies on the same padding. The
+test program should still pulse the domains of a crossing in separate
+capture cycles where flat timing lists a miss (``signoff/pending``).
 
 Hardened partition
 ==================

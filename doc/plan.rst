@@ -1199,50 +1199,53 @@ Capture is timed in ``func``, where the crossings between clock domains
 have no hold relation. In ``shift`` all clocks are timed together, and once
 the top's trees are joined to the partitions' trees, ``core_clk`` and
 ``ring_clk`` reach the partitions' registers about 150 to 165 ps after the port
-clocks at SS. Alone, a partition sees its clock pins switch together and its
-port registers clocked after its core registers, so it meets these checks.
-Flat timing on the layouts of commit ``510aeac`` finds hold missed at the
-D pins on the far side of these crossings, which ``scan_en`` deselects
-during shift:
+clocks at SS. Alone, a partition sees its clock pins switch together, so it
+met these checks, and flat timing on the layouts of commit ``510aeac`` found
+hold missed at the D pins on the far side of these crossings:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 18 15 15
 
-   * - D pins (worst hold at SS, TT, FF)
+   * - D pins (worst hold at SS, TT, FF, commit ``510aeac``)
      - Crossing
      - Endpoints
-     - In shift
+     - Repaired by
    * - held words, ``u_descriptor_queue.u_pointer_sync.destination_data``
        (-75.6, -76.2, -78.3 ps)
      - port to core
      - 4 x 56
-     - not timed from the port clock
+     - partition
    * - return words, ``u_registers.u_config_sync.source_return``
        (-69.1, -73.3, -73.3 ps)
      - port to ring
      - 4 x 32
-     - timed, missed
-   * - first synchroniser stages in the partitions: request, acknowledge,
-       reset and status, and at FF two reset synchronisers more
-       (-68.3, -70.7, -70.6 ps)
+     - partition
+   * - first synchroniser stages in the partitions (-68.3, -70.7, -70.6 ps)
      - port to core, port to ring
      - 16, at FF 22
-     - timed, missed
-   * - the top's ring handshake, ``u_registers.u_crossing``, held word and
-       request synchroniser (-18.7, -24.6, -29.7 ps)
+     - partition
+   * - the top's ring handshake, ``u_registers.u_crossing``
+       (-18.7, -24.6, -29.7 ps)
      - ring to core
      - 19, 32, 35
-     - timed, missed
+     - top
 
-The held words' D pins take no hold check from the port clock in ``shift``,
-because ``scan_en`` selects SI there. The partition's shift constraints find
-the 56 pins by name and stop on any other count, and flat timing does the
-same on each copy. Their SI pins, the lockup latches and the scan inputs
-behind them stay timed. The other rows are still timed and missed. A capture
-that pulses two clocks together must therefore leave out every register in
-the table, or pulse the domains in separate capture cycles. This is a rule
-for the test program, which this project does not write.
+The port clocks cannot be delayed at the top to meet the other two, since
+``in_ready`` has only +46 ps of setup there. The partition's layout
+therefore repairs hold in ``shift`` on every path from ``port_clk`` into
+``core_clk`` and ``ring_clk`` with 100 ps of uncertainty, and gives that
+session the func bounds of these crossings (677.9 ps and 1,110 ps) so that
+the padding cannot break them. The top's ECO stage repairs its own ring
+handshake in ``shift``. Both are settings of the layout alone
+(``constraints/LEVEL.flow.tcl``), and every crossing stays timed in both
+modes. Where a func bound leaves no room, the hold miss stays and is listed
+in ``signoff/pending``.
+
+A capture that pulses two clocks together still needs these paths to hold
+in silicon, so the test program should pulse the domains in separate capture
+cycles, or leave the registers in the table out of the comparison, wherever
+flat timing shows a miss. This project does not write the test program.
 
 Power
 =====

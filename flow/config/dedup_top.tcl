@@ -94,10 +94,12 @@ set cts_macro_buffer_gap 3.0           ;# um past the halo: two of these at a ro
                                       ;# worst static drop of the die (10.5 mV on VDD)
 set cts_insertion_target {core_clk 650 ring_clk 650}
 set cts_leaf_clocks {core_clk}         ;# each register under its own gate or a leaf buffer placed with it
-set cts_leaf_buffer BUFx6f_ASAP7_75t_L
+set cts_leaf_buffer BUFx12f_ASAP7_75t_L  ;# near a gate's delay at six registers; BUFx6f came 10 ps later
 set cts_leaf_size 6                    ;# registers a leaf, about a gate's own count
 set cts_leaf_span 10.0                 ;# um
 set cts_gate_reach 30.0                 ;# um from a gate to its farthest register
+set cts_port_register_limit 15         ;# ps from the mean arrival, of 33.9 that sign-off allows
+set cts_port_leaf_reach 40.0           ;# um to the tree net that a port leaf may move to
 
 # ROUTING
 set min_routing_layer M2

@@ -157,7 +157,7 @@ foreach clock_port $leaf_clocks {
         }
     }
     puts "cts: $clock_port [llength $other_registers] ungated registers and [llength $port_registers] port registers\
-        on $leaf_count leaf buffers of $cts_leaf_buffer"
+        on $leaf_count leaf buffers"
 }
 if {[llength $leaf_clocks] > 0} {
     detailed_placement
@@ -374,18 +374,18 @@ foreach clock_port $leaf_clocks {
 global_connect
 
 # PORT LEAVES
-# Sign-off holds every port register within 5% of the period of the mean arrival at the registers. The port
-# leaves are reported against that mean. Bypassing the late ones was tried: it put up to 18 registers on a net
-# of the tree and raised its slew to 205 ps.
+# Sign-off holds every port register within 5% of the period of the mean arrival at the registers. A port leaf
+# that comes more than cts_port_register_limit from the mean moves to the tree net within cts_port_leaf_reach
+# whose loads are clocked nearest the time it needs, and goes back if that leaves it farther from the mean.
+# Bypassing the late leaves instead put up to 18 registers on one net of the tree, at 205 ps of slew.
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
 proc late_arrival {iterm} {
     set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
     return [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : ""}]
 }
 
-foreach clock_port $leaf_clocks {
+proc mean_register_arrival {clock_port} {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock_port] -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -394,16 +394,100 @@ foreach clock_port $leaf_clocks {
             lappend arrivals $arrival
         }
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-    set worst 0
-    foreach leaf $port_leaves {
-        foreach iterm [clock_registers [[$leaf findITerm Y] getNet]] {
-            set worst [expr {max($worst, abs([late_arrival $iterm] - $mean))}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+proc leaf_offset {leaf mean} {
+    set arrivals [lmap iterm [clock_registers [[$leaf findITerm Y] getNet]] {late_arrival $iterm}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
+}
+
+# Nets of the tree above the local drivers, with the earliest arrival at their loads.
+proc tree_nets {root_net} {
+    set nets {}
+    set pending [list $root_net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set arrival ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {[llength [clock_registers $output]] == 0} {
+                lappend pending $output
+            }
+            set pin_arrival [late_arrival $iterm]
+            if {$pin_arrival ne "" && ($arrival eq "" || $pin_arrival < $arrival)} {
+                set arrival $pin_arrival
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && $arrival ne ""} {
+                lappend nets [list $net [$iterm getInst] $arrival]
+            }
         }
     }
-    puts [format "cts: %s port registers at most %.1f ps from the mean arrival of %.1f ps, %d registers from %.1f to\
-        %.1f ps" $clock_port $worst $mean [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
-        [tcl::mathfunc::max {*}$arrivals]]
+    return $nets
+}
+
+foreach clock_port $leaf_clocks {
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set nets [tree_nets [[$block findBTerm $clock_port] getNet]]
+    set reach [expr {$cts_port_leaf_reach * $dbu}]
+    set moved {}
+    foreach leaf $port_leaves {
+        set offset [leaf_offset $leaf $mean]
+        if {abs($offset) <= $cts_port_register_limit} {
+            continue
+        }
+        set input [$leaf findITerm A]
+        set wanted [expr {[late_arrival $input] - $offset}]
+        lassign [$leaf getLocation] x y
+        set best ""
+        foreach entry $nets {
+            lassign $entry net driver arrival
+            lassign [$driver getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $net eq [$input getNet]} {
+                continue
+            }
+            if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+                set best [list $net $arrival]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 1] - $wanted) >= abs($offset)} {
+            continue
+        }
+        lappend moved [list $leaf [$input getNet] $offset]
+        $input disconnect
+        $input connect [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set kept 0
+    foreach entry $moved {
+        lassign $entry leaf old_net old_offset
+        if {abs([leaf_offset $leaf $mean]) > abs($old_offset)} {
+            set input [$leaf findITerm A]
+            $input disconnect
+            $input connect $old_net
+        } else {
+            incr kept
+        }
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set worst 0
+    foreach leaf $port_leaves {
+        set worst [expr {max($worst, abs([leaf_offset $leaf $mean]))}]
+    }
+    puts [format "cts: %s port leaves: %d of %d moved, worst %.1f ps from the mean arrival of %.1f ps" \
+        $clock_port $kept [llength $moved] $worst $mean]
+}
+if {[llength $leaf_clocks] > 0} {
+    detailed_placement
 }
 
 # REPAIR
