@@ -28,12 +28,16 @@ if {$::constraint_mode eq "shift"} {
     set func_core_period 677.9
     set func_port_period 1110.0
     set func_ring_period 5000.0
+    # Register to register only: the ports keep the shift mode's own input and output delays.
+    foreach clock {core_clk port_clk ring_clk} {
+        lassign [clock_register_pins $clock] launch($clock) capture($clock)
+    }
     foreach {clock bound} [list core_clk $func_core_period ring_clk $func_port_period] {
         set_clock_uncertainty -hold 100 -from [get_clocks port_clk] -to [get_clocks $clock]
-        set_max_delay $bound -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks $clock]
+        set_max_delay $bound -ignore_clock_latency -from $launch(port_clk) -to $capture($clock)
     }
     foreach {clock bound} [list core_clk [expr {$func_core_period - 20}] port_clk [expr {$func_port_period - 30}] \
             ring_clk [expr {$func_ring_period - 120}]] {
-        set_max_delay $bound -from [get_clocks $clock] -to [get_clocks $clock]
+        set_max_delay $bound -from $launch($clock) -to $capture($clock)
     }
 }

@@ -37,10 +37,14 @@ puts "flow constraints: [llength $link_clock_pins] first link stage clock pins w
 if {$::constraint_mode eq "shift"} {
     set_false_path -hold -from [all_inputs]
     set func_core_period 677.9
-    foreach {clock bound} [list core_clk [expr {$func_core_period - 20}] ring_clk [expr {5000.0 - 120}]] {
-        set_max_delay $bound -from [get_clocks $clock] -to [get_clocks $clock]
+    # Register to register only: the ports keep the shift mode's own input and output delays.
+    foreach clock {core_clk ring_clk} {
+        lassign [clock_register_pins $clock] launch($clock) capture($clock)
     }
-    set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    foreach {clock bound} [list core_clk [expr {$func_core_period - 20}] ring_clk [expr {5000.0 - 120}]] {
+        set_max_delay $bound -from $launch($clock) -to $capture($clock)
+    }
+    set_max_delay $func_core_period -ignore_clock_latency -from $launch(ring_clk) -to $capture(core_clk)
 }
 
 # SLEW RESERVE

@@ -94,6 +94,34 @@ proc read_constraints {} {
     }
 }
 
+# The clock pins of the sequential cells (registers, macros, partitions) that the clock reaches, and the data pins
+# that those cells check against these clock pins: the register-to-register ends of one clock, without the ports.
+# A cell with several clock pins (a macro, a partition) gives only the pins that this clock reaches.
+proc clock_register_pins {clock} {
+    set clock_pins {}
+    set data_pins [dict create]
+    foreach clock_pin [all_registers -clock $clock -clock_pins] {
+        set reached {}
+        foreach reaching [get_property $clock_pin clocks] {
+            lappend reached [get_name $reaching]
+        }
+        if {$clock ni $reached} {
+            continue
+        }
+        lappend clock_pins $clock_pin
+        foreach edge [get_timing_edges -from $clock_pin] {
+            set to_pin [get_property $edge to_pin]
+            if {[get_property $to_pin direction] eq "input"} {
+                dict set data_pins [get_full_name $to_pin] $to_pin
+            }
+        }
+    }
+    if {[llength $clock_pins] == 0 || [dict size $data_pins] == 0} {
+        error "clock_register_pins: no registers of $clock found"
+    }
+    return [list $clock_pins [dict values $data_pins]]
+}
+
 # The extraction rules hold one process corner, so one SPEF serves both timing corners.
 proc extract_wire_parasitics {spef} {
     global platform_dir corner_names
