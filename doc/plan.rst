@@ -986,22 +986,32 @@ build the tree only down to those drivers:
 
 * A gated register is driven by its own gate.
 * Ungated registers are cut into clusters of at most six within 10 um, about
-  a gate's own load, and each cluster gets a BUFx6f leaf buffer at its
+  a gate's own load, and each cluster gets a BUFx12f leaf buffer at its
   centre. A leaf buffer and a gate then have similar delays, so gated and
-  ungated registers sit at the same depth.
+  ungated registers sit at the same depth (BUFx6f came about 10 ps later).
 * The registers at the top's ports (the decision outputs, the ``dec_ready``
   capture, the reset synchronisers' first stages and the scan chain ends)
-  are clustered apart from the rest. After the tree is built, a port leaf
-  whose registers come more than 15 ps after the mean arrival is bypassed,
-  and restored if that leaves them farther from the mean. Sign-off allows
-  5% of the period (33.9 ps).
+  are clustered apart from the rest. Sign-off allows them 5% of the period
+  (33.9 ps) from the mean arrival.
 * The tree is then built on the clock ports' nets alone, with these drivers,
   the partitions' clock pins and nothing else as its sinks, to a builder
   bound of 25 ps.
-* Placement leaves some gates far from part of their registers (53 gates
+* Placement leaves some gates far from part of their registers (64 gates
   beyond 30 um). Each far part gets a copy of its gate at its centre, and
   the gate and its copies take their clock from the tree net of the nearest
   other gate, so they stay at the depth of their neighbours.
+* A port leaf whose registers come more than 15 ps from the mean arrival
+  moves to the tree net within 40 um whose clock loads are clocked nearest
+  the time that it needs, and goes back if that leaves it farther from the
+  mean.
+* Any other local driver whose registers come more than 20 ps from the mean
+  moves in the same way. The tree builder hangs up to 22 gates on one leaf
+  net spread over 20 um, whose far gates come about 30 ps after its near
+  ones, and a gate's copy that serves one register comes early. In a trial on the
+  placement of commit ``24b60b9`` this step moved 31 of 37 such drivers and
+  brought the routed skew from 63.1 ps to 48.5 ps (own clock report, SS),
+  with the port registers' latest 19.9 ps after the mean of all registers
+  and the worst routed setup from +24.0 ps to +33.7 ps.
 * Each macro's clock pins hang on a buffer of their own one level above the
   nearest leaf, as before.
 
@@ -1010,7 +1020,10 @@ dropped. Moving every gate to the centre of its registers, or copying the
 far gates before the tree was built, left the builder's balance worse
 (62 to 98 ps spread at placement estimates, against 32 to 41 ps without).
 Moving late leaves and gates one level up the standing tree overloaded the
-upper nets and doubled the spread.
+upper nets and doubled the spread, and bypassing the late port leaves put up
+to 18 registers on one tree net at 205 ps of slew; the moves above go
+sideways, to a net of about the wanted arrival, and are undone where they
+do not help.
 
 The partitions' clock pins are reached early by the partitions' own
 insertion, as the builder reads it from their timing views. The port

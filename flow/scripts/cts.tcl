@@ -486,6 +486,129 @@ foreach clock_port $leaf_clocks {
     puts [format "cts: %s port leaves: %d of %d moved, worst %.1f ps from the mean arrival of %.1f ps" \
         $clock_port $kept [llength $moved] $worst $mean]
 }
+# LATE AND EARLY GROUPS
+# A leaf net of the tree that feeds many clock gates spread over 20 um brings its far gates up to 30 ps after its
+# near ones, and a gate's copy that serves one register comes early. A local driver whose registers come more than
+# cts_group_limit from the mean moves, as the port leaves do, to the tree net within cts_port_leaf_reach whose
+# clock loads are clocked nearest the time it needs, and goes back if that leaves it farther from the mean.
+proc driver_input {driver} {
+    return [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+}
+proc driver_offset {driver mean} {
+    set output [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm GCLK] : [$driver findITerm Y]}]
+    set arrivals {}
+    foreach iterm [clock_registers [$output getNet]] {
+        set arrival [late_arrival $iterm]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        return 0
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
+}
+# Nets of the tree above the registers, with the mean arrival at their clock loads (buffers and gates).
+proc clock_load_nets {root_net} {
+    set nets {}
+    set pending [list $root_net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set arrivals {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {[llength [clock_registers $output]] == 0} {
+                    lappend pending $output
+                }
+            } elseif {![string match ICG* $master]} {
+                continue
+            }
+            set arrival [late_arrival $iterm]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend nets [list $net [$iterm getInst] [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]]
+            }
+        }
+    }
+    return $nets
+}
+foreach clock_port $leaf_clocks {
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set root_net [[$block findBTerm $clock_port] getNet]
+    set nets [clock_load_nets $root_net]
+    set reach [expr {$cts_port_leaf_reach * $dbu}]
+    set moved {}
+    set outside 0
+    foreach driver [local_drivers $root_net] {
+        if {$driver in $port_leaves} {
+            continue
+        }
+        set offset [driver_offset $driver $mean]
+        if {abs($offset) <= $cts_group_limit} {
+            continue
+        }
+        incr outside
+        set input [driver_input $driver]
+        set wanted [expr {[late_arrival $input] - $offset}]
+        lassign [$driver getLocation] x y
+        set best ""
+        foreach entry $nets {
+            lassign $entry net net_driver arrival
+            lassign [$net_driver getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $net eq [$input getNet]} {
+                continue
+            }
+            if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+                set best [list $net $arrival]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 1] - $wanted) >= abs($offset)} {
+            continue
+        }
+        lappend moved [list $driver [$input getNet] $offset]
+        $input disconnect
+        $input connect [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set kept 0
+    foreach entry $moved {
+        lassign $entry driver old_net old_offset
+        if {abs([driver_offset $driver $mean]) > abs($old_offset)} {
+            set input [driver_input $driver]
+            $input disconnect
+            $input connect $old_net
+        } else {
+            incr kept
+        }
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set low 0
+    set high 0
+    foreach driver [local_drivers $root_net] {
+        set offset [driver_offset $driver $mean]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+    }
+    puts [format "cts: %s groups: %d outside %.0f ps of the mean, %d moved and %d kept, now %.1f to %.1f ps from %.1f ps" \
+        $clock_port $outside $cts_group_limit [llength $moved] $kept $low $high $mean]
+}
+
 if {[llength $leaf_clocks] > 0} {
     detailed_placement
 }
