@@ -17,13 +17,15 @@ set_clock_uncertainty -hold 35 $macro_clock_pins
 
 # CROSSINGS FROM THE PORT CLOCK IN SHIFT (port_clk to core_clk and ring_clk)
 # In shift all clocks are pulsed together. In the assembled block the top's trees bring core_clk and ring_clk to
-# this partition's pins about 150 ps after its port clock at SS (105 ps at FF), which the in_ready budget leaves no
-# room to balance at the top, while its own sign-off sees the pins switch together. Flat timing read hold at the
-# held words, return words and synchroniser first stages up to 78 ps short. The layout therefore repairs hold on
-# every path from port_clk into the other two clocks with 100 ps of uncertainty in shift. The shift session cannot
-# see func setup, which padding at FF had broken by 188 ps at SS on a crossing and by 48 ps on a core_clk path
-# into a padded D pin, so the func bounds are given here as well: the crossings' own, and each clock's period
-# less its setup uncertainty within the clock. The repair then leaves a hold miss where a func bound binds.
+# this partition's pins well after its port clock, which the in_ready budget leaves no room to balance at the
+# top, while its own sign-off sees the pins switch together. Flat timing read hold at the held words, return words
+# and synchroniser first stages up to 78 ps short. The layout therefore repairs hold on every path from port_clk
+# into the other two clocks with more uncertainty in shift: 100 ps left the reset synchronisers' first stages
+# 12.1 ps short at FF in flat timing on the layouts of commit 2159235, where core_clk reached u_port3's pin 126 ps
+# after its port clock; 140 ps covers that offset with margin. The shift session cannot see func setup, which
+# padding at FF had broken by 188 ps at SS on a crossing and by 48 ps on a core_clk path into a padded D pin, so
+# the func bounds are given here as well: the crossings' own, and each clock's period less its setup uncertainty
+# within the clock. The repair then leaves a hold miss where a func bound binds.
 if {$::constraint_mode eq "shift"} {
     set func_core_period 677.9
     set func_port_period 1110.0
@@ -33,7 +35,7 @@ if {$::constraint_mode eq "shift"} {
         lassign [clock_register_pins $clock] launch($clock) capture($clock)
     }
     foreach {clock bound} [list core_clk $func_core_period ring_clk $func_port_period] {
-        set_clock_uncertainty -hold 100 -from [get_clocks port_clk] -to [get_clocks $clock]
+        set_clock_uncertainty -hold 140 -from [get_clocks port_clk] -to [get_clocks $clock]
         set_max_delay $bound -ignore_clock_latency -from $launch(port_clk) -to $capture($clock)
     }
     foreach {clock bound} [list core_clk [expr {$func_core_period - 20}] port_clk [expr {$func_port_period - 30}] \

@@ -1247,9 +1247,12 @@ hold missed at the D pins on the far side of these crossings:
 The port clocks cannot be delayed at the top to meet the other two, since
 ``in_ready`` has only +46 ps of setup there. The partition's layout
 therefore repairs hold in ``shift`` on every path from ``port_clk`` into
-``core_clk`` and ``ring_clk`` with 100 ps of uncertainty, and gives that
-session the func bounds of these crossings (677.9 ps and 1,110 ps) so that
-the padding cannot break them. The top's ECO stage repairs its own ring
+``core_clk`` and ``ring_clk`` with 140 ps of uncertainty, and gives that
+session the func bounds of these crossings (677.9 ps and 1,110 ps) and of
+each clock's own register-to-register paths so that the padding cannot
+break them. With 100 ps the reset synchronisers' first stages were still
+12.1 ps short at FF in flat timing (layouts of commit ``2159235``), where
+``core_clk`` reached ``u_port3``'s pin 126 ps after its port clock. The top's ECO stage repairs its own ring
 handshake in ``shift``. Both are settings of the layout alone
 (``constraints/LEVEL.flow.tcl``), and every crossing stays timed in both
 modes. Where a func bound leaves no room, the hold miss stays and is listed
