@@ -43,6 +43,8 @@ if {[info exists ::env(LIMITS)]} {
 
 set modes {func shift}
 set corners {ss tt ff}
+set stream_fields {in_valid in_data[*] in_sop in_eop in_empty[*] in_timestamp[*] in_l3_offset[*] in_l4_offset[*]
+    in_hdr_kind[*]}
 set corner_tag {ss SS tt TT ff FF}
 
 if {![file exists $database]} {
@@ -123,7 +125,45 @@ if {[info exists ::env(HOLD_TABLE_SESSION)]} {
     }
     set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
     set endpoint [get_full_name [get_property $path endpoint]]
-    puts [format "SESSION_RESULT %s %s %.1f %s" $mode $corner [expr {$slack * 1e12}] $endpoint]
+    set slack_ps [expr {$slack * 1e12}]
+
+    # STREAM INPUTS OF THE TOP
+    # The top's budgets at the partitions' stream inputs count from a mean clock arrival that leaves the
+    # partitions' registers out, while each partition's timing view counts its own insertion into the hold check
+    # at its pins. That is sign-off's open 'tool:' item, and flat timing, which links both netlists and every
+    # copy's parasitics, judges these inputs. Here their worst is given apart, and the level is judged on every
+    # other endpoint, found among the worst paths.
+    if {[info exists block_master]} {
+        set stream_pins [get_pins [lmap field $stream_fields {string cat u_port*/ $field}]]
+        if {[llength $stream_pins] == 0} {
+            puts "SESSION_ERROR no stream input pins of the partitions found"
+            exit 1
+        }
+        set stream_path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack \
+            -to $stream_pins] 0]
+        if {$stream_path eq ""} {
+            puts "SESSION_ERROR no hold check at the stream inputs"
+            exit 1
+        }
+        puts [format "SESSION_STREAM %d %.1f %s" [llength $stream_pins] [get_property $stream_path slack] \
+            [get_full_name [get_property $stream_path endpoint]]]
+        set stream_names [lmap pin $stream_pins {get_full_name $pin}]
+        set limit [expr {[llength $stream_pins] + 2000}]
+        set endpoint ""
+        foreach path [find_timing_paths -path_delay min -group_path_count $limit -sort_by_slack] {
+            set name [get_full_name [get_property $path endpoint]]
+            if {$name ni $stream_names} {
+                set endpoint $name
+                set slack_ps [get_property $path slack]
+                break
+            }
+        }
+        if {$endpoint eq ""} {
+            puts "SESSION_ERROR no hold check outside the stream inputs among the worst $limit paths"
+            exit 1
+        }
+    }
+    puts [format "SESSION_RESULT %s %s %.1f %s" $mode $corner $slack_ps $endpoint]
     file delete $spef
     exit 0
 }
@@ -183,6 +223,7 @@ foreach mode $modes {
         set tag [dict get $corner_tag $corner]
         if {$status == 0 && [regexp -line {^SESSION_RESULT \S+ \S+ (\S+) (.*)$} $output -> slack endpoint]} {
             set verdict PASS
+            set note ""
             if {$slack < [dict get $limits hold_slack_ps] || $hold_share >= [dict get $limits hold_buffer_share_pct]} {
                 set verdict FAIL
                 set failed 1
@@ -190,7 +231,17 @@ foreach mode $modes {
             puts [format "%s %s %s: worst hold slack %.1f ps (limit %s) at %s, hold buffers %.2f%% of cell area\
                 (budget %s%%), %s" $level $mode $tag $slack [dict get $limits hold_slack_ps] $endpoint $hold_share \
                 [dict get $limits hold_buffer_share_pct] $verdict]
-            lappend rows [list $mode $tag [format %.1f $slack] ``$endpoint`` $verdict]
+            if {[regexp -line {^SESSION_STREAM (\S+) (\S+) (.*)$} $output -> stream_count stream_slack stream_endpoint]} {
+                puts [format "    %s stream inputs of the partitions judged by flat timing (make flat-timing), not\
+                    here: worst %.1f ps at %s with the top's budgets" $stream_count $stream_slack $stream_endpoint]
+                set note " (outside the $stream_count stream inputs, which flat timing judges;\
+                    [format %.1f $stream_slack] ps at ``$stream_endpoint`` here)"
+            } elseif {[info exists block_master]} {
+                puts "$level $mode $tag: the stream inputs were not timed apart, FAIL"
+                set verdict FAIL
+                set failed 1
+            }
+            lappend rows [list $mode $tag [format %.1f $slack] ``$endpoint``$note $verdict]
         } else {
             set reason "session failed, see $log"
             regexp -line {^SESSION_ERROR (.*)$} $output -> reason

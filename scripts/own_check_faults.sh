@@ -48,6 +48,7 @@ expect_input_fail() {
 
 expect_fail hold_slack HOLD_TABLE make hold-table LEVEL=dedup_port LIMITS=$cases/hold_slack_unmet.toml
 expect_fail hold_buffer_budget HOLD_TABLE make hold-table LEVEL=dedup_port LIMITS=$cases/hold_buffer_budget_unmet.toml
+expect_fail hold_slack_top HOLD_TABLE make hold-table LEVEL=dedup_top LIMITS=$cases/hold_slack_unmet.toml
 expect_fail clock_skew CLOCK_REPORT make clock-report LEVEL=dedup_port LIMITS=$cases/clock_skew_unmet.toml
 expect_fail cell_limits CELL_REPORT make cell-report LEVEL=dedup_top LIMITS=$cases/cell_limits_unmet.toml
 expect_fail port_buffer_distance PORT_BUFFERS make port-buffers LIMITS=$cases/port_buffer_distance_unmet.toml
