@@ -76,10 +76,10 @@ synchronised. All clocks must run while any reset is asserted. In scan
 shift every clock pin, including the four port clocks, takes the tester's
 100 MHz clock.
 
-The trees were measured at SS on the final layouts of run r09 (commit
-``510aeac``), from the clock pin to the register clock pins. The targets are
-a skew of 60 ps per domain and level and an insertion of 380 ps for the
-port clocks and 650 ps for ``core_clk``.
+The trees were measured at SS on the final layouts of run r11 (commit
+``e696c34``, ``make clock-report``), from the clock pin to the register clock
+pins. The targets are a skew of 60 ps per domain and level and an insertion
+of 380 ps for the port clocks and 650 ps for ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -90,34 +90,33 @@ port clocks and 650 ps for ``core_clk``.
      - Skew (ps)
    * - ``dedup_top``
      - ``core_clk``
-     - 414.9
-     - **82.4, over the target**
+     - 381.8
+     - 50.3
    * - ``dedup_top``
      - ``ring_clk``
-     - 293.6
-     - 4.9
+     - 339.6
+     - 8.0
    * - ``dedup_top``
      - ``portN_clk``
      - 62 to the partition's ``port_clk`` pin
      - no registers of its own
    * - ``dedup_port``
      - ``port_clk``
-     - 167.0
-     - 21.5
+     - 167.3
+     - 21.8
    * - ``dedup_port``
      - ``core_clk``
      - 119.7
-     - 12.6
+     - 12.7
    * - ``dedup_port``
      - ``ring_clk``
-     - 137.5
-     - 9.0
+     - 137.6
+     - 8.9
 
 The top's ``core_clk`` tree reaches each partition's clock pin early by that
 partition's own insertion. Across the hierarchy ``core_clk`` must stay within
-120 ps. Flat timing of run r09 gave 103.8 ps, but that session read the
-partition's parasitics into ``u_port0`` alone (see Open items), so this
-figure must be measured again.
+120 ps: flat timing of run r11 (every partition copy on its own parasitics)
+gives 54.5 ps at SS, 39.7 ps at TT and 33.8 ps at FF over 11,929 registers.
 
 Resets
 ======
@@ -266,7 +265,7 @@ There are T = 74 chains of at most 1,000 flops each, so a load takes at
 most 1,000 shift cycles at 100 MHz. ``scan_en`` high selects shift in every
 flop and turns on every clock gate. Chains are stitched by location and
 cross clock domains through DLLx1 lockup latches, 33 in each partition and
-20 in the top's own chains (final databases of run r09). All clock pins must
+20 in the top's own chains (final databases of run r11). All clock pins must
 therefore be pulsed together from the tester in shift.
 
 Capture is timed in the functional mode, where the crossings between clock
@@ -275,9 +274,12 @@ domains have no hold relation. In the assembled block ``core_clk`` and
 clocks at SS. The partition's layout pads its crossings from the port clock
 for this in shift, and the top's layout pads its own ring handshake, so
 that flat timing in shift meets them (the specification's Scan section).
-A capture that pulses two clocks together relies on the same padding. The
-test program should still pulse the domains of a crossing in separate
-capture cycles where flat timing lists a miss (``signoff/pending``).
+A capture that pulses two clocks together relies on the same padding. Flat
+timing of run r11 meets hold in shift at every crossing at SS, TT and FF
+(worst +7.2 ps at FF); all 152 lockup latches and the scan inputs behind
+them are timed. The padding rests on the top's trees as laid out, so a
+test program for another layout should pulse the domains of a crossing in
+separate capture cycles unless flat timing of that layout meets them.
 
 Hardened partition
 ==================
@@ -348,8 +350,8 @@ supply pins on its top routing layer (M6 in the partition, M7 in the top),
 and the top's M7 straps reach the partitions' M6 pins, a VDD and a VSS strap
 astride the middle of every partition. The static IR drop limit of 3% per
 rail is shared as 1.5% in each partition and 1.5% in the top (10.5 mV each),
-because the drops add. Sign-off in run r09 measured 0.75% in the partition
-and 0.83% on VDD and 0.89% on VSS in the top. These figures are estimates,
+because the drops add. Sign-off in run r11 measured 0.75% in the partition
+and 0.83% on VDD and on VSS in the top. These figures are estimates,
 since each SRAM macro is taken at 2 mW from its typical-only view, 8 mW for
 the four partitions and 64 mW for the table.
 
@@ -377,7 +379,7 @@ flow's own.
      - ``LEVEL.gds``
      - the final stage, which merges the cells' layouts into the routed
        DEF (the top's includes the partition's layout)
-     - sign-off's DRC and LVS in run r09, at both levels. The kit has no
+     - sign-off's DRC and LVS in run r11, at both levels. The kit has no
        LVS deck, so LVS traces metal and vias to the cells' pins and
        extracts no device
      - the SRAM macros, which have no layout and stay empty cells
@@ -402,7 +404,7 @@ flow's own.
      - ``LEVEL.v``
      - the final stage
      - sign-off's equivalence check (with ``scan_en`` at 0), LVS and gate
-       simulation in run r09, and the signal pins of every other view
+       simulation in run r11, and the signal pins of every other view
      - the supply connections (``6_final.pwr.v`` in ``build/`` has them)
    * - Parasitics
      - ``LEVEL.spef``
@@ -436,9 +438,9 @@ The hold hand-off table (Hold hand-off, generated by ``make
 handoff-table``) gives for each level alone and for the flat
 hierarchy, in each mode and corner, the hold buffers against the 7% budget
 and the worst hold slack with its endpoint. It also says how a hold buffer
-is counted. In run r09 both levels meet hold and the budget in the
-functional mode at every corner, and the partition also in shift. The
-misses are those of the capture rule under Scan.
+is counted. In run r11 both levels and the flat hierarchy meet hold and the
+budget in both modes at every corner, the top alone outside the stream
+inputs that flat timing judges (below).
 
 What sign-off cannot see
 ========================
@@ -468,26 +470,15 @@ check stands in for each.
        pin meets the partition's own port buffer
      - ``make port-buffers``, which reads both databases: every switching
        port of the top meets a buffer, the partition's within 30 um of its
-       pin (run r09)
+       pin (run r11)
 
 Open items
 ==========
 
-* The decision output registers are clocked up to 46.5 ps after the mean of
-  the top's port registers at SS, against 33.9 ps (sign-off, run r09). The
-  next layout should give the decision band an earlier branch of the tree.
-* The top's ``core_clk`` skew is 82.4 ps at SS against 60 ps. The tree
-  builder leaves registers behind clock gates late.
-* Shift-mode hold at the crossings' held words and synchronisers is missed
-  flat at the partitions' descriptor queues and in the top alone at its ring
-  crossing. The capture rule under Scan covers both, but no test program
-  carries it yet, and the top's ring crossing is not yet in the pending
-  list.
-* ``make flat-timing`` reads the partition's parasitics into ``u_port0``
-  alone, since linking names the other copies' modules
-  ``dedup_port_u_port1`` to ``dedup_port_u_port3``. Its figures for the
-  other three copies (hold, and the 103.8 ps of ``core_clk`` skew across the
-  hierarchy) lack their wires. The hold hand-off table finds the copies by
-  either name and checks that each is annotated.
+* The two items under What sign-off cannot see stay open in
+  ``signoff/pending`` as limits of the sign-off command. Their own checks
+  pass on the layouts of run r11.
+* The capture rule under Scan rests on flat timing of these layouts. No
+  test program has been written for it.
 * Every figure that rests on the SRAM's typical-only view (timing at the
   macros, power and IR drop) is an estimate.

@@ -1011,7 +1011,10 @@ build the tree only down to those drivers:
   placement of commit ``24b60b9`` this step moved 31 of 37 such drivers and
   brought the routed skew from 63.1 ps to 48.5 ps (own clock report, SS),
   with the port registers' latest 19.9 ps after the mean of all registers
-  and the worst routed setup from +24.0 ps to +33.7 ps.
+  and the worst routed setup from +24.0 ps to +33.7 ps. On the layouts of
+  run r11 the routed skew is 50.3 ps at an insertion of 381.8 ps (own clock
+  report, SS), and the port registers come at most 28.4 ps from their mean
+  (sign-off, against 33.9 ps).
 * Each macro's clock pins hang on a buffer of their own one level above the
   nearest leaf, as before.
 
@@ -1190,7 +1193,7 @@ Chains are stitched by location after global placement, each of at most
 T = 10 + 4 x 16 = 74. Ten top chains hold up to 10,000 flops against the
 top's 9,854, and sixteen partition chains hold 16,000 against 3,878. The
 scan check in CI holds the longest chain to 1,000 flops. At 100 MHz a full
-chain shifts in 10 us. The first layout runs stitched these chains:
+chain shifts in 10 us. The layouts of run r11 stitched these chains:
 
 .. list-table::
    :header-rows: 1
@@ -1201,11 +1204,11 @@ chain shifts in 10 us. The first layout runs stitched these chains:
      - Lockup latches
    * - ``dedup_port``
      - 16
-     - 243 flops
+     - 249 flops
      - 33
    * - ``dedup_top``, own chains
      - 10
-     - 967 flops
+     - 988 flops
      - 20
 
 Capture is timed in ``func``, where the crossings between clock domains
@@ -1249,19 +1252,24 @@ The port clocks cannot be delayed at the top to meet the other two, since
 therefore repairs hold in ``shift`` on every path from ``port_clk`` into
 ``core_clk`` and ``ring_clk`` with 140 ps of uncertainty, and gives that
 session the func bounds of these crossings (677.9 ps and 1,110 ps) and of
-each clock's own register-to-register paths so that the padding cannot
-break them. With 100 ps the reset synchronisers' first stages were still
-12.1 ps short at FF in flat timing (layouts of commit ``2159235``), where
-``core_clk`` reached ``u_port3``'s pin 126 ps after its port clock. The top's ECO stage repairs its own ring
-handshake in ``shift``. Both are settings of the layout alone
-(``constraints/LEVEL.flow.tcl``), and every crossing stays timed in both
-modes. Where a func bound leaves no room, the hold miss stays and is listed
-in ``signoff/pending``.
+each clock's own register-to-register paths so that the padding cannot break
+them. With 100 ps the reset synchronisers' first stages were still 12.1 ps
+short at FF in flat timing (layouts of commit ``2159235``), where
+``core_clk`` reached ``u_port3``'s pin 126 ps after its port clock. The
+top's ECO stage repairs its own ring handshake in ``shift``. Both are
+settings of the layout alone (``constraints/LEVEL.flow.tcl``), and every
+crossing stays timed in both modes. Where a func bound leaves no room, the
+hold miss stays and is listed in ``signoff/pending``. On the layouts of run
+r11 (commit ``e696c34``) flat timing meets every one of these D pins in
+``shift`` at SS, TT and FF (worst hold over the hierarchy +35.0, +17.8 and
++7.2 ps), so no miss is listed.
 
-A capture that pulses two clocks together still needs these paths to hold
-in silicon, so the test program should pulse the domains in separate capture
-cycles, or leave the registers in the table out of the comparison, wherever
-flat timing shows a miss. This project does not write the test program.
+A capture that pulses two clocks together needs these paths to hold in
+silicon, and the padding rests on the top's trees as laid out. A test
+program for another layout should therefore pulse the domains in separate
+capture cycles, or leave the registers in the table out of the comparison,
+wherever flat timing of that layout shows a miss. This project does not
+write the test program.
 
 Power
 =====
