@@ -1432,6 +1432,50 @@ forbids, so no run can catch them:
   words. Only a structural check of the crossing or gate-level timing can
   show that, not a bench at the ports.
 
+The mutant check on the partition, run through the same testbench, left two
+survivors. Both were applied by hand in ``u_port0`` of a scratch copy of the
+RTL and pass all twelve runs. The decisions and ring words of the port, core
+and combined reset runs came out cycle for cycle as without them:
+
+* ``dedup_sync.sv:13``: ``stage1_q`` stuck at 0 in
+  ``u_registers.u_config_sync.u_source_reset_sync``, so the port side of the
+  configuration crossing never sees a ring reset. Its acknowledge, word and
+  counter copy then run on through the reset. The handshake still recovers,
+  because the ring side holds its request low during the reset and the
+  acknowledge follows it, and the first word after release carries the
+  default ``MASK_CTRL`` as in the design. Only the counters differ. The
+  design clears its copy, so for the first few ring cycles after release
+  the ring node holds 0 for ``PACKET_COUNT`` and ``STALL_COUNT``, where the
+  mutant holds the counts from before the reset. The earliest read that the
+  ring master may send, 3 ring cycles after ``ring_rst_n`` rises, reaches
+  ``u_port0`` after the first fresh round trip. In 40 ring resets of 400 ns
+  at different phases, with and without traffic, that read gave the same
+  value with and without the mutant. Sent one ring cycle earlier, against
+  the integration rule, it read 0 from the design and the stale count from
+  the mutant.
+
+  The difference also lasts while a port clock stops after a ring reset,
+  since no round trip completes. The design then reads 0 for that port's
+  ``PACKET_COUNT`` until its clock runs again, although a ring reset never
+  clears the counters, and the mutant reads the true count. A check that
+  follows the interface there fails without the mutant and passes with it,
+  so it cannot catch it. The design's 0 is a deviation from the interface
+  description and is left open, with no run that covers it.
+
+* ``dedup_port_lane_combine.sv:92``: ``port_reset_q`` stuck at 0 as the
+  condition that clears ``beat_valid_q`` in ``u_lane_combine``. A last beat
+  that is in the lane stage when the port side enters reset then reaches the
+  contribution register in the first reset cycle, although the lane stage
+  itself is cleared. Its only reader is the CRC state, which has no reset.
+  The descriptor writer is in reset in that cycle, so the signature is not
+  counted, no descriptor is written, and the handle and watermark stay as
+  the reset sets them. The stale beat changes only the CRC state and the
+  writer's data registers. After a reset the port side drops beats until
+  the next SOP, and an SOP loads the CRC state afresh, so neither is used
+  before it is loaded again. In 40 resets of ``u_port0`` in back-to-back
+  traffic, 0.137 ns apart in phase, every reset let one such beat through,
+  and the decisions came out cycle for cycle as without the mutant.
+
 Models
 ======
 
