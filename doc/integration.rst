@@ -478,6 +478,10 @@ Open items
 * The two items under What sign-off cannot see stay open in
   ``signoff/pending`` as limits of the sign-off command. Their own checks
   pass on the layouts of run r11.
+* After a ring reset, a read of a port's ``PACKET_COUNT`` or
+  ``STALL_COUNT`` returns 0 while that port's clock is stopped, until the
+  clock runs again, although a ring reset never clears the counters. With
+  the port clock running the read returns the count. No run covers this.
 * The capture rule under Scan rests on flat timing of these layouts. No
   test program has been written for it.
 * Every figure that rests on the SRAM's typical-only view (timing at the

@@ -114,4 +114,7 @@ What failed or went unchecked
   ``doc/plan.rst`` (Mutants the bench cannot catch) explains, and in the partition two that had not been
   listed before, ``dedup_sync.sv:13`` (the config crossing's source reset synchroniser stuck at 0) and
   ``dedup_port_lane_combine.sv:92`` (a port reset that does not clear the lane combiner's beat valid).
+  ``doc/plan.rst`` now gives the reason why neither shows at the top's ports. Probing the first found that the
+  design reads 0 for a port's ``PACKET_COUNT`` and ``STALL_COUNT`` while that port's clock is stopped after a
+  ring reset, although a ring reset never clears the counters. That deviation is left open and no run covers it.
 * Timing at the SRAM macros, power and IR drop rest on the macro's typical-only view and are estimates.
