@@ -125,3 +125,30 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - n/a
      - n/a
      - n/a
+   * - `r11 <r11_release.rst>`__
+     - dedup_port
+     - sign-off, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +10.7
+     - 153 tracks, routed clean
+     - 0
+     - 5,051
+   * - `r11 <r11_release.rst>`__
+     - dedup_top
+     - sign-off, whole run; only 'tool:' rows open but for one stale row
+     - +40.4
+     - 0
+     - +12.4
+     - 369 tracks, 2 edges short, routed clean
+     - 0
+     - 8,693
+   * - `r12 <r12_release.rst>`__
+     - both
+     - release 1.0, whole run on the layouts of r11
+     - as r11
+     - 0
+     - as r11
+     - as r11
+     - 0
+     - as r11
