@@ -1,10 +1,11 @@
 LEVEL ?= dedup_port
-THREADS ?= 4
+THREADS ?= 8
 LEVELS = dedup_port dedup_top
 
 BUILD = build
-BUILD_DIR = $(BUILD)/$(LEVEL)
-PORT_VIEWS = $(BUILD)/dedup_port/views
+LAYOUT_ROOT = $(BUILD)
+BUILD_DIR = $(LAYOUT_ROOT)/$(LEVEL)
+PORT_VIEWS = $(LAYOUT_ROOT)/dedup_port/views
 export LEVEL THREADS BUILD_DIR PORT_VIEWS SYNTH_PARAMETERS
 
 SHELL := bash
@@ -14,13 +15,31 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
+.PHONY: eco-source eco-flow eco-flow-port eco-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
         signoff port-views clean FORCE
 
 all: flow
 
+# FUNCTIONAL ECO
+# With ECO=1 a level is built in build/eco/LEVEL from the frozen level's final database in build/LEVEL, and from the
+# RTL and testbench in build/eco/source, which are copies with the patches of eco/ applied (make eco-source). The
+# frozen level's own stages are not started: its database must be there already (make eco-flow builds both).
+ECO ?=
+ECO_NAME = keep_counters_through_ring_reset
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_SOURCE = $(BUILD)/eco/source
+ifeq ($(ECO),1)
+FROZEN_DIR := $(BUILD)/$(LEVEL)
+LAYOUT_ROOT = $(BUILD)/eco
+RTL_DIR = $(ECO_SOURCE)/rtl
+export FROZEN_DIR RTL_DIR
+endif
+
 # STAGE FILES
 STAGES = floorplan place cts grt route eco final
+ifeq ($(ECO),1)
+STAGES = final
+endif
 STAGE_OUTPUT_floorplan = 2_floorplan.odb
 STAGE_OUTPUT_place = 3_place.odb
 STAGE_OUTPUT_cts = 4_cts.odb
@@ -37,8 +56,11 @@ STAGE_INPUT_eco = 5_2_route.odb
 STAGE_INPUT_final = 5_3_eco.odb
 
 RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+ifeq ($(ECO),1)
+RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+endif
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL).*))
-FLOW_ENTRIES = $(STAGES) views image check_floorplan
+FLOW_ENTRIES = $(STAGES) views image check_floorplan eco_function
 FLOW_HELPERS = $(filter-out $(FLOW_ENTRIES:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
 FLOW_CONFIG = flow/config/$(LEVEL).tcl
 
@@ -63,6 +85,7 @@ $(STAMPS)/synth.sha: private STAMP_FILES = $(RTL) $(SYNTH_SCRIPT) $(CONSTRAINTS)
 $(STAMPS)/synth.sha: private STAMP_WORDS = $(SYNTH_PARAMETERS)
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	@test -n "$(RTL)" || { echo "no RTL for $(BUILD_DIR): run make eco-source first"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log
 	@cat $(BUILD_DIR)/1_synth.stat
@@ -83,6 +106,53 @@ $(BUILD_DIR)/$(STAGE_OUTPUT_$(1)): $(STAMPS)/$(1).sha
 $(1): $(BUILD_DIR)/$(STAGE_OUTPUT_$(1))
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# The ECO's routed database comes from the frozen final database and the patched netlist's cones, in place of the
+# stages up to routing.
+ifeq ($(ECO),1)
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CONE_LEF = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef \
+           $(if $(filter dedup_top,$(LEVEL)),$(PORT_VIEWS)/dedup_port.lef)
+CONE_LIB = $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_*_RVT_SS_nldm_*.lib.gz))
+
+$(STAMPS)/cones.sha: $(BUILD_DIR)/1_synth.v
+$(STAMPS)/cones.sha: private STAMP_FILES = $(FROZEN_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v scripts/eco_cones.py \
+                                           $(CONE_LEF)
+
+$(BUILD_DIR)/eco_cones.tcl: $(STAMPS)/cones.sha
+	@mkdir -p $(BUILD_DIR)/logs
+	python3 scripts/eco_cones.py --before $(FROZEN_DIR)/1_synth.v --after $(BUILD_DIR)/1_synth.v \
+	    --lef $(CONE_LEF) --liberty $(CONE_LIB) --tcl $@ --summary $(BUILD_DIR)/eco_cones.json \
+	    2>&1 | tee $(BUILD_DIR)/logs/eco_cones.log
+
+$(STAMPS)/route.sha: $(BUILD_DIR)/eco_cones.tcl
+$(STAMPS)/route.sha: private STAMP_FILES = $(FROZEN_DIR)/6_final.odb $(BUILD_DIR)/eco_cones.tcl \
+                                           flow/scripts/eco_function.tcl $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
+$(STAMPS)/route.sha: private STAMP_WORDS = $(PNR_RUN)
+
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
+	@test -s $(FROZEN_DIR)/6_final.odb || { echo "no frozen database $(FROZEN_DIR)/6_final.odb: run make eco-flow"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(PNR_RUN) flow/scripts/eco_function.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_2_eco_function.log
+	@test -s $@ || { echo "eco_function did not write $@"; exit 1; }
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_2_route.odb
+$(STAMPS)/eco.sha: private STAMP_FILES = $(BUILD_DIR)/5_2_route.odb flow/scripts/eco_function.tcl $(FLOW_HELPERS) \
+                                         $(FLOW_CONFIG) $(CONSTRAINTS)
+$(STAMPS)/eco.sha: private STAMP_WORDS = $(PNR_RUN)
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
+	ECO_PHASE=shift $(PNR_RUN) flow/scripts/eco_function.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco_function.log
+	@test -s $@ || { echo "eco_function did not write $@"; exit 1; }
+
+ifeq ($(LEVEL),dedup_top)
+$(STAMPS)/route.sha: port-views
+$(STAMPS)/route.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
+$(STAMPS)/eco.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
+endif
+endif
 
 # ABSTRACT AND TIMING VIEWS
 # Each corner's view is written in a session of its own, since a session with several corners loaded gives every
@@ -111,6 +181,35 @@ endif
 
 port-views:
 	$(MAKE) views LEVEL=dedup_port
+
+# ECO BUILD
+# The sources of the ECO are rewritten on every call. The stamps compare content, so an unchanged patch starts
+# nothing.
+eco-source:
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new/tests
+	cp -r rtl tb model $(ECO_SOURCE).new/
+	cp -r tests/xcheck tests/models $(ECO_SOURCE).new/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE).new < $$patch; done
+	rm -rf $(ECO_SOURCE)
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+
+# The frozen levels are built first, as the ECO's start, then the ECO of the partition and of the top.
+eco-flow: eco-flow-port
+	$(MAKE) final LEVEL=dedup_top ECO=1
+
+eco-flow-port:
+	$(MAKE) views LEVEL=dedup_port
+	$(MAKE) final LEVEL=dedup_top
+	$(MAKE) eco-source
+	$(MAKE) views LEVEL=dedup_port ECO=1
+
+# The [frozen] exceptions of both ECO configurations, from the cells that the ECO stages added and removed.
+eco-frozen:
+	for level in $(LEVELS); do \
+	    python3 scripts/eco_frozen_except.py --cells $(BUILD)/eco/$$level/reports/eco_function.cells.txt \
+	        $(BUILD)/eco/$$level/reports/eco_function.shift_cells.txt --output signoff/$${level}_eco.frozen.toml; \
+	done
 
 # LEVELS
 port:
@@ -150,10 +249,11 @@ model:
 	bash model/murphi/run_models.sh
 
 # TESTBENCH
-BENCH_DIR = $(BUILD)/bench
-BENCH_DESIGN = designs/dedup_top.json
-BENCH_SOURCES = $(RTL) tests/models/fakeregfile_128x64.sv $(sort $(wildcard tb/*_pkg.sv)) \
-                $(sort $(filter-out %_pkg.sv,$(wildcard tb/*.sv)))
+BENCH_DIR = $(LAYOUT_ROOT)/bench
+BENCH_DESIGN = designs/dedup_top$(if $(ECO),_eco).json
+TB_DIR = $(if $(ECO),$(ECO_SOURCE)/tb,tb)
+BENCH_SOURCES = $(RTL) tests/models/fakeregfile_128x64.sv $(sort $(wildcard $(TB_DIR)/*_pkg.sv)) \
+                $(sort $(filter-out %_pkg.sv,$(wildcard $(TB_DIR)/*.sv)))
 
 $(BENCH_DIR)/sources.sha: private STAMP_FILES = $(BENCH_SOURCES)
 $(BENCH_DIR)/sources.sha: FORCE
@@ -183,10 +283,19 @@ bench: $(BENCH_DIR)/dedup_tb
 
 # Four-state run from reset: no control output of the top may stay unknown.
 # The simulator ends with success either way, so the verdict is read from the log.
+# The ECO's bench also runs with each port's clock never started (+unclocked_port=N).
+XCHECK_BENCH = $(if $(ECO),$(ECO_SOURCE)/tests/xcheck,tests/xcheck)/dedup_xcheck_tb.sv
+XCHECK_CASES = $(if $(ECO),all 0 1 2 3,all)
 xcheck:
-	@mkdir -p $(BUILD)/xcheck
-	$(XCHECK_RUN) $(RTL) tests/models/fakeregfile_128x64.sv tests/xcheck/dedup_xcheck_tb.sv 2>&1 | tee $(BUILD)/xcheck/run.log
-	grep -q '^XCHECK PASS' $(BUILD)/xcheck/run.log
+	@mkdir -p $(LAYOUT_ROOT)/xcheck
+	status=0; \
+	for case in $(XCHECK_CASES); do \
+	    log=$(LAYOUT_ROOT)/xcheck/run$(if $(ECO),_$$case).log; \
+	    $(XCHECK_RUN) $(RTL) tests/models/fakeregfile_128x64.sv $(XCHECK_BENCH) \
+	        $$(test $$case = all || echo +unclocked_port=$$case) 2>&1 | tee $$log; \
+	    grep -q '^XCHECK PASS' $$log || { echo "xcheck $$case failed, see $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # FLOW CHECK
 # The last stage reached is held to its constraints, placement, supplies, routing and slack, and the rows of
@@ -206,24 +315,30 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Every check runs even after one fails, so that a run shows all that is open.
+# Release 1.1 is the counter ECO: the frozen databases of release 1.0 are rebuilt as its start, and the sign-off
+# command, the own checks and the hand-off run on the ECO's layouts. Every check runs even after one fails, so
+# that a run shows all that is open. The partition's sign-off runs beside the top's ECO stages, which need only
+# the partition's views.
 signoff:
-	$(MAKE) views LEVEL=dedup_port
-	$(MAKE) final LEVEL=dedup_top
+	$(MAKE) eco-flow-port
 	status=0; \
-	$(SIGNOFF_RUN) signoff/dedup_port.toml || status=1; \
-	$(SIGNOFF_RUN) signoff/dedup_top.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) scan LEVEL=dedup_port || status=1; \
-	$(MAKE) scan LEVEL=dedup_top || status=1; \
-	$(MAKE) xcheck || status=1; \
+	{ $(SIGNOFF_RUN) signoff/dedup_port_eco.toml > $(BUILD)/signoff-port.log 2>&1; echo $$? > $(BUILD)/signoff-port.status; } & \
+	$(MAKE) final LEVEL=dedup_top ECO=1 || status=1; \
+	wait; cat $(BUILD)/signoff-port.log; test "$$(cat $(BUILD)/signoff-port.status)" = 0 || status=1; \
+	$(SIGNOFF_RUN) signoff/dedup_top_eco.toml || status=1; \
+	$(MAKE) own-checks ECO=1 || status=1; \
+	$(MAKE) scan LEVEL=dedup_port ECO=1 || status=1; \
+	$(MAKE) scan LEVEL=dedup_top ECO=1 || status=1; \
+	$(MAKE) xcheck ECO=1 || status=1; \
+	$(MAKE) handoff-table ECO=1 || status=1; \
+	$(MAKE) handoff ECO=1 || status=1; \
 	exit $$status
 
 # SCAN SHIFT
 # Every chain of a level's final netlist is shifted through in shift mode. The top reads the partition's netlist.
-SCAN_DIR = $(BUILD)/scan/$(LEVEL)
+SCAN_DIR = $(LAYOUT_ROOT)/scan/$(LEVEL)
 SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
-SCAN_PORT_NETLIST ?= $(BUILD)/dedup_port/6_final.v
+SCAN_PORT_NETLIST ?= $(LAYOUT_ROOT)/dedup_port/6_final.v
 
 .PHONY: scan
 scan:
@@ -245,36 +360,36 @@ hold-table clock-report cell-report:
 	$(OWN_CHECK_RUN) scripts/$(subst -,_,$@).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(subst -,_,$@).log
 
 # FLAT_PORT_DIR lets a fault case give the partition's netlist and parasitics from another folder.
-FLAT_PORT_DIR ?= $(BUILD)/dedup_port
+FLAT_PORT_DIR ?= $(LAYOUT_ROOT)/dedup_port
 flat-timing:
-	@mkdir -p $(BUILD)/dedup_top/logs
-	TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(FLAT_PORT_DIR) $(OWN_CHECK_RUN) scripts/flat_timing.tcl 2>&1 | \
-	    tee $(BUILD)/dedup_top/logs/flat_timing.log
+	@mkdir -p $(LAYOUT_ROOT)/dedup_top/logs
+	TOP_DIR=$(LAYOUT_ROOT)/dedup_top PORT_DIR=$(FLAT_PORT_DIR) $(OWN_CHECK_RUN) scripts/flat_timing.tcl 2>&1 | \
+	    tee $(LAYOUT_ROOT)/dedup_top/logs/flat_timing.log
 
 # The top's ports that go straight into a partition meet the partition's own port buffer, which sign-off cannot
 # see in the partition's abstract. One session reads the partition, the next the top.
-PORT_BUFFER_TABLE = $(BUILD)/dedup_top/reports/port_buffers_partition.txt
+PORT_BUFFER_TABLE = $(LAYOUT_ROOT)/dedup_top/reports/port_buffers_partition.txt
 port-buffers:
-	@mkdir -p $(BUILD)/dedup_top/logs $(BUILD)/dedup_top/reports
-	PHASE=partition TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(BUILD)/dedup_port \
-	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee $(BUILD)/dedup_top/logs/port_buffers.log
-	PHASE=top TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(BUILD)/dedup_top PORT_DIR=$(BUILD)/dedup_port \
-	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee -a $(BUILD)/dedup_top/logs/port_buffers.log
+	@mkdir -p $(LAYOUT_ROOT)/dedup_top/logs $(LAYOUT_ROOT)/dedup_top/reports
+	PHASE=partition TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(LAYOUT_ROOT)/dedup_top PORT_DIR=$(LAYOUT_ROOT)/dedup_port \
+	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee $(LAYOUT_ROOT)/dedup_top/logs/port_buffers.log
+	PHASE=top TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(LAYOUT_ROOT)/dedup_top PORT_DIR=$(LAYOUT_ROOT)/dedup_port \
+	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee -a $(LAYOUT_ROOT)/dedup_top/logs/port_buffers.log
 
 # HAND-OFF
 # The hand-off targets read the final layouts as they stand and never start a layout stage, because a hand-off of
 # a finished run must not rebuild it when a stamp differs. LAYOUT_RUN and LAYOUT_COMMIT name the run that made the
 # layouts in build/.
-LAYOUT_RUN ?= r09
-LAYOUT_COMMIT ?= 510aeac
-HANDOFF_DIR = $(BUILD)/handoff
+LAYOUT_RUN ?= r13
+LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
+HANDOFF_DIR = $(LAYOUT_ROOT)/handoff
 HANDOFF_TABLE ?= doc/hold_handoff.rst
 HANDOFF_MODES = func shift
 HANDOFF_COMMIT = $(shell git describe --always --dirty --abbrev=7)
 
 handoff-table:
 	@mkdir -p $(HANDOFF_DIR)/table
-	BUILD=$(BUILD) TABLE=$(HANDOFF_TABLE) LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
+	BUILD=$(LAYOUT_ROOT) TABLE=$(HANDOFF_TABLE) LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
 	    HEAD_COMMIT=$(HANDOFF_COMMIT) $(OWN_CHECK_RUN) scripts/handoff_table.tcl 2>&1 | \
 	    tee $(HANDOFF_DIR)/table/handoff_table.log
 
@@ -285,11 +400,11 @@ handoff: $(LEVELS:%=handoff-%)
 
 handoff-%:
 	@for file in 6_final.odb 6_final.spef 6_final.v 6_final.gds; do \
-	    test -s $(BUILD)/$*/$$file || { echo "missing $(BUILD)/$*/$$file"; exit 1; }; \
+	    test -s $(LAYOUT_ROOT)/$*/$$file || { echo "missing $(LAYOUT_ROOT)/$*/$$file"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)/stage/$* $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/stage/$* $(HANDOFF_DIR)/$*
-	ln -s $(abspath $(BUILD)/$*/6_final.odb) $(abspath $(BUILD)/$*/6_final.spef) $(HANDOFF_DIR)/stage/$*/
+	ln -s $(abspath $(LAYOUT_ROOT)/$*/6_final.odb) $(abspath $(LAYOUT_ROOT)/$*/6_final.spef) $(HANDOFF_DIR)/stage/$*/
 	for corner in $(VIEW_CORNERS); do \
 	    LEVEL=$* BUILD_DIR=$(HANDOFF_DIR)/stage/$* CORNER=$$corner $(PNR_RUN) flow/scripts/views.tcl \
 	        > $(HANDOFF_DIR)/stage/$*/views_$$corner.log 2>&1 || { echo "views $$corner failed, see $(HANDOFF_DIR)/stage/$*/views_$$corner.log"; exit 1; }; \
@@ -297,12 +412,12 @@ handoff-%:
 	done
 	cp $(HANDOFF_DIR)/stage/$*/views/$*.lef $(HANDOFF_DIR)/$*/
 	for mode in $(HANDOFF_MODES); do \
-	    LEVEL=$* MODE=$$mode BUILD=$(BUILD) OUTPUT=$(HANDOFF_DIR)/$*/$*.$$mode.sdc $(PNR_RUN) scripts/handoff_sdc.tcl \
+	    LEVEL=$* MODE=$$mode BUILD=$(LAYOUT_ROOT) OUTPUT=$(HANDOFF_DIR)/$*/$*.$$mode.sdc $(PNR_RUN) scripts/handoff_sdc.tcl \
 	        > $(HANDOFF_DIR)/stage/$*/sdc_$$mode.log 2>&1 || { echo "constraints $$mode failed, see $(HANDOFF_DIR)/stage/$*/sdc_$$mode.log"; exit 1; }; \
 	done
-	cp $(BUILD)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
-	cp $(BUILD)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
-	cp $(BUILD)/$*/6_final.spef $(HANDOFF_DIR)/$*/$*.spef
+	cp $(LAYOUT_ROOT)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(LAYOUT_ROOT)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(LAYOUT_ROOT)/$*/6_final.spef $(HANDOFF_DIR)/$*/$*.spef
 	python3 scripts/handoff_check.py --level $* --folder $(HANDOFF_DIR)/$* --corners "$(VIEW_CORNERS)" \
 	    --modes "$(HANDOFF_MODES)" | tee $(HANDOFF_DIR)/stage/$*/check.log
 	cd $(HANDOFF_DIR)/$* && { echo "run $(LAYOUT_RUN), layouts of commit $(LAYOUT_COMMIT), views of commit $(HANDOFF_COMMIT)"; \

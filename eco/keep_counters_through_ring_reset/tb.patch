@@ -49,6 +49,17 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
    endtask
  
    task automatic ring_check(int hop, logic [10:0] address, logic [15:0] value,
+@@ -957,8 +964,8 @@
+   task automatic check_port_counters();
+     #300;
+     for (int port = 0; port < PORTS; port++) begin
+-      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port]));
+-      ring_check(port + 1, PORT_STALL_COUNT, 16'(stall_cycles[port]));
++      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port] - packets_base[port]));
++      ring_check(port + 1, PORT_STALL_COUNT, 16'(stall_cycles[port] - stalls_base[port]));
+     end
+   endtask
+ 
 @@ -1035,6 +1042,314 @@
      settle_configuration();
    endtask
@@ -364,6 +375,22 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
    // TESTS
    task automatic test_workload();
      realtime paced_ns;
+@@ -1364,11 +1679,11 @@
+ 
+     // counters
+     #300;
+-    ring_check(0, TOP_LOOKUP_COUNT, 16'(decisions));
+-    ring_check(0, TOP_DROP_COUNT, 16'(drops));
++    ring_check(0, TOP_LOOKUP_COUNT, 16'(decisions - decisions_base));
++    ring_check(0, TOP_DROP_COUNT, 16'(drops - drops_base));
+     for (int port = 0; port < PORTS; port++) begin
+-      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port]));
+-      ring_check(port + 1, PORT_STALL_COUNT, 16'(stall_cycles[port]));
++      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port] - packets_base[port]));
++      ring_check(port + 1, PORT_STALL_COUNT, 16'(stall_cycles[port] - stalls_base[port]));
+     end
+     check_idle_status();
+ 
 @@ -1399,6 +1714,25 @@
      check_port_counters();
    endtask
@@ -390,9 +417,15 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
    // MAIN
    initial begin
      crc_setup();
-@@ -1425,6 +1759,7 @@
+@@ -1423,8 +1757,12 @@
+         "core_reset": test_core_reset();
+         "resets": test_resets();
          "stalls": test_stalls();
-         "ring": test_ring();
+-        "ring": test_ring();
++        "ring": begin
++          test_ring_reset_counters();
++          test_ring();
++        end
          "random": test_random();
 +        "ring_reset_counters": test_ring_reset_counters();
        endcase
