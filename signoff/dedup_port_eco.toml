@@ -1,0 +1,153 @@
+include = ["signoff/dedup_port.limits.toml", "signoff/dedup_port_eco.frozen.toml"]
+name = "dedup_port-eco"
+design = "designs/dedup_port_eco.json"
+patience = 2
+
+# The counter ECO on the frozen partition of release 1.0: its RTL and bench are the patched copies in
+# build/eco/source, and its layout comes from the frozen final database by the ECO stage.
+[files]
+synth = "build/eco/dedup_port/1_synth.v"
+def = "build/eco/dedup_port/6_final.def"
+gds = "build/eco/dedup_port/6_final.gds"
+
+# FROZEN
+# The top reuses its layout unchanged, so the partition keeps its ports, pins, pin order and outline. Only the
+# ECO's new and resized cells move. The removed cells are the old cones of the changed registers and the hold
+# buffers on them, and the new registers hang on existing leaves of the ring clock tree.
+[frozen]
+start = "build/dedup_port/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on the routed partition of release 1.0, whose abstract the top reads unchanged"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedup_port.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# PORT BUDGETS
+# Derived from the top's budgets less the top's port buffer and wire (see constraints/dedup_port.common.tcl)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "in_ready"
+modes = ["func"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "desc_credit"
+modes = ["func"]
+input_ns = [0.0, 0.4067]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+output_ns = [0.0, 0.4067]
+
+[[timing.port]]
+name = "wmark_*"
+modes = ["func"]
+output_ns = [0.0, 0.4067]
+
+[[timing.port]]
+name = "port_present"
+modes = ["func"]
+output_ns = [0.0, 0.4067]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3355]
+output_ns = [0.0, 0.3355]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock domain; transparent only while shift clocks are low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_descriptor_queue.u_pointer_sync.acknowledge_q", "u_descriptor_queue.u_pointer_sync.request_q", "u_registers.u_config_sync.acknowledge_q", "u_registers.u_config_sync.held_q", "u_registers.u_config_sync.request_q"]
+reason = "toggle handshakes of the descriptor queue and the ring configuration, each bit through dedup_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_side.port_present"]
+to = ["u_registers.u_status_sync.stage1_q"]
+reason = "port_present is read by the ring node through dedup_sync as a status bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_control.u_ring_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "raw ring reset into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_registers.u_config_sync.g_kept_return.u_destination_request_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core and port resets into the ring side's synchroniser, which clears the ring node's copy of the counters while the port clock may be stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_reset_control.u_port_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core and port resets into the port side's synchronisers, which request the port side's reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.port_reset_q", "u_reset_control.u_core_reset_sync.stage2_q", "u_reset_control.u_ring_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "a synchronised reset taken into another domain's synchroniser, so either side of a crossing clears both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_config_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.held_q"]
+reason = "held words of the toggle handshakes, taken only when the synchronised toggle says they are stable"
+
+# ECO CEILINGS
+# From the patch (doc/plan.rst, Counter ECO): 44 cone cells and 3 registers, at most 4 hold buffers on each of
+# the 32 changed registers' crossing paths and 5 buffers for slew; the old cones with their 101 hold buffers.
+[[goal]]
+figure = "cells_added"
+max = 180
+
+[[goal]]
+figure = "cells_removed"
+max = 140
