@@ -432,6 +432,25 @@ counts and is cleared by that domain's reset, never by the ring reset.
 ``PACKET_COUNT`` and ``STALL_COUNT`` count in the port domain, and the top
 counters in the core domain.
 
+A read of a counter or of ``TOP_STATUS`` returns the ring node's copy, which
+each completed round trip of the handshake renews. It gives the domain's
+value as of the last completed round trip, whatever a ring reset did since.
+
+* A ring reset leaves the copy as it is. The first round trip after
+  ``ring_rst_n`` rises is not taken, and the second renews the copy within
+  10 ring cycles of the rise while the domain's clock runs. A read in the
+  first cycles after a ring reset therefore returns a value that the counter
+  had between 10 ring cycles before ``ring_rst_n`` fell and the read.
+* While the domain's clock is stopped no round trip completes, and a read
+  returns the value of the last round trip before the clock stopped. If the
+  domain was idle for 10 ring cycles before its clock stopped, that is its
+  count.
+* The domain's own reset (``portN_rst_n`` or ``core_rst_n`` for a port's
+  counters, ``core_rst_n`` for the top's) clears the copy within 3 ring
+  cycles of its assertion, also while the domain's clock is stopped. The
+  copy then reads 0 until the second round trip after the domain leaves
+  reset, so a domain whose clock has not run since its reset reads 0.
+
 Behaviour at reset
 ==================
 
@@ -447,21 +466,26 @@ No port takes a transfer while the logic behind it is in reset.
    * - ``portN_rst_n``
      - ``portN_in_ready`` falls within 4 port cycles of the assertion and
        stays low. Decisions of port N's packets that were already merged
-       still come out.
+       still come out. Port N's counters read 0 from 3 ring cycles
+       after the assertion.
      - A beat offered in the first cycle is not taken. ``in_ready`` rises
        once the core side is out of reset and the port has its
        configuration. Handles start at 0.
    * - ``core_rst_n``
      - Every ``in_ready`` falls within 4 port cycles. ``dec_valid`` is low,
-       also if a decision was waiting. The ring still works.
+       also if a decision was waiting. The ring still works. Every counter
+       reads 0 from 3 ring cycles after the assertion.
      - ``dec_valid`` stays low through the table clear, at least 128 core
        cycles. The first lookup after the clear finds an empty table.
        Handles of every port start at 0.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` is low and ring words are ignored.
+     - ``ring_out_valid`` is low and ring words are ignored. The ring
+       nodes keep their copies of the counters and status.
      - Words are ignored for up to 3 ring cycles after ``ring_rst_n``
        rises, while the synchronised reset falls. Traffic runs throughout
-       with the reset configuration.
+       with the reset configuration. A counter read returns the copy from
+       before the reset until the second round trip renews it, within 10
+       ring cycles of the rise.
 
 Where requests meet
 ===================

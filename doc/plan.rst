@@ -866,6 +866,157 @@ The frozen floorplan:
      - 38.5% of cells, macros and partitions at the start, 41.4% placed
        and routed
 
+Counter ECO
+===========
+
+Release 1.0 returned 0 for a counter read after a ring reset while the
+counting domain's clock was stopped, and for the top's earliest read after a
+ring reset even with every clock running, although a ring reset never
+clears a counter. The ring side of each configuration crossing cleared its
+copy of the returned counters on the ring reset, and only a round trip
+through the counting domain filled it again. Release 1.1 mends this as an
+ECO on the frozen layouts. The RTL of commit ``013cb6c`` and the scripts of
+release 1.0 stay as they are, and ``make`` still builds the 1.0 databases,
+which are the ECO's start. The RTL and testbench changes are the patches in
+``eco/keep_counters_through_ring_reset/``, applied to copies in
+``build/eco/source`` (``make eco-source``).
+
+The change
+----------
+
+``dedup_bundle_sync`` gets the parameter ``KEEP_RETURN``, set in the ring
+nodes' two crossings (``u_registers.u_config_sync`` in the partition,
+``u_registers.u_crossing`` in the top) and left at 0 in the descriptor
+queue's pointer crossing, whose netlist does not change. With it set:
+
+* The ring side's copy (``source_return``) is cleared only by the
+  destination's reset. The destination's synchronised reset clears it as
+  before, and the raw reset request (``~port_rst_n | ~core_rst_n`` in the
+  partition, ``~core_rst_n`` in the top) clears it through a new two-flop
+  synchroniser on ``ring_clk``, which works with the destination's clock
+  stopped.
+* After a ring reset, or while the raw request is seen, the next returned
+  word is not taken (``return_skip_q``). The one after it is.
+
+Each level gains three registers (the synchroniser and the skip flag).
+
+Why it is safe across the crossing
+----------------------------------
+
+The handshake itself is unchanged. During a ring reset the request toggle
+is held at 0 and the destination clears its acknowledge once it sees the
+reset. The copy is a ring-domain register that no other domain writes, so
+holding it through the reset needs no new crossing.
+
+The returned word (``return_held_q``) may be taken only while the
+destination holds it. A word taken at the first request after a ring reset
+is not safe in two cases. If the destination's clock stopped in the middle
+of a round trip, its held word is from before the stop, and when the clock
+starts again the destination may load a new word in the same ring cycle
+in which the ring side, comparing its cleared request with an
+acknowledge that it has not seen cleared, takes it. Skipping that word
+removes both. The second request starts only after the destination has
+acknowledged a request made after the reset, so its word was loaded after
+that point and is held until the ring side takes it, as for every other
+word.
+
+Timing of the next value. ``ring_reset`` falls at most 3 ring cycles after
+``ring_rst_n`` rises. Each round trip takes at most 5 ring cycles with the
+destination clock running, and the first is skipped, but it starts during
+the 3 cycles in which words are still ignored, so a fresh value is in the
+copy within 10 ring cycles of the rise. Until then a read returns the value
+from before the reset. With the destination clock stopped no round trip
+completes and the copy keeps the last value.
+
+The raw request reaches the ring side within 3 ring cycles and clears the
+copy, also while the destination's clock is stopped, and it sets the skip,
+so that a handshake that the destination's stop froze half way can deliver
+no word from before the reset. At power-on every reset is asserted, so the
+copy is 0 and the skip is set before the first read, even for a domain whose
+clock never starts (``make xcheck ECO=1`` runs the four-state check with
+each port clock never started in turn). While the destination's reset is
+seen through its own synchroniser, the request toggle is held at 0, and the
+skip is taken by the first request after it.
+
+The ECO stage
+-------------
+
+No tool computes a functional patch, so the stage is a script.
+
+#. The patched RTL is synthesized with the frozen synthesis script.
+#. ``scripts/eco_cones.py`` compares the frozen and the patched synthesized
+   netlists. Each register's next state (its data where every clock gate in
+   front of it is enabled, its own state elsewhere) is evaluated in both on
+   4,096 random values of the shared leaves: registers, ports and macro
+   pins, by name. A register whose next state differs on some value, or
+   that is new, is changed. Synthesis restructures much else (2,622 end
+   points at the partition differ in structure only) and those are left
+   alone. The equivalence check of the final netlist against the patched
+   RTL is the proof that nothing else changed.
+#. ``flow/scripts/eco_function.tcl`` patches the frozen final database in
+   two sessions. The first copies the changed registers' fan-in cones from
+   the patched netlist (cells prefixed ``eco_``), creates the new registers
+   as scan flops on the nearest leaf of their clock's tree, links each into
+   its clock domain's chain behind the nearest register of that domain,
+   points the clock gates of the changed registers at their new enable
+   (copying a gate that synthesis had shared with an unchanged register),
+   removes the cells that now drive nothing, and repairs func-mode timing.
+   The second repairs hold in shift mode on the routed wires, as the frozen
+   level's own ECO stage did.
+#. Every cell of the frozen layout is locked while buffers are inserted and
+   the new cells are legalised, so none moves or is resized, and repair may
+   buffer only the ECO's own nets and the nets at its end points. The nets
+   that gained or lost a pin are routed again incrementally. The flow's own
+   final stage and view script then fill, extract and write the level's
+   views as they do for the frozen level.
+
+The partition's pins, pin order and outline do not change, and its abstract
+is byte for byte that of release 1.0, so the top's layout places the ECO
+partition as it placed the frozen one.
+
+Frozen targets
+--------------
+
+Each level's ECO has its own sign-off configuration
+(``signoff/dedup_port_eco.toml``, ``signoff/dedup_top_eco.toml``) with the
+same locked limits and a ``[frozen]`` table whose start is the frozen final
+DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kept
+     - Reason
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - the top reads the partition's abstract unchanged, and the top's own
+       pins face the package and the partitions
+   * - ``placement``
+     - no cell of the frozen layout moves. The removed cells (the old cones
+       and the hold buffers on the changed registers' paths) are listed
+       under ``except`` in ``signoff/LEVEL_eco.frozen.toml``, which
+       ``make eco-frozen`` writes from the ECO stage's cell record
+   * - ``clock_tree``
+     - kept but for the three new registers at each level, and at the top
+       the copied clock gate and the four registers that move to it, listed
+       in the same file
+   * - not ``netlist``, ``logic``, ``base_layers``
+     - the patch changes logic at both levels, and its cells change the base
+       layers
+
+The top takes the same change as the partition, since its ring node keeps
+the core counters in the same way. So its netlist changes too, and it reads
+the ECO partition's views in place of those of release 1.0.
+
+The ceilings on cells come from the patch. At the partition the copied
+cones hold 44 cells and 3 registers, and the 32 changed registers take
+their data from the port domain, where the frozen layout needed 101 hold
+buffers in shift (about 3 a bit). We allow 4 a bit and 5 buffers for slew,
+180 cells added in all, and the old cones with their hold buffers, 140
+removed. At the top the cones hold 81 cells, 3 registers and the copied
+gate, and the 69 changed registers allow 3 hold buffers each and 10 for
+slew, 300 added. The old cones and their 145 hold buffers give 230 removed.
+
 Floorplan
 =========
 
