@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Each step runs even if an earlier one failed, so one landing shows every miss.
+# Each step runs even if an earlier one failed, so one landing shows every miss. Sign-off's function groups need
+# no layout, so they run beside the flow on threads of their own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
-passed=0
-failed=0
-failed_steps=()
+function_threads="${FUNCTION_THREADS:-4}"
+mkdir -p build/ci
 
 step() {
     local name=$1
@@ -15,41 +15,61 @@ step() {
     local started=$SECONDS
     if "$@"; then
         echo "=== $name: PASS ($((SECONDS - started)) s)"
-        passed=$((passed + 1))
     else
         echo "=== $name: FAIL ($((SECONDS - started)) s)"
-        failed=$((failed + 1))
-        failed_steps+=("$name")
     fi
 }
 
+# ECO SOURCES
+# The counter ECO's RTL and testbench are the frozen ones with the patches of eco/ applied.
+step "eco sources" make eco-source > build/ci/sources.log 2>&1
+cat build/ci/sources.log
+
 # FUNCTION
-step lock signoff lock
-for level in dedup_port dedup_top; do
-    step "function $level" signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants \
-        -j "$threads" --out build/ci/$level-function
-done
-step xcheck make xcheck THREADS="$threads"
+function_steps() {
+    step lock signoff lock
+    for config in dedup_port dedup_top dedup_port_eco dedup_top_eco; do
+        step "function $config" signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants \
+            -j "$function_threads" --out build/ci/$config-function
+    done
+    step xcheck make xcheck THREADS="$function_threads"
+    step "xcheck eco" make xcheck ECO=1 THREADS="$function_threads"
+}
+function_steps > build/ci/function.log 2>&1 &
+function_job=$!
 
 # FLOW AT FULL SIZE
-# The partition goes to its final stage, since the top reads its abstract and timing views.
-step "flow dedup_port" make views LEVEL=dedup_port THREADS="$threads"
-step "flow dedup_top" make eco LEVEL=dedup_top THREADS="$threads"
+# The partition goes to its views, since the top reads them, and the top to its final database, which is where
+# the ECO starts. The ECO then runs at both levels.
+{
+    step "flow dedup_port" make views LEVEL=dedup_port THREADS="$threads"
+    step "flow dedup_top" make final LEVEL=dedup_top THREADS="$threads"
+    step "eco dedup_port" make views LEVEL=dedup_port ECO=1 THREADS="$threads"
+    step "eco dedup_top" make final LEVEL=dedup_top ECO=1 THREADS="$threads"
 
-# CHECKS OF THE PLACED AND ROUTED LEVELS
-for level in dedup_port dedup_top; do
-    step "check flow $level" make check-flow LEVEL=$level THREADS="$threads"
-    step "early $level" signoff run signoff/$level.toml --early build/$level/3_place.def -j "$threads" \
-        --out build/ci/$level-early
-    step "floorplan $level" make check-floorplan LEVEL=$level THREADS="$threads"
-    step "scan $level" make scan LEVEL=$level SCAN_NETLIST=build/$level/last_flow.v \
-        SCAN_PORT_NETLIST=build/dedup_port/last_flow.v THREADS="$threads"
-    step "equivalence $level" make equiv LEVEL=$level NETLIST=build/$level/last_flow.v THREADS="$threads"
-done
+    # CHECKS OF THE PLACED AND ROUTED LEVELS
+    for level in dedup_port dedup_top; do
+        step "check flow $level" make check-flow LEVEL=$level THREADS="$threads"
+        step "early $level" signoff run signoff/$level.toml --early build/$level/3_place.def -j "$threads" \
+            --out build/ci/$level-early
+        step "floorplan $level" make check-floorplan LEVEL=$level THREADS="$threads"
+        step "scan $level" make scan LEVEL=$level SCAN_NETLIST=build/$level/last_flow.v \
+            SCAN_PORT_NETLIST=build/dedup_port/last_flow.v THREADS="$threads"
+        step "equivalence $level" make equiv LEVEL=$level NETLIST=build/$level/last_flow.v THREADS="$threads"
+        step "eco scan $level" make scan LEVEL=$level ECO=1 THREADS="$threads"
+        step "eco equivalence $level" make equiv LEVEL=$level ECO=1 THREADS="$threads"
+    done
+} > build/ci/flow.log 2>&1
+
+wait $function_job
+cat build/ci/function.log build/ci/flow.log
 
 echo
+passed=$(cat build/ci/sources.log build/ci/function.log build/ci/flow.log | grep -c '^=== .*: PASS (')
+failed_steps=$(cat build/ci/sources.log build/ci/function.log build/ci/flow.log | sed -n 's/^=== \(.*\): FAIL (.*/\1/p')
+failed=$(printf '%s' "$failed_steps" | grep -c . || true)
 if [ "$failed" -gt 0 ]; then
-    echo "failed steps: ${failed_steps[*]}"
+    echo "failed steps: $(printf '%s' "$failed_steps" | paste -sd, -)"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
