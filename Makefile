@@ -15,7 +15,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: eco-source eco-flow eco-flow-port eco-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
+.PHONY: equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
         signoff port-views clean FORCE
 
 all: flow
@@ -108,7 +108,9 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 # The ECO's routed database comes from the frozen final database and the patched netlist's cones, in place of the
-# stages up to routing.
+# stages up to routing. The same edits made to the frozen synthesized netlist give 1_synth_patched.v, the netlist
+# that sign-off's equivalence check compares the layout with, since the resynthesized netlist restructures logic
+# that the ECO leaves alone. make equiv-patched proves it equal to the patched RTL.
 ifeq ($(ECO),1)
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -125,7 +127,7 @@ $(BUILD_DIR)/eco_cones.tcl: $(STAMPS)/cones.sha
 	@mkdir -p $(BUILD_DIR)/logs
 	python3 scripts/eco_cones.py --before $(FROZEN_DIR)/1_synth.v --after $(BUILD_DIR)/1_synth.v \
 	    --lef $(CONE_LEF) --liberty $(CONE_LIB) --tcl $@ --summary $(BUILD_DIR)/eco_cones.json \
-	    2>&1 | tee $(BUILD_DIR)/logs/eco_cones.log
+	    --patched $(BUILD_DIR)/1_synth_patched.v 2>&1 | tee $(BUILD_DIR)/logs/eco_cones.log
 
 $(STAMPS)/route.sha: $(BUILD_DIR)/eco_cones.tcl
 $(STAMPS)/route.sha: private STAMP_FILES = $(FROZEN_DIR)/6_final.odb $(BUILD_DIR)/eco_cones.tcl \
@@ -153,6 +155,9 @@ $(STAMPS)/route.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
 $(STAMPS)/eco.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
 endif
 endif
+
+equiv-patched:
+	$(MAKE) equiv ECO=1 NETLIST=$(BUILD)/eco/$(LEVEL)/1_synth_patched.v
 
 # ABSTRACT AND TIMING VIEWS
 # Each corner's view is written in a session of its own, since a session with several corners loaded gives every
@@ -281,6 +286,21 @@ bench: $(BENCH_DIR)/dedup_tb
 	done < <(tail -n +2 $(BENCH_DIR)/runs.txt); \
 	exit $$status
 
+# The ECO's counter test run on the frozen RTL of release 1.0 with the patched bench. It must fail there: this is
+# the test written before the fix, and its failing lines go into the run record.
+FROZEN_TEST_DIR = $(BUILD)/eco/frozen-test
+FROZEN_RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+eco-test-on-frozen:
+	@test -d $(ECO_SOURCE)/tb || { echo "no ECO bench: run make eco-source first"; exit 1; }
+	@mkdir -p $(FROZEN_TEST_DIR)
+	$(BENCH_BUILD) -Mdir $(FROZEN_TEST_DIR)/obj -o ../dedup_tb $(FROZEN_RTL) tests/models/fakeregfile_128x64.sv \
+	    $(sort $(wildcard $(ECO_SOURCE)/tb/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SOURCE)/tb/*.sv))) \
+	    > $(FROZEN_TEST_DIR)/build.log 2>&1
+	$(FROZEN_TEST_DIR)/dedup_tb +test=ring_reset_counters +period_ns=0.6779 > $(FROZEN_TEST_DIR)/run.log 2>&1 || true
+	grep 'BENCH FAIL' $(FROZEN_TEST_DIR)/run.log
+	! grep -qx 'BENCH PASS' $(FROZEN_TEST_DIR)/run.log
+
 # Four-state run from reset: no control output of the top may stay unknown.
 # The simulator ends with success either way, so the verdict is read from the log.
 # The ECO's bench also runs with each port's clock never started (+unclocked_port=N).
@@ -330,6 +350,9 @@ signoff:
 	$(MAKE) scan LEVEL=dedup_port ECO=1 || status=1; \
 	$(MAKE) scan LEVEL=dedup_top ECO=1 || status=1; \
 	$(MAKE) xcheck ECO=1 || status=1; \
+	$(MAKE) eco-test-on-frozen || status=1; \
+	$(MAKE) equiv-patched LEVEL=dedup_port || status=1; \
+	$(MAKE) equiv-patched LEVEL=dedup_top || status=1; \
 	$(MAKE) handoff-table ECO=1 || status=1; \
 	$(MAKE) handoff ECO=1 || status=1; \
 	exit $$status

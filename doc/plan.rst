@@ -953,6 +953,14 @@ No tool computes a functional patch, so the stage is a script.
    points at the partition differ in structure only) and those are left
    alone. The equivalence check of the final netlist against the patched
    RTL is the proof that nothing else changed.
+#. The same script makes the same edits to the frozen synthesized netlist
+   and writes ``1_synth_patched.v``. Sign-off's equivalence check compares
+   the layout with this netlist. Against the resynthesized netlist it left
+   one register undecided (``u_lane_combine.contribution_q[8]``, whose XOR
+   tree synthesis had built differently), although the ECO did not touch
+   it. ``make equiv-patched`` proves ``1_synth_patched.v`` equal to the
+   patched RTL, and ``make equiv ECO=1`` proves the layout's netlist equal
+   to it as well.
 #. ``flow/scripts/eco_function.tcl`` patches the frozen final database in
    two sessions. The first copies the changed registers' fan-in cones from
    the patched netlist (cells prefixed ``eco_``), creates the new registers
@@ -1015,7 +1023,8 @@ buffers in shift (about 3 a bit). We allow 4 a bit and 5 buffers for slew,
 180 cells added in all, and the old cones with their hold buffers, 140
 removed. At the top the cones hold 81 cells, 3 registers and the copied
 gate, and the 69 changed registers allow 3 hold buffers each and 10 for
-slew, 300 added. The old cones and their 145 hold buffers give 230 removed.
+slew, 300 added. The old cones (76 cells with their buffers) and their 145
+hold buffers give 221, and we allow 230 removed.
 
 Floorplan
 =========

@@ -34,6 +34,7 @@ function_steps() {
     done
     step xcheck make xcheck THREADS="$function_threads"
     step "xcheck eco" make xcheck ECO=1 THREADS="$function_threads"
+    step "eco test fails on 1.0" make eco-test-on-frozen THREADS="$function_threads"
 }
 function_steps > build/ci/function.log 2>&1 &
 function_job=$!
@@ -58,6 +59,7 @@ function_job=$!
         step "equivalence $level" make equiv LEVEL=$level NETLIST=build/$level/last_flow.v THREADS="$threads"
         step "eco scan $level" make scan LEVEL=$level ECO=1 THREADS="$threads"
         step "eco equivalence $level" make equiv LEVEL=$level ECO=1 THREADS="$threads"
+        step "eco reference equivalence $level" make equiv-patched LEVEL=$level THREADS="$threads"
     done
 } > build/ci/flow.log 2>&1
 

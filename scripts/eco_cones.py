@@ -102,6 +102,9 @@ class Netlist:
         self.cells = {}
         self.inputs = set()
         self.outputs = set()
+        self.order = []          # statements in file order: ("text", statement) or ("cell", name)
+        self.cell_text = {}
+        self.raw = {}            # the net of each cell pin as the file writes it
         with open(path) as source:
             text = source.read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -110,24 +113,33 @@ class Netlist:
         pin = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s*|[^()]*?)\s*\)")
         for statement in text.split(";"):
             statement = statement.strip()
-            if not statement or statement.startswith("module") or statement.startswith("endmodule"):
+            if not statement or statement.startswith("endmodule"):
+                continue
+            if statement.startswith("module"):
+                self.order.append(("text", statement))
                 continue
             if statement.startswith("assign"):
                 raise SystemExit(f"eco_cones: {path} has an assign, which this reader does not follow: {statement[:80]}")
             kind, names = bits(statement)
             if kind == "input":
                 self.inputs.update(names)
+                self.order.append(("text", statement))
                 continue
             if kind == "output":
                 self.outputs.update(names)
+                self.order.append(("text", statement))
                 continue
             if kind in ("wire", "inout"):
+                self.order.append(("text", statement))
                 continue
             match = instance.match(statement)
             if not match:
                 raise SystemExit(f"eco_cones: cannot read in {path}: {statement[:120]}")
             master, name, body = match.groups()
             name = net_name(name)
+            self.order.append(("cell", name))
+            self.cell_text[name] = statement
+            raw = self.raw.setdefault(name, {})
             if master not in directions:
                 raise SystemExit(f"eco_cones: no LEF pins for {master}")
             connections = {}
@@ -137,6 +149,7 @@ class Netlist:
                     continue
                 if pin_name in directions[master]:
                     connections[pin_name] = net_name(net)
+                    raw[pin_name] = net
                     continue
                 # A bus pin takes a concatenation (most significant bit first) or a whole bus.
                 width = len([p for p in directions[master] if re.fullmatch(re.escape(pin_name) + r"\[\d+\]", p)])
@@ -153,8 +166,10 @@ class Netlist:
                         parts = [f"{net_name(net)}[{index}]" for index in range(width - 1, -1, -1)]
                 if len(parts) != width:
                     raise SystemExit(f"eco_cones: {name} pin {pin_name} has {len(parts)} bits, its LEF {width}")
-                for index, part in enumerate(reversed(parts)):
+                raw_parts = [word.strip() for word in net[1:-1].split(",")] if net.startswith("{") else parts
+                for index, (part, raw_part) in enumerate(zip(reversed(parts), reversed(raw_parts))):
                     connections[f"{pin_name}[{index}]"] = part
+                    raw[f"{pin_name}[{index}]"] = raw_part
             self.cells[name] = (master, connections)
         self.directions = directions
         self.driver = {}
@@ -350,6 +365,162 @@ def copy_cones(new, changed_nets, prefix):
     return sorted(set(cells)), leaves
 
 
+# PATCHED NETLIST
+def identifier(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name) and "$" not in name.split("[")[0][:1] \
+        else "\\" + name + " "
+
+
+def sanitized(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def cell_statement(master, name, pins):
+    body = ", ".join(f".{pin}({net})" for pin, net in pins)
+    return f"  {master} {identifier(name)} ({body});"
+
+
+def write_patched(old, new, changed, new_points, old_points, new_registers, cone_cells, prefix, path):
+    """The frozen synthesized netlist with the ECO's edits made to it, as the layout stage makes them."""
+    old_registers = {register_key(cell): cell for cell in old.cells if old.is_register(cell)}
+    tokens = {}
+    wires = []
+    modified = {}        # old cell: {pin: token}, the pins that change
+    added = []           # (master, name, [(pin, token)])
+
+    def new_wire(name):
+        wires.append(name)
+        return name
+
+    def token(net):
+        if net in tokens:
+            return tokens[net]
+        if net in new.inputs:
+            result = net if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", net) else identifier(net)
+        elif net in new.driver and new.is_register(new.driver[net][0]):
+            cell, pin_name = new.driver[net]
+            if cell in new_registers:
+                result = new_wire(f"{prefix}q_{sanitized(cell)}")
+            else:
+                result = old.raw[old_registers[register_key(cell)]][pin_name]
+        elif net in new.driver and new.is_block(new.driver[net][0]):
+            cell, pin_name = new.driver[net]
+            result = old.raw[cell][pin_name]
+        else:
+            result = new_wire(f"{prefix}net_{sanitized(net).strip('_')}")
+        tokens[net] = result
+        return result
+
+    for cell in new_registers:
+        master, connections = new.cells[cell]
+        added.append((master, cell, [(pin, token(net)) for pin, net in sorted(connections.items())]))
+    for cell in cone_cells:
+        master, connections = new.cells[cell]
+        added.append((master, prefix + sanitized(cell).strip("_") if not cell.startswith("_") else prefix + cell,
+                      [(pin, token(net)) for pin, net in sorted(connections.items())]))
+
+    # Data pins and clock gate enables.
+    gates = {}
+    for key, why in changed:
+        if why != "changed":
+            continue
+        cell, pin_name, net = new_points[key]
+        old_cell = old_points[key][0]
+        if pin_name == "D":
+            modified.setdefault(old_cell, {})["D"] = token(net)
+        elif pin_name == "CLK":
+            gate = new.driver[net][0]
+            old_gate = old.driver[old.cells[old_cell][1]["CLK"]][0]
+            if not old.is_gate(old_gate):
+                raise SystemExit(f"eco_cones: {old_cell} has no clock gate in the frozen netlist")
+            enable = token(new.inputs_of(gate)["ENA"])
+            entry = gates.setdefault(old_gate, {"enable": enable, "registers": []})
+            if entry["enable"] != enable:
+                raise SystemExit(f"eco_cones: clock gate {old_gate} would take two enables")
+            entry["registers"].append(old_cell)
+    copies = 0
+    for old_gate, entry in sorted(gates.items()):
+        gated = [load for load, pin in old.loads.get(old.cells[old_gate][1]["GCLK"], []) if pin == "CLK"]
+        staying = [load for load in gated if load not in entry["registers"]]
+        if not staying:
+            modified.setdefault(old_gate, {})["ENA"] = entry["enable"]
+            continue
+        gated_net = new_wire(f"{prefix}clock_gate_{copies}_gclk")
+        raw = old.raw[old_gate]
+        pins = [("CLK", raw["CLK"]), ("ENA", entry["enable"]), ("GCLK", gated_net)]
+        if "SE" in raw:
+            pins.append(("SE", raw["SE"]))
+        added.append((old.cells[old_gate][0], f"{prefix}clock_gate_{copies}", pins))
+        copies += 1
+        for register in entry["registers"]:
+            modified.setdefault(register, {})["CLK"] = gated_net
+
+    # Cells of the old cones that now drive nothing go, as in the layout stage; cells that drove nothing before
+    # stay.
+    def connections_of(cell, original=False):
+        if cell in modified and not original:
+            merged = dict(old.cells[cell][1])
+            merged.update({pin: net_name(value) for pin, value in modified[cell].items()})
+            return merged
+        return old.cells[cell][1]
+
+    def dead_cells(present, extra, original=False):
+        loads = {}
+        for cell in present:
+            master, _ = old.cells[cell]
+            for pin, net in connections_of(cell, original).items():
+                if old.directions[master].get(pin) != "OUTPUT":
+                    loads[net] = loads.get(net, 0) + 1
+        for master, name, pins in extra:
+            for pin, value in pins:
+                if new.directions[master].get(pin) != "OUTPUT":
+                    loads[net_name(value)] = loads.get(net_name(value), 0) + 1
+        dead = set()
+        for cell in present:
+            master, _ = old.cells[cell]
+            if old.is_register(cell) or old.is_gate(cell) or old.is_block(cell) or master.startswith("DLL"):
+                continue
+            outputs = [net for pin, net in connections_of(cell, original).items()
+                       if old.directions[master].get(pin) == "OUTPUT"]
+            if outputs and all(loads.get(net, 0) == 0 and net not in old.outputs for net in outputs):
+                dead.add(cell)
+        return dead
+
+    present = set(old.cells)
+    dead_before = dead_cells(present, [], original=True)
+    removed = set()
+    while True:
+        dead = dead_cells(present, added) - dead_before
+        if not dead:
+            break
+        removed |= dead
+        present -= dead
+
+    with open(path, "w") as out:
+        out.write(f"// Written by scripts/eco_cones.py: {old.path} with the ECO's edits, cones from {new.path}.\n")
+        wrote_wires = False
+        for kind, item in old.order:
+            if kind == "text":
+                out.write(f"  {item};\n" if not item.startswith("module") else f"{item};\n")
+                continue
+            if not wrote_wires:
+                for wire in wires:
+                    out.write(f"  wire {wire};\n")
+                wrote_wires = True
+            if item in removed:
+                continue
+            if item in modified:
+                raw = dict(old.raw[item])
+                raw.update(modified[item])
+                out.write(cell_statement(old.cells[item][0], item, sorted(raw.items())) + "\n")
+            else:
+                out.write(f"  {old.cell_text[item]};\n")
+        for master, name, pins in added:
+            out.write(cell_statement(master, name, pins) + "\n")
+        out.write("endmodule\n")
+    return len(added), len(removed)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--before", required=True, help="synthesized netlist of the frozen RTL")
@@ -360,6 +531,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--patched", help="write the frozen netlist with the ECO's edits here")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -481,6 +653,10 @@ def main():
                     raise SystemExit(f"eco_cones: the clock of {cell} changed without a clock gate")
             elif why == "changed":
                 out.write(f"eco_rewire {{{cell}}} {pin_name} {reference(net)}\n")
+    if arguments.patched:
+        added, removed_cells = write_patched(old, new, changed, new_points, old_points, new_registers, cells,
+                                             arguments.prefix, arguments.patched)
+        print(f"eco_cones: {arguments.patched}: {added} cells added, {removed_cells} removed")
     print(f"eco_cones: {len(changed)} end points changed or new, {len(removed)} removed, "
           f"{len(new_registers)} new registers, {len(cells)} cone cells, {len(leaves)} leaves")
     for key, why in changed[:200]:

@@ -6,7 +6,7 @@ patience = 2
 # The counter ECO on the frozen partition of release 1.0: its RTL and bench are the patched copies in
 # build/eco/source, and its layout comes from the frozen final database by the ECO stage.
 [files]
-synth = "build/eco/dedup_port/1_synth.v"
+synth = "build/eco/dedup_port/1_synth_patched.v"
 def = "build/eco/dedup_port/6_final.def"
 gds = "build/eco/dedup_port/6_final.gds"
 

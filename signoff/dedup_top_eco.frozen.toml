@@ -1,5 +1,5 @@
 # Written by scripts/eco_frozen_except.py from the ECO stage's cell records (make eco-frozen).
-# 230 cells of the old cones removed, 8 registers and clock gates added to the clock tree or moved in it.
+# 221 cells of the old cones removed, 8 registers and clock gates added to the clock tree or moved in it.
 [frozen]
 except = [
     "_51794_",
@@ -72,15 +72,6 @@ except = [
     "_51861_",
     "_51862_",
     "_51863_",
-    "clkbuf_leaf_113_core_clk",
-    "clkbuf_leaf_115_core_clk",
-    "clkbuf_leaf_126_core_clk",
-    "clkbuf_leaf_51_core_clk",
-    "clkbuf_leaf_59_core_clk",
-    "clkbuf_leaf_61_core_clk",
-    "clkbuf_leaf_72_core_clk",
-    "clkbuf_leaf_7_core_clk",
-    "clkbuf_leaf_9_core_clk",
     "hold54681",
     "hold54683",
     "hold54684",

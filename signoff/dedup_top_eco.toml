@@ -6,7 +6,7 @@ patience = 3
 # The counter ECO on the frozen top of release 1.0, with the ECO partition's views in place of 1.0's. Its RTL and
 # bench are the patched copies in build/eco/source, and its layout comes from the frozen final database.
 [files]
-synth = "build/eco/dedup_top/1_synth.v"
+synth = "build/eco/dedup_top/1_synth_patched.v"
 def = "build/eco/dedup_top/6_final.def"
 gds = "build/eco/dedup_top/6_final.gds"
 
