@@ -613,8 +613,8 @@ def main():
         return " ".join(f"{p} {reference(n, clock=(p == 'CLK' and new.is_register(cell)))}"
                         for p, n in sorted(connections.items()))
 
-    # An ungated new register takes the clock of a register that the patched netlist clocks the same way,
-    # nearest first in name.
+    # An ungated new register takes the clock of a register that both netlists clock the same way, nearest first
+    # in name.
     def siblings(cell):
         target = new.clock_value(new.cells[cell][1]["CLK"], functions, width)
         found = []
@@ -623,7 +623,8 @@ def main():
                 continue
             if other not in old.cells:
                 continue
-            if new.clock_value(connections["CLK"], functions, width) == target:
+            if new.clock_value(connections["CLK"], functions, width) == target and \
+                    old.clock_value(old.cells[other][1]["CLK"], functions, width) == target:
                 shared = len(os.path.commonprefix([other, cell]))
                 found.append((-shared, other))
         return [other for _, other in sorted(found)[:40]]

@@ -166,7 +166,6 @@ read_constraints
 set_wire_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-set scan_enable [scan_enable_net]
 
 # The routed nets are timed on their extracted wires. Nets that the patch adds or changes keep no parasitics here,
 # so the repair below sees them short, and the routed database is timed again at the end.
@@ -233,7 +232,17 @@ proc eco_net {reference} {
             if {$bterm eq "NULL"} {
                 error "eco: no port $name"
             }
-            return [$bterm getNet]
+            # A port with a buffer of its own is read behind it, so that the port keeps its single load.
+            set net [$bterm getNet]
+            set sinks [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+            if {[llength $sinks] == 1 && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+                foreach term [[[lindex $sinks 0] getInst] getITerms] {
+                    if {[$term isOutputSignal]} {
+                        return [$term getNet]
+                    }
+                }
+            }
+            return $net
         }
         register - block {
             set inst [$block findInst $name]
@@ -279,15 +288,15 @@ proc eco_connect {inst pins} {
     }
 }
 
-# New registers are placed as scan flops, as the scan step swaps every flop.
+# New registers are placed as scan flops, as the scan step swaps every flop. Their scan enable is taken from the
+# register whose clock they take, further below.
 proc eco_register {name master pins} {
-    global block eco_cells scan_enable
+    global block eco_cells
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
         error "eco: register $name is a $master, which has no scan twin here"
     }
     set inst [odb::dbInst_create $block [find_master SDFHx${drive}_ASAP7_75t_$flavour] $name]
     eco_connect $inst $pins
-    [$inst findITerm SE] connect $scan_enable
     lappend eco_cells $inst
     lappend ::eco_endpoints "[$inst getName]/D"
 }
@@ -372,7 +381,8 @@ proc eco_clock_enable {name reference netlist_gate} {
     dict lappend gate_enables "registers $gate_name" $name
 }
 
-# An ungated new register takes the clock of the nearest register with the same ungated clock.
+# An ungated new register takes the clock of the nearest register whose clock is ungated in both netlists and in
+# the layout.
 set clock_requests {}
 proc eco_clock {name root siblings} {
     lappend ::clock_requests [list $name $root $siblings]
@@ -420,7 +430,7 @@ dict for {gate_name enable} $gate_enables {
     $gated_net setSigType CLOCK
     incr split_gates
     [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
-    [$copy findITerm SE] connect $scan_enable
+    [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
     [$copy findITerm ENA] connect $enable
     [$copy findITerm GCLK] connect $gated_net
     touch [[$gate findITerm CLK] getNet]
@@ -469,7 +479,7 @@ foreach request $clock_requests {
     lassign $request name root siblings
     foreach sibling $siblings {
         set other [$block findInst $sibling]
-        if {$other ne "NULL"} {
+        if {$other ne "NULL" && [gate_of [$other findITerm CLK]] eq ""} {
             set inst [$block findInst $name]
             $inst setLocation {*}[$other getLocation]
             $inst setPlacementStatus PLACED
@@ -510,7 +520,7 @@ foreach request $clock_requests {
     set best_distance 0
     foreach sibling $siblings {
         set other [$block findInst $sibling]
-        if {$other eq "NULL"} {
+        if {$other eq "NULL" || [gate_of [$other findITerm CLK]] ne ""} {
             continue
         }
         lassign [$other getLocation] ox oy
@@ -525,6 +535,8 @@ foreach request $clock_requests {
     }
     [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
     touch [[$best findITerm CLK] getNet]
+    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    touch [[$best findITerm SE] getNet]
     puts [format "eco: %s takes the clock of %s, %.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
