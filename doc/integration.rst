@@ -234,6 +234,13 @@ suit, among ``WINDOW``, ``PORT_ENABLE``, ``WATCHDOG`` and each port's
 ``MASK_CTRL``. A rising
 ``LATE_COUNT`` shows a port whose time lags or that was out of the merge.
 
+Since release 1.1 a ring reset leaves the counters' copies in the ring nodes
+as they are. A read after it returns the count from before the reset until
+the copy is renewed, within 10 ring cycles of ``ring_rst_n`` rising, and a
+domain whose clock is stopped reads the count it had when the clock stopped.
+Software that reads the counters of a port whose MAC is down therefore needs
+no wait after a ring reset.
+
 Hash lanes
 ==========
 
@@ -358,8 +365,10 @@ the four partitions and 64 mW for the table.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of each level into
-``build/handoff/LEVEL/`` from the final layouts in ``build/``, with a
+The views of release 1.1 are those of the counter ECO's layouts. The
+release run writes them with ``make handoff ECO=1`` into
+``build/eco/handoff/LEVEL/``. ``make handoff`` writes the views of each
+level into ``build/handoff/LEVEL/`` from the final layouts in ``build/``, with a
 ``manifest.txt`` that names the run and commits and holds the sum of every
 file. It never starts a layout stage. The views of ``dedup_top`` are those
 that the broker places eight times. Those of ``dedup_port`` are the ones
@@ -478,10 +487,19 @@ Open items
 * The two items under What sign-off cannot see stay open in
   ``signoff/pending`` as limits of the sign-off command. Their own checks
   pass on the layouts of run r11.
-* After a ring reset, a read of a port's ``PACKET_COUNT`` or
-  ``STALL_COUNT`` returns 0 while that port's clock is stopped, until the
-  clock runs again, although a ring reset never clears the counters. With
-  the port clock running the read returns the count. No run covers this.
+* The counter ECO's four-state check runs with each port clock never
+  started, but it passes on the RTL of release 1.0 as well, because the
+  simulator takes an unknown condition as false and so never loads an
+  unknown word into the copy. It guards against unknowns in the patched
+  RTL, and it does not tell the two releases apart. The ECO's testbench run
+  does (``make eco-test-on-frozen``).
+* In the counter test, the cases with a stopped clock cannot see the
+  skipped first word after a ring reset. Only the reads in mid-traffic do,
+  and a scratch copy of the RTL without the skip failed them on 9 of 10
+  seeds.
+* The top of release 1.0 holds nine leaf buffers of the core clock tree that
+  drive nothing. The ECO leaves them in place, as it leaves every cell that
+  it does not change.
 * The capture rule under Scan rests on flat timing of these layouts. No
   test program has been written for it.
 * Every figure that rests on the SRAM's typical-only view (timing at the
