@@ -938,6 +938,24 @@ each port clock never started in turn). While the destination's reset is
 seen through its own synchroniser, the request toggle is held at 0, and the
 skip is taken by the first request after it.
 
+Test
+----
+
+The ECO's testbench adds ``+test=ring_reset_counters``, written against the
+interface before the RTL patch. With traffic on every port, each port's
+clock and then ``core_clk`` is stopped in turn at three phases of the
+handshake, a ring reset of the minimum length comes at a random phase, and
+every counter is read from the earliest cycle that the interface allows,
+exactly where the clock is stopped and within the 10-cycle window where it
+runs. The clock then runs again and the reads are repeated. The same
+follows in mid-traffic, and with each domain's own reset, and a core reset,
+arriving while a clock is stopped, where the copy must read 0 at the third
+ring edge. The last case came from a mutant that the top's sign-off left
+alive (the core reset's term of the partition's raw request). Sign-off
+allows twelve bench runs, so the ECO's ``+test=ring`` runs the counter test
+ahead of the ring test. ``make eco-test-on-frozen`` runs the test on the
+RTL of release 1.0, where it must fail.
+
 The ECO stage
 -------------
 

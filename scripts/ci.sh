@@ -26,18 +26,27 @@ step "eco sources" make eco-source > build/ci/sources.log 2>&1
 cat build/ci/sources.log
 
 # FUNCTION
-function_steps() {
+# Two streams, one for each level's configurations, since the top's mutant runs are the longest step.
+function_run() {
+    step "function $1" signoff run signoff/$1.toml --only lock,design,bench,coverage,mutants \
+        -j "$function_threads" --out build/ci/$1-function
+}
+top_function_steps() {
     step lock signoff lock
-    for config in dedup_port dedup_top dedup_port_eco dedup_top_eco; do
-        step "function $config" signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants \
-            -j "$function_threads" --out build/ci/$config-function
-    done
+    function_run dedup_top
+    function_run dedup_top_eco
+}
+port_function_steps() {
+    function_run dedup_port
+    function_run dedup_port_eco
     step xcheck make xcheck THREADS="$function_threads"
     step "xcheck eco" make xcheck ECO=1 THREADS="$function_threads"
     step "eco test fails on 1.0" make eco-test-on-frozen THREADS="$function_threads"
 }
-function_steps > build/ci/function.log 2>&1 &
-function_job=$!
+top_function_steps > build/ci/function_top.log 2>&1 &
+top_function_job=$!
+port_function_steps > build/ci/function_port.log 2>&1 &
+port_function_job=$!
 
 # FLOW AT FULL SIZE
 # The partition goes to its views, since the top reads them, and the top to its final database, which is where
@@ -63,12 +72,13 @@ function_job=$!
     done
 } > build/ci/flow.log 2>&1
 
-wait $function_job
-cat build/ci/function.log build/ci/flow.log
+wait $top_function_job $port_function_job
+logs="build/ci/sources.log build/ci/function_top.log build/ci/function_port.log build/ci/flow.log"
+cat build/ci/function_top.log build/ci/function_port.log build/ci/flow.log
 
 echo
-passed=$(cat build/ci/sources.log build/ci/function.log build/ci/flow.log | grep -c '^=== .*: PASS (')
-failed_steps=$(cat build/ci/sources.log build/ci/function.log build/ci/flow.log | sed -n 's/^=== \(.*\): FAIL (.*/\1/p')
+passed=$(cat $logs | grep -c '^=== .*: PASS (')
+failed_steps=$(cat $logs | sed -n 's/^=== \(.*\): FAIL (.*/\1/p')
 failed=$(printf '%s' "$failed_steps" | grep -c . || true)
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: $(printf '%s' "$failed_steps" | paste -sd, -)"

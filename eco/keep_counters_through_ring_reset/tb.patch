@@ -60,7 +60,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      end
    endtask
  
-@@ -1035,6 +1042,314 @@
+@@ -1035,6 +1042,342 @@
      settle_configuration();
    endtask
  
@@ -344,6 +344,34 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
 +    check_copy_reads();
 +  endtask
 +
++  // A core reset also clears a port's counters. With that port's clock stopped, only the core
++  // reset's own request reaches the port's ring node.
++  task automatic copies_cleared_by_core_reset_with_port_stopped(int port);
++    realtime released;
++    feed_ports('1, 200.0, 4.0, 60, 300, 30);
++    drain();
++    repeat (12) @(posedge ring_clk);
++    port_clock_stopped[port] = 1'b1;
++    wait (port_clk[port] === 1'b0);
++
++    random_ring_phase();
++    assert_resets(1'b1, '0, 1'b0);
++    decisions_base = decisions;
++    drops_base = drops;
++    rebase_port_counts('1);
++    read_copy(port + 1, PORT_PACKET_COUNT, 1'b1, $realtime, $realtime, 1'b0);
++    read_copy(port + 1, PORT_STALL_COUNT, 1'b1, $realtime, $realtime);
++
++    port_clock_stopped[port] = 1'b0;
++    #(RESET_LENGTH);
++    release_resets(1'b1, '0, 1'b0);
++    released = $realtime;
++    wait_ports_ready();
++    read_copy(port + 1, PORT_PACKET_COUNT, 1'b0, released, released);
++    read_copy(port + 1, PORT_STALL_COUNT, 1'b0, released, released);
++    check_copy_reads();
++  endtask
++
 +  // The same for the core, whose reset clears the top's counters and status. Hop 0 is one
 +  // ring cycle nearer, so its first read goes out one cycle later.
 +  task automatic copies_cleared_with_core_stopped();
@@ -375,7 +403,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
    // TESTS
    task automatic test_workload();
      realtime paced_ns;
-@@ -1364,11 +1679,11 @@
+@@ -1364,11 +1707,11 @@
  
      // counters
      #300;
@@ -391,7 +419,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
      end
      check_idle_status();
  
-@@ -1399,6 +1714,25 @@
+@@ -1399,6 +1742,26 @@
      check_port_counters();
    endtask
  
@@ -409,6 +437,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
 +    end
 +    for (int port = 0; port < PORTS; port++) copies_cleared_with_port_stopped(port);
 +    copies_cleared_with_core_stopped();
++    copies_cleared_by_core_reset_with_port_stopped(0);
 +    record_counts = 1'b0;
 +    $display("counter copies: %0d reads with the clock stopped, %0d with it running",
 +             copy_reads_stopped, copy_reads_running);
@@ -417,7 +446,7 @@ diff -ruN a/tb/dedup_tb.sv b/tb/dedup_tb.sv
    // MAIN
    initial begin
      crc_setup();
-@@ -1423,8 +1757,12 @@
+@@ -1423,8 +1786,12 @@
          "core_reset": test_core_reset();
          "resets": test_resets();
          "stalls": test_stalls();
