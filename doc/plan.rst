@@ -968,8 +968,8 @@ No tool computes a functional patch, so the stage is a script.
    4,096 random values of the shared leaves: registers, ports and macro
    pins, by name. A register whose next state differs on some value, or
    that is new, is changed. Synthesis restructures much else (2,622 end
-   points at the partition differ in structure only) and those are left
-   alone. The equivalence check of the final netlist against the patched
+   points at the partition differ in structure only in run r13) and those
+   are left alone. The equivalence check of the final netlist against the patched
    RTL is the proof that nothing else changed.
 #. The same script makes the same edits to the frozen synthesized netlist
    and writes ``1_synth_patched.v``. Sign-off's equivalence check compares
@@ -1645,8 +1645,8 @@ and combined reset runs came out cycle for cycle as without them:
   ``PACKET_COUNT`` until its clock runs again, although a ring reset never
   clears the counters, and the mutant reads the true count. A check that
   follows the interface there fails without the mutant and passes with it,
-  so it cannot catch it. The design's 0 is a deviation from the interface
-  description and is left open, with no run that covers it.
+  so it cannot catch it. The design's 0 was a deviation from the interface
+  description, which release 1.1 removes (Counter ECO).
 
 * ``dedup_port_lane_combine.sv:92``: ``port_reset_q`` stuck at 0 as the
   condition that clears ``beat_valid_q`` in ``u_lane_combine``. A last beat
@@ -1661,6 +1661,36 @@ and combined reset runs came out cycle for cycle as without them:
   before it is loaded again. In 40 resets of ``u_port0`` in back-to-back
   traffic, 0.137 ns apart in phase, every reset let one such beat through,
   and the decisions came out cycle for cycle as without the mutant.
+
+Survivors on the counter ECO
+----------------------------
+
+Sign-off's mutant check on the ECO's RTL in run r13 caught 86.7% of the
+top's mutants and 93.3% of the partition's, above the bar of 85%. The top's
+survivors are the four changes above (``word_arrived`` now at line 132 of
+``dedup_bundle_sync.sv``). The partition's are ``dedup_port_lane_combine.sv``
+as above, ``dedup_sync.sv:13`` in the same place as above, and one in the
+ECO's own logic. The two below were read against the patched RTL and were
+not applied by hand.
+
+* ``dedup_sync.sv:13``: with the ECO the ring side keeps its copy through
+  the reset and skips the first word after it, so whether the port side
+  clears its acknowledge during the ring reset changes only which round
+  trip renews the copy, and both fall within the interface's 10-cycle
+  window.
+* ``dedup_bundle_sync.sv:87``: ``request_start`` stuck at 1 in the copy's
+  load condition. The copy then loads the held word in every ring cycle
+  once the skip is spent, rather than once a round trip. In a zero-delay
+  simulation the held word changes only at port edges and is always a whole
+  count, never more than one round trip fresher than the design's, so every
+  read lies in the window that the interface allows. What the mutant breaks
+  is the qualification of the crossing: in silicon the 32-bit word would be
+  sampled while it changes. Only a structural check of the crossing can show
+  that.
+
+The one mutant of the ECO's logic that first survived, the core reset's
+term of the partition's raw reset request, led to the bench case of a core
+reset with a port clock stopped (Test, above).
 
 Models
 ======

@@ -152,3 +152,13 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - as r11
      - 0
      - as r11
+   * - `r13 <r13_release.rst>`__
+     - both
+     - release 1.1, the counter ECO on the rebuilt 1.0 layouts; partition SIGNOFF PASS, top only 'tool:' rows
+       open
+     - +33.6 / +40.4
+     - 0
+     - +10.7 / +12.4
+     - routed clean
+     - 0
+     - 5,052 / 8,695

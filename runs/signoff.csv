@@ -14,6 +14,21 @@ dedup_port,setup_slack_ns,0.050889
 dedup_port,synth_cells,26819
 dedup_port,timed_endpoints,17610
 dedup_port,wire_length_um,299414
+dedup_port-eco,bench_lookups_per_kcycle,1000
+dedup_port-eco,bench_port_stall_cycles,0
+dedup_port-eco,cell_area_um2,5052.47
+dedup_port-eco,core_area_um2,7455.75
+dedup_port-eco,die_area_um2,8225.1
+dedup_port-eco,excepted_endpoints,314
+dedup_port-eco,exceptions,22
+dedup_port-eco,hold_slack_ns,0.011906
+dedup_port-eco,max_delays_ns,13.1437
+dedup_port-eco,period_ns,0.6779
+dedup_port-eco,power_mw,31.6462
+dedup_port-eco,setup_slack_ns,0.043942
+dedup_port-eco,synth_cells,26833
+dedup_port-eco,timed_endpoints,17622
+dedup_port-eco,wire_length_um,300005
 dedup_top,bench_lookups_per_kcycle,1000
 dedup_top,bench_port_stall_cycles,0
 dedup_top,cell_area_um2,8692.61
@@ -29,3 +44,18 @@ dedup_top,setup_slack_ns,0.037775
 dedup_top,synth_cells,32208
 dedup_top,timed_endpoints,56882
 dedup_top,wire_length_um,887288
+dedup_top-eco,bench_lookups_per_kcycle,1000
+dedup_top-eco,bench_port_stall_cycles,0
+dedup_top-eco,cell_area_um2,8695.09
+dedup_top-eco,core_area_um2,85393.1
+dedup_top-eco,die_area_um2,126128
+dedup_top-eco,excepted_endpoints,324
+dedup_top-eco,exceptions,14
+dedup_top-eco,hold_slack_ns,-0.144194
+dedup_top-eco,max_delays_ns,12.0337
+dedup_top-eco,period_ns,0.6779
+dedup_top-eco,power_mw,481.144
+dedup_top-eco,setup_slack_ns,0.03777
+dedup_top-eco,synth_cells,32223
+dedup_top-eco,timed_endpoints,56896
+dedup_top-eco,wire_length_um,887678
