@@ -982,11 +982,15 @@ No tool computes a functional patch, so the stage is a script.
 #. ``flow/scripts/eco_function.tcl`` patches the frozen final database in
    two sessions. The first copies the changed registers' fan-in cones from
    the patched netlist (cells prefixed ``eco_``), creates the new registers
-   as scan flops on the nearest leaf of their clock's tree, links each into
-   its clock domain's chain behind the nearest register of that domain,
+   as scan flops on the clock leaf and scan enable of the nearest register
+   whose clock is ungated in both netlists and in the layout, reads a port
+   behind the port's own buffer, links each new register into its clock
+   domain's chain behind the nearest register of that domain,
    points the clock gates of the changed registers at their new enable
    (copying a gate that synthesis had shared with an unchanged register),
-   removes the cells that now drive nothing, and repairs func-mode timing.
+   removes the cells that now drive nothing (leaving nine unused clock
+   buffers of the 1.0 top, which drove nothing before), and repairs
+   func-mode timing.
    The second repairs hold in shift mode on the routed wires, as the frozen
    level's own ECO stage did.
 #. Every cell of the frozen layout is locked while buffers are inserted and
