@@ -5,6 +5,9 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set database $build_dir/$stage.odb
 
 source $repo_dir/flow/config/$level.tcl
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $repo_dir/flow/config/${level}_$::env(FLOW_VARIANT).tcl
+}
 
 # LIMITS
 # Utilization is held to the range of the level's own flow settings.

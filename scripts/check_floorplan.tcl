@@ -6,8 +6,14 @@ if {[llength $argv] < 2 || [llength $argv] > 3} {
 }
 lassign $argv level def_file config_file
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
-if {$config_file eq ""} {
-    set config_file $repo_dir/flow/config/$level.tcl
+if {$config_file ne ""} {
+    set config_files [list $config_file]
+} else {
+    set config_files [list $repo_dir/flow/config/$level.tcl]
+    # A variant of a level (the compact top) reads its own settings after the level's, as in the flow.
+    if {[info exists env(FLOW_VARIANT)] && $env(FLOW_VARIANT) ne ""} {
+        lappend config_files $repo_dir/flow/config/${level}_$env(FLOW_VARIANT).tcl
+    }
 }
 set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 set lef_dir $flow_home/platforms/asap7/lef
@@ -24,7 +30,13 @@ proc report {ok name detail} {
     }
 }
 
-source $config_file
+proc skip {name reason} {
+    puts [format "%-4s %-14s %s" SKIP $name $reason]
+}
+
+foreach file $config_files {
+    source $file
+}
 
 # LIBRARY SIZES
 proc read_lef_sizes {file} {
@@ -60,12 +72,16 @@ set section ""
 set statement ""
 set dbu 1000
 set components {}
+set unplaced {}
 set pins {}
 set blockages {}
 set rows {}
 set wire_layers {}
 set net_pins [dict create]
 set pin_net [dict create]
+set m7_straps [dict create]
+set point {\( (-?[0-9]+|\*) (-?[0-9]+|\*)(?: -?[0-9]+)? \)}
+set m7_segment [string cat {(?:ROUTED|NEW) M7 ([0-9]+)(?: \+ [A-Z]+ \S+)* } $point " " $point]
 while {[gets $channel line] >= 0} {
     set line [string trim $line]
     if {$section eq ""} {
@@ -98,6 +114,8 @@ while {[gets $channel line] >= 0} {
             if {[regexp {^\s*- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|COVER) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} \
                     $statement -> name master status x y orient]} {
                 lappend components [list $name $master $x $y $orient]
+            } elseif {[regexp {^\s*- (\S+) (\S+)} $statement -> name master]} {
+                lappend unplaced [list $name $master]
             }
         }
         PINS {
@@ -139,6 +157,16 @@ while {[gets $channel line] >= 0} {
         SPECIALNETS {
             foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M[0-9]+)} $statement] {
                 dict set wire_layers $layer 1
+            }
+            # M7 straps as boxes
+            regexp {^\s*- (\S+)} $statement -> net
+            foreach {match width x1 y1 x2 y2} [regexp -all -inline $m7_segment $statement] {
+                set x2 [expr {$x2 eq "*" ? $x1 : $x2}]
+                set y2 [expr {$y2 eq "*" ? $y1 : $y2}]
+                set half_x [expr {$x1 == $x2 ? $width / 2.0 : 0}]
+                set half_y [expr {$y1 == $y2 ? $width / 2.0 : 0}]
+                dict lappend m7_straps $net [list [expr {min($x1, $x2) - $half_x}] [expr {min($y1, $y2) - $half_y}] \
+                    [expr {max($x1, $x2) + $half_x}] [expr {max($y1, $y2) + $half_y}]]
             }
         }
     }
@@ -344,6 +372,215 @@ foreach macro $macro_outlines {
 report [expr {[llength $misturned] == 0 && [llength $macro_outlines] > 0}] orientation \
     [format "%d macros, %d not as planned%s" [llength $macro_outlines] [llength $misturned] \
         [expr {[llength $misturned] ? " ([lindex $misturned 0])" : ""}]]
+
+# HARD OUTLINES
+# Macros and partitions in DBU, with the core taken as the die less the configured margin.
+proc outline_dbu {component} {
+    global master_size dbu
+    lassign $component name master x y orient
+    lassign $master_size($master) width height
+    if {$orient in {E W FE FW}} {
+        lassign [list $height $width] width height
+    }
+    return [list $x $y [expr {$x + round($width * $dbu)}] [expr {$y + round($height * $dbu)}]]
+}
+
+set margin [expr {round($core_margin * $dbu)}]
+set core [list [expr {$dx1 + $margin}] [expr {$dy1 + $margin}] [expr {$dx2 - $margin}] [expr {$dy2 - $margin}]]
+set halo [expr {round($macro_halo * $dbu)}]
+set hard {}
+set lost {}
+foreach component $components {
+    lassign $component name master x y orient
+    if {![is_macro $master]} {
+        continue
+    }
+    if {[info exists master_size($master)]} {
+        lappend hard [list $name $master $orient {*}[outline_dbu $component]]
+    } else {
+        lappend lost "no size for $master"
+    }
+}
+foreach component $unplaced {
+    if {[is_macro [lindex $component 1]]} {
+        lappend lost "[lindex $component 0] not placed"
+    }
+}
+
+proc inside {box frame} {
+    lassign $box x1 y1 x2 y2
+    lassign $frame fx1 fy1 fx2 fy2
+    return [expr {$x1 >= $fx1 && $y1 >= $fy1 && $x2 <= $fx2 && $y2 <= $fy2}]
+}
+
+proc overlapping {box other} {
+    lassign $box x1 y1 x2 y2
+    lassign $other ox1 oy1 ox2 oy2
+    return [expr {min($x2, $ox2) > max($x1, $ox1) && min($y2, $oy2) > max($y1, $oy1)}]
+}
+
+proc first {faults} {
+    return [expr {[llength $faults] ? " ([lindex $faults 0])" : ""}]
+}
+
+# MACROS
+# No outline may reach into the halo of another. Only macros stacked in one column may touch, sharing a whole
+# edge, because one halo then surrounds the column (the ways of a bank cluster, the queue macros of a partition).
+set outside {}
+set overlaps {}
+set close {}
+set stacked 0
+foreach macro $hard {
+    if {![inside [lrange $macro 3 6] $core]} {
+        lappend outside [lindex $macro 0]
+    }
+}
+for {set i 0} {$i < [llength $hard]} {incr i} {
+    lassign [lindex $hard $i] name master orient x1 y1 x2 y2
+    for {set j [expr {$i + 1}]} {$j < [llength $hard]} {incr j} {
+        lassign [lindex $hard $j] other other_master other_orient ox1 oy1 ox2 oy2
+        set overlap_x [expr {min($x2, $ox2) - max($x1, $ox1)}]
+        set overlap_y [expr {min($y2, $oy2) - max($y1, $oy1)}]
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            lappend overlaps "$name on $other"
+            continue
+        }
+        set gap [expr {max(0, -$overlap_x, -$overlap_y)}]
+        set column [expr {$master eq "fakeregfile_128x64" && $other_master eq "fakeregfile_128x64" &&
+                          $x1 == $ox1 && $x2 == $ox2}]
+        if {$gap == 0 && $column} {
+            incr stacked
+        } elseif {$gap < $halo} {
+            lappend close [format "%s %.3f um from %s" $name [microns $gap] $other]
+        }
+    }
+}
+report [expr {[llength $hard] > 0 && [llength $lost] == 0 && [llength $outside] == 0 && [llength $overlaps] == 0 &&
+              [llength $close] == 0}] macros \
+    [format "%d outlines%s, %d outside the core%s, %d overlapping%s, %d closer than %.2f um%s, %d stacked pairs" \
+        [llength $hard] [first $lost] [llength $outside] [first $outside] [llength $overlaps] [first $overlaps] \
+        [llength $close] $macro_halo [first $close] $stacked]
+
+# PIN EDGES
+# The macros' pins lie on the west edge of the master. In front of that edge, over its length, the band must lie in
+# the core and hold no other outline.
+set pin_edge_side {N west FS west S east FN east W south FW south E north FE north}
+set reach [expr {round((2 * $macro_halo + 5.0) * $dbu)}]
+set facing {}
+set count 0
+foreach macro $hard {
+    lassign $macro name master orient x1 y1 x2 y2
+    if {$master ne "fakeregfile_128x64"} {
+        continue
+    }
+    incr count
+    switch [dict get $pin_edge_side $orient] {
+        west {set band [list [expr {$x1 - $reach}] $y1 $x1 $y2]}
+        east {set band [list $x2 $y1 [expr {$x2 + $reach}] $y2]}
+        south {set band [list $x1 [expr {$y1 - $reach}] $x2 $y1]}
+        north {set band [list $x1 $y2 $x2 [expr {$y2 + $reach}]]}
+    }
+    if {![inside $band $core]} {
+        lappend facing "$name faces the core edge"
+    }
+    foreach other $hard {
+        if {[lindex $other 0] ne $name && [overlapping $band [lrange $other 3 6]]} {
+            lappend facing "$name faces [lindex $other 0]"
+        }
+    }
+}
+report [expr {$count > 0 && [llength $lost] == 0 && [llength $facing] == 0}] pin-edges \
+    [format "%d macros, %.2f um in front of each pin edge, %d faults%s%s" $count [microns $reach] \
+        [llength $facing] [first $facing] [first $lost]]
+
+# CHANNELS
+set channel_limit 10.0                  ;# the specification's widest channel between partitions
+if {![info exists block_master]} {
+    skip channels "$level has no partitions"
+    skip m7-straps "$level has no partitions"
+} else {
+    set faults {}
+    set numbered {}
+    foreach partition [lsearch -all -inline -exact -index 1 $hard $block_master] {
+        set name [lindex $partition 0]
+        if {![string match $block_pattern $name] || ![regexp {([0-9]+)$} $name -> number]} {
+            lappend faults "$name outside $block_pattern"
+            set number -1
+        }
+        lappend numbered [list $number $partition]
+    }
+    set partitions [lmap entry [lsort -integer -index 0 $numbered] {lindex $entry 1}]
+    set channels {}
+    set previous ""
+    foreach partition $partitions {
+        lassign $partition name master orient x1 y1 x2 y2
+        if {$orient ne "N"} {
+            lappend faults "$name in [dict get $def_orient $orient]"
+        }
+        if {$y1 < [lindex $core 1] || $y1 - [lindex $core 1] >= $halo} {
+            lappend faults [format "%s at y %.3f, off the south edge" $name [microns $y1]]
+        }
+        if {$previous ne ""} {
+            lassign $previous previous_name - - - previous_y1 previous_x2
+            set channel_width [microns [expr {$x1 - $previous_x2}]]
+            lappend channels $channel_width
+            if {$y1 != $previous_y1} {
+                lappend faults "$name out of the row of $previous_name"
+            }
+            if {$channel_width <= 0 || $channel_width > $channel_limit} {
+                lappend faults [format "%.3f um from %s to %s" $channel_width $previous_name $name]
+            }
+        }
+        set previous [list $name $master $orient $x1 $y1 $x2]
+    }
+    report [expr {[llength $partitions] > 0 && [llength $lost] == 0 && [llength $faults] == 0}] channels \
+        [format "%d partitions west to east (%s), channels %s, at most %.2f um%s%s" [llength $partitions] \
+            [join [lmap partition $partitions {lindex $partition 0}]] \
+            [expr {[llength $channels] ? [format "%.3f to %.3f um" [tcl::mathfunc::min {*}$channels] \
+                [tcl::mathfunc::max {*}$channels]] : "none"}] $channel_limit [first $faults] [first $lost]]
+
+    # M7 STRAPS
+    # A partition draws its current from the middle of its M6 supply pins, so a VDD and a VSS strap crossing the
+    # partition must each come within half a strap's width of that middle.
+    set faults {}
+    set farthest ""
+    if {![dict exists $pdn_straps M7]} {
+        lappend faults "no M7 straps in the settings"
+        set strap_limit 0.0
+    } else {
+        set strap_limit [expr {[dict get $pdn_straps M7 width] / 2.0}]
+    }
+    foreach partition $partitions {
+        lassign $partition name master orient x1 y1 x2 y2
+        set middle [expr {($x1 + $x2) / 2.0}]
+        foreach net {VDD VSS} {
+            set nearest ""
+            foreach box [expr {[dict exists $m7_straps $net] ? [dict get $m7_straps $net] : {}}] {
+                lassign $box sx1 sy1 sx2 sy2
+                if {$sy2 <= $y1 || $sy1 >= $y2} {
+                    continue
+                }
+                set distance [microns [expr {max(0, $sx1 - $middle, $middle - $sx2)}]]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest eq ""} {
+                lappend faults "no $net M7 strap over $name"
+            } else {
+                set farthest [expr {$farthest eq "" ? $nearest : max($farthest, $nearest)}]
+                if {$nearest > $strap_limit} {
+                    lappend faults [format "%s strap %.3f um from the middle of %s" $net $nearest $name]
+                }
+            }
+        }
+    }
+    report [expr {[llength $partitions] > 0 && [llength $lost] == 0 && [llength $faults] == 0}] m7-straps \
+        [format "%d partitions, %s, at most %.3f um%s%s" [llength $partitions] \
+            [expr {$farthest eq "" ? "no strap over a partition" :
+                   [format "VDD and VSS straps up to %.3f um from a middle" $farthest]}] \
+            $strap_limit [first $faults] [first $lost]]
+}
 
 # SCAN CHAINS
 # Each scan_out is traced back through buffers, flops (SI) and lockup latches (D) to a scan_in port.

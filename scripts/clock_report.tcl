@@ -12,6 +12,9 @@ file mkdir $work_dir
 set_thread_count $threads
 
 source $repo_dir/flow/config/$level.tcl
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $repo_dir/flow/config/${level}_$::env(FLOW_VARIANT).tcl
+}
 
 proc fail {message} {
     puts $message

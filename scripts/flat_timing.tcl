@@ -6,6 +6,8 @@ set repo_dir [file dirname [file dirname [file normalize [info script]]]]
 set top_dir [file normalize [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "$repo_dir/build/dedup_top"}]]
 set port_dir [file normalize [expr {[info exists ::env(PORT_DIR)] ? $::env(PORT_DIR) : "$repo_dir/build/dedup_port"}]]
 set report_dir $top_dir/reports
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+set prefix [expr {$stage eq "6_final" ? "flat_timing" : "flat_timing_$stage"}]   ;# reports and logs
 file mkdir $report_dir $top_dir/logs
 set_thread_count $threads
 
@@ -58,10 +60,25 @@ proc corner_libraries {tag} {
 }
 
 # FINAL FILES
-# Each level's final netlist and parasitics are timed together. The top must have reached its final stage.
+# Each level's final netlist and parasitics are timed together. The top must have reached its final stage, unless
+# STAGE names an earlier database of the top, whose netlist is written from it (TOP STAGE below). The partition
+# always keeps its final netlist and parasitics.
 set missing {}
-set inputs [list $top_dir/6_final.odb $top_dir/6_final.v $top_dir/6_final.spef $port_dir/6_final.v \
-    $port_dir/6_final.spef]
+if {$stage eq "6_final"} {
+    set top_netlist $top_dir/6_final.v
+    set top_spef $top_dir/6_final.spef
+    set inputs [list $top_dir/6_final.odb $top_dir/6_final.v $top_dir/6_final.spef]
+} else {
+    set work_dir $top_dir/own_checks
+    file mkdir $work_dir
+    set top_netlist $work_dir/flat_timing_$stage.v
+    set top_spef $top_dir/$stage.spef
+    if {![file exists $top_spef]} {
+        set top_spef $work_dir/flat_timing_$stage.spef
+    }
+    set inputs [list $top_dir/$stage.odb]
+}
+lappend inputs $port_dir/6_final.v $port_dir/6_final.spef
 foreach corner $corners {
     lappend inputs {*}[corner_libraries [dict get $corner_tag $corner]]
 }
@@ -74,11 +91,44 @@ if {[llength $missing] > 0} {
     foreach file $missing {
         puts "missing $file"
     }
-    if {![file exists $top_dir/6_final.odb]} {
+    if {$stage eq "6_final" && ![file exists $top_dir/6_final.odb]} {
         puts "$top_module has no final database yet, so the hierarchy cannot be timed flat"
     }
     puts "FLAT_TIMING FAIL"
     exit 1
+}
+
+# TOP STAGE
+# Before routing the top's netlist is written from its database, with the placement estimates of its nets as
+# parasitics. The timing sessions link the partition's netlist under the top's, so they cannot read the database,
+# which holds the partition as an abstract, and cannot estimate without placement. The estimates are therefore
+# written as SPEF here, in a session of their own. The layers' resistance and capacitance are the same at every
+# corner, so one file serves all sessions. A routed stage is timed on its own extracted SPEF instead.
+if {[info exists ::env(FLAT_TIMING_PREPARE)]} {
+    foreach file [corner_libraries SS] {
+        read_liberty $file
+    }
+    read_db $top_dir/$stage.odb
+    set block [ord::get_db_block]
+    write_verilog $top_netlist
+    if {![file exists $top_spef]} {
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} {
+                puts "SESSION_ERROR $top_dir/$stage.odb is routed but has no parasitics file $top_dir/$stage.spef"
+                exit 1
+            }
+        }
+        # No constraints are read here. The estimator skips nets that the constraints hold constant, which would
+        # leave scan_en's tree without parasitics in shift, and it prices the clock nets the same without them.
+        source $platform_dir/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement -spef_file $top_spef
+    }
+    if {![file exists $top_netlist] || ![file exists $top_spef]} {
+        puts "SESSION_ERROR no netlist or parasitics written from $top_dir/$stage.odb"
+        exit 1
+    }
+    exit 0
 }
 
 # TIMING SESSION
@@ -99,14 +149,14 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
     }
 
     # The partition's module comes from its own netlist, so no abstract of it is read.
-    read_verilog $top_dir/6_final.v
+    read_verilog $top_netlist
     read_verilog $port_dir/6_final.v
     link_design -hier $top_module
 
     # PARTITION COPIES
     # The copies are named from the top's netlist. Linking gives every copy but the first a module of its own
     # (dedup_port_u_port1 and so on), so a search by module name finds only u_port0.
-    set channel [open $top_dir/6_final.v]
+    set channel [open $top_netlist]
     set partitions [lsort [lmap {line name} [regexp -all -inline -line \
         "^\\s*$block_module\\s+(\\S+)\\s*\\(" [read $channel]] {set name}]]
     close $channel
@@ -152,12 +202,12 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
     # (the unused carry of some full adders) have no net in the parasitics and are counted apart.
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
-    read_spef $top_dir/6_final.spef
+    read_spef $top_spef
     foreach partition $partitions {
         read_spef -path $partition $port_dir/6_final.spef
     }
 
-    set annotation_file $report_dir/flat_timing_${mode}_${corner}_parasitics.txt
+    set annotation_file $report_dir/${prefix}_${mode}_${corner}_parasitics.txt
     file delete $annotation_file
     report_parasitic_annotation -report_unannotated > $annotation_file
     set channel [open $annotation_file]
@@ -183,8 +233,10 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
         exit 1
     }
     set loaded {}
+    set constant {}
     foreach name $unannotated {
-        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        set pin [get_pins $name]
+        set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL"} {
             continue
         }
@@ -194,7 +246,11 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
                 incr loads
             }
         }
-        if {$loads > 0} {
+        # Placement estimates leave out the nets of tie cells. No timing arc reaches a tie cell's output, so no
+        # path starts or passes there, and these are counted apart.
+        if {$loads > 0 && [llength [get_timing_edges -to $pin]] == 0} {
+            lappend constant $name
+        } elseif {$loads > 0} {
             lappend loaded $name
         }
     }
@@ -206,7 +262,8 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
             parasitics, [llength $partial] partly annotated (first [lindex [concat $loaded $partial] 0])"
         exit 1
     }
-    puts "SESSION_PARASITICS [llength $partitions] [llength $unannotated]"
+    puts "SESSION_PARASITICS [llength $partitions] [expr {[llength $unannotated] - [llength $constant]}]\
+        [llength $constant]"
 
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
@@ -222,10 +279,30 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
             [get_full_name [get_property $path endpoint]]]
     }
 
+    # PARTITION ENDPOINTS
+    # Before routing the top's own endpoints still wait for the flow's repairs, while the partitions' cannot be
+    # repaired at all, so an earlier stage reports the worst hold inside the partitions apart.
+    if {$stage ne "6_final"} {
+        set inside ""
+        foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max 100] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {[regexp {^u_port[0-9]+/} $endpoint]} {
+                set inside [list [get_property $path slack] $endpoint]
+                break
+            }
+        }
+        if {$inside eq ""} {
+            puts "SESSION_PARTITION_HOLD none"
+        } else {
+            puts [format "SESSION_PARTITION_HOLD %.1f %s" [lindex $inside 0] [lindex $inside 1]]
+        }
+    }
+
     # FAILING ENDPOINTS
     # Counted by capture clock, with each failing endpoint in a report of its own.
     foreach {kind delay} {setup max hold min} {
-        set report $report_dir/flat_timing_${mode}_${corner}_$kind.rpt
+        set report $report_dir/${prefix}_${mode}_${corner}_$kind.rpt
         file delete $report
         set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
             -slack_max 0]
@@ -337,11 +414,33 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
 
 # SESSIONS
 set session_command [expr {[info exists ::env(PNR_RUN)] ? $::env(PNR_RUN) : [list [info nameofexecutable] -exit]}]
+if {$stage ne "6_final"} {
+    set log $top_dir/logs/${prefix}_netlist.log
+    file delete $top_netlist
+    if {[file tail $top_spef] eq "flat_timing_$stage.spef"} {
+        file delete $top_spef
+    }
+    set ::env(FLAT_TIMING_PREPARE) 1
+    set status [catch {exec {*}$session_command [file normalize [info script]] >& $log}]
+    unset ::env(FLAT_TIMING_PREPARE)
+    if {$status != 0} {
+        set reason "session failed, see $log"
+        regexp -line {^SESSION_ERROR (.*)$} [read [set channel [open $log]]] -> reason
+        close $channel
+        puts "flat $stage: netlist not written ($reason), FAIL"
+        puts "FLAT_TIMING FAIL"
+        exit 1
+    }
+    set parasitics [expr {[file tail $top_spef] eq "$stage.spef" ? "its extracted parasitics" : \
+        "placement estimates of its nets"}]
+    puts "flat $stage: $top_module netlist written from $stage.odb, $parasitics ($top_spef);\
+        partitions on their final netlist and parasitics"
+}
 set failed 0
 foreach mode $modes {
     foreach corner $corners {
         set tag [dict get $corner_tag $corner]
-        set log $top_dir/logs/flat_timing_${mode}_$corner.log
+        set log $top_dir/logs/${prefix}_${mode}_$corner.log
         set ::env(FLAT_TIMING_SESSION) [list $mode $corner]
         set status [catch {exec {*}$session_command [file normalize [info script]] >& $log}]
         unset ::env(FLAT_TIMING_SESSION)
@@ -360,23 +459,48 @@ foreach mode $modes {
             puts "FLAT_TIMING FAIL"
             exit 1
         }
-        if {[regexp -line {^SESSION_PARASITICS (\S+) (\S+)$} $output -> count unloaded]} {
-            puts "flat $mode $tag: parasitics on the top and on $count partition copies,\
+        if {[regexp -line {^SESSION_PARASITICS (\S+) (\S+) (\S+)$} $output -> count unloaded constant]} {
+            set line "flat $mode $tag: parasitics on the top and on $count partition copies,\
                 $unloaded unloaded drivers without them"
+            if {$constant > 0} {
+                append line ", $constant tie cell outputs without them"
+            }
+            puts $line
         } else {
             puts "flat $mode $tag: no parasitics check in $log, FAIL"
             set failed 1
         }
+        # Before routing, hold is judged inside the partitions, and the top's own misses are listed.
+        if {$stage ne "6_final"} {
+            if {[regexp -line {^SESSION_PARTITION_HOLD (\S+) ?(.*)$} $output -> slack endpoint]} {
+                if {$slack eq "none"} {
+                    puts "flat $mode $tag: no hold check inside the partitions within 100 ps"
+                } else {
+                    set verdict [expr {$slack >= [dict get $limits hold_slack_ps] ? "PASS" : "FAIL"}]
+                    if {$verdict eq "FAIL"} {
+                        set failed 1
+                    }
+                    puts [format "flat %s %s: worst hold slack inside the partitions %.1f ps at %s, %s" $mode $tag \
+                        $slack $endpoint $verdict]
+                }
+            } else {
+                puts "flat $mode $tag: partition hold not reported, FAIL"
+                set failed 1
+            }
+        }
         dict for {kind result} $results {
             lassign $result slack endpoint
             set verdict [expr {$slack >= [dict get $limits ${kind}_slack_ps] ? "PASS" : "FAIL"}]
+            if {$verdict eq "FAIL" && $kind eq "hold" && $stage ne "6_final" && ![regexp {^u_port[0-9]+/} $endpoint]} {
+                set verdict "the top's own, left to the repairs after routing"
+            }
             if {$verdict eq "FAIL"} {
                 set failed 1
             }
             puts [format "flat %s %s: worst %s slack %.1f ps at %s, %s" $mode $tag $kind $slack $endpoint $verdict]
             if {[regexp -line "^SESSION_FAILING $kind (\\S+) ?(.*)$" $output -> count groups] && $count > 0} {
                 puts "    $count $kind endpoints below 0 ps ([join [lmap {clock number} $groups {string cat \
-                    "$clock $number"}] {, }]), see $report_dir/flat_timing_${mode}_${corner}_$kind.rpt"
+                    "$clock $number"}] {, }]), see $report_dir/${prefix}_${mode}_${corner}_$kind.rpt"
             }
         }
 

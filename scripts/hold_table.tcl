@@ -13,6 +13,9 @@ file mkdir $work_dir $report_dir $build_dir/logs
 set_thread_count $threads
 
 source $repo_dir/flow/config/$level.tcl
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $repo_dir/flow/config/${level}_$::env(FLOW_VARIANT).tcl
+}
 
 # LIMITS
 set limits {hold_buffer_share_pct 7.0 hold_slack_ps 0.0}

@@ -5,13 +5,27 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 cases=tests/cases/own_checks
-log_dir=build/own_check_faults
+# LAYOUT_ROOT, given to make, reaches every make call below and moves this run's own files with it. CASES names
+# the cases to run, all of them when empty.
+layouts=${LAYOUT_ROOT:-build}
+log_dir=$layouts/own_check_faults
 mkdir -p "$log_dir"
 bad=0
+selected=" ${CASES:-} "
+ran=""
+
+wanted() {
+    if [ "$selected" = "  " ] || [[ $selected == *" $1 "* ]]; then
+        ran="$ran $1"
+        return 0
+    fi
+    return 1
+}
 
 expect_fail() {
     local name=$1 word=$2
     shift 2
+    wanted "$name" || return 0
     local log=$log_dir/$name.log
     if "$@" >"$log" 2>&1; then
         echo "fault $name: the check passed on limits it cannot meet"
@@ -31,6 +45,7 @@ expect_fail() {
 expect_input_fail() {
     local name=$1 word=$2 message=$3
     shift 3
+    wanted "$name" || return 0
     local log=$log_dir/$name.log
     if "$@" >"$log" 2>&1; then
         echo "fault $name: the check passed on a bad input"
@@ -55,6 +70,9 @@ expect_fail port_buffer_distance PORT_BUFFERS make port-buffers LIMITS=$cases/po
 expect_fail flat_skew FLAT_TIMING make flat-timing LIMITS=$cases/flat_skew_unmet.toml
 expect_fail handoff_budget HANDOFF_TABLE make handoff-table HANDOFF_LEVELS=dedup_port \
     HANDOFF_TABLE=$log_dir/hold_handoff.rst LIMITS=$cases/handoff_budget_unmet.toml
+expect_fail partition_clocks PARTITION_CLOCKS make partition-clocks LIMITS=$cases/partition_clocks_unmet.toml
+expect_fail flat_hold_cts FLAT_TIMING make flat-timing STAGE=4_cts LIMITS=$cases/hold_slack_unmet.toml
+expect_fail top_area TOP_AREA make top-area LIMITS=$cases/top_area_unmet.toml
 
 # FLAT TIMING INPUTS
 # A kit without the TT library of the sequential RVT cells.
@@ -73,12 +91,32 @@ expect_input_fail flat_tt_library FLAT_TIMING '^missing .*SEQ_RVT_TT' \
     make flat-timing FLOW_HOME="$PWD/$log_dir/kit_without_tt"
 
 # Partition parasitics that stop after the first 10,000 nets.
-port=$log_dir/port_cut_parasitics
-mkdir -p "$port"
-ln -sf "$PWD/build/dedup_port/6_final.v" "$port/6_final.v"
-awk '/^\*D_NET/ { nets++ } nets <= 10000' build/dedup_port/6_final.spef >"$port/6_final.spef"
-expect_input_fail flat_unannotated FLAT_TIMING 'parasitics missing in u_port0' \
-    make flat-timing FLAT_PORT_DIR="$PWD/$port"
+if wanted flat_unannotated; then
+    port=$log_dir/port_cut_parasitics
+    mkdir -p "$port"
+    ln -sf "$(realpath "$layouts/dedup_port/6_final.v")" "$port/6_final.v"
+    awk '/^\*D_NET/ { nets++ } nets <= 10000' "$layouts/dedup_port/6_final.spef" >"$port/6_final.spef"
+    expect_input_fail flat_unannotated FLAT_TIMING 'parasitics missing in u_port0' \
+        make flat-timing FLAT_PORT_DIR="$(realpath "$port")"
+fi
+
+# PARTITION CLOCK REFERENCE
+# Release 1.1's table with the core clock of u_port3 at SS 25 ps earlier, and without the row of u_port0 at TT.
+table=runs/r13_partition_clocks.txt
+awk '$1 == "u_port3" && $2 == "ss" { $4 -= 25; $6 -= 25; $4 = sprintf("%.2f", $4); $6 = sprintf("%.2f", $6) } 1' \
+    "$table" >"$log_dir/partition_clocks_tightened.txt"
+expect_input_fail partition_clocks_tightened PARTITION_CLOCKS '^u_port3 SS core_clk: .*, FAIL$' \
+    make partition-clocks PARTITION_CLOCK_TABLE="$log_dir/partition_clocks_tightened.txt"
+awk '!($1 == "u_port0" && $2 == "tt")' "$table" >"$log_dir/partition_clocks_short.txt"
+expect_input_fail partition_clocks_short PARTITION_CLOCKS '^u_port0 TT: no reference row' \
+    make partition-clocks PARTITION_CLOCK_TABLE="$log_dir/partition_clocks_short.txt"
+
+for name in ${CASES:-}; do
+    if [[ " $ran " != *" $name "* ]]; then
+        echo "fault $name: no such case"
+        bad=1
+    fi
+done
 
 if [ "$bad" -eq 0 ]; then
     echo "OWN_CHECK_FAULTS PASS"
