@@ -15,7 +15,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
+.PHONY: release-layouts compact-port compact-flow equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
         signoff port-views clean FORCE
 
 all: flow
@@ -35,10 +35,34 @@ RTL_DIR = $(ECO_SOURCE)/rtl
 export FROZEN_DIR RTL_DIR
 endif
 
+# COMPACT TOP (release 1.2)
+# With COMPACT=1 the top is laid out again from synthesis in the compact outline (flow/config/dedup_top_compact.tcl,
+# read after the top's own configuration), in build/compact/dedup_top, from the RTL with the counter ECO's patches and
+# with the ECO partition of release 1.1 as its block. build/compact/dedup_port is a link to that partition's folder,
+# so the checks that read both levels find it there; the partition's stages are never started from this mode.
+# LOOKUP_CENTRE picks where the floorplan leaves room for the lookup centre: column, a column in the middle of the
+# bank row (the release), north, a band north of the row, or slot, a narrow column between clusters of 1.1's shape
+# (doc/plan.rst, Compact top). COMPACT_ROOT lets a trial run in a folder of its own.
+COMPACT ?=
+LOOKUP_CENTRE ?= column
+COMPACT_ROOT ?= $(BUILD)/compact
+ifeq ($(COMPACT),1)
+LAYOUT_ROOT = $(COMPACT_ROOT)
+RTL_DIR = $(ECO_SOURCE)/rtl
+export RTL_DIR
+ifeq ($(LEVEL),dedup_top)
+FLOW_VARIANT = compact
+export FLOW_VARIANT LOOKUP_CENTRE
+endif
+endif
+
 # STAGE FILES
 STAGES = floorplan place cts grt route eco final
 ifeq ($(ECO),1)
 STAGES = final
+endif
+ifeq ($(COMPACT)$(LEVEL),1dedup_port)
+STAGES =
 endif
 STAGE_OUTPUT_floorplan = 2_floorplan.odb
 STAGE_OUTPUT_place = 3_place.odb
@@ -56,13 +80,13 @@ STAGE_INPUT_eco = 5_2_route.odb
 STAGE_INPUT_final = 5_3_eco.odb
 
 RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
-ifeq ($(ECO),1)
+ifneq ($(ECO)$(COMPACT),)
 RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 endif
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL).*))
 FLOW_ENTRIES = $(STAGES) views image check_floorplan eco_function
 FLOW_HELPERS = $(filter-out $(FLOW_ENTRIES:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
-FLOW_CONFIG = flow/config/$(LEVEL).tcl
+FLOW_CONFIG = flow/config/$(LEVEL).tcl $(if $(FLOW_VARIANT),flow/config/$(LEVEL)_$(FLOW_VARIANT).tcl)
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change, so a stage reruns when the
@@ -96,7 +120,7 @@ synth: $(BUILD_DIR)/1_synth.v
 define layout_stage
 $(STAMPS)/$(1).sha: $(BUILD_DIR)/$(STAGE_INPUT_$(1))
 $(STAMPS)/$(1).sha: private STAMP_FILES = $(BUILD_DIR)/$(STAGE_INPUT_$(1)) flow/scripts/$(1).tcl $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
-$(STAMPS)/$(1).sha: private STAMP_WORDS = $(PNR_RUN) $(CTS_OPTIONS)
+$(STAMPS)/$(1).sha: private STAMP_WORDS = $(strip $(PNR_RUN) $(CTS_OPTIONS) $(if $(FLOW_VARIANT),$(FLOW_VARIANT) $(LOOKUP_CENTRE)))
 
 $(BUILD_DIR)/$(STAGE_OUTPUT_$(1)): $(STAMPS)/$(1).sha
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
@@ -185,7 +209,13 @@ $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha: private STAMP_FOLDERS =
 endif
 
 port-views:
+ifeq ($(COMPACT),1)
+	@mkdir -p $(LAYOUT_ROOT)
+	@test -L $(LAYOUT_ROOT)/dedup_port || ln -s $(abspath $(BUILD)/eco/dedup_port) $(LAYOUT_ROOT)/dedup_port
+	$(MAKE) views LEVEL=dedup_port ECO=1
+else
 	$(MAKE) views LEVEL=dedup_port
+endif
 
 # ECO BUILD
 # The sources of the ECO are rewritten on every call. The stamps compare content, so an unchanged patch starts
@@ -215,6 +245,15 @@ eco-frozen:
 	    python3 scripts/eco_frozen_except.py --cells $(BUILD)/eco/$$level/reports/eco_function.cells.txt \
 	        $(BUILD)/eco/$$level/reports/eco_function.shift_cells.txt --output signoff/$${level}_eco.frozen.toml; \
 	done
+
+# The compact top's start: the partition of release 1.0 and its counter ECO, whose views the compact top reads.
+compact-port:
+	$(MAKE) views LEVEL=dedup_port
+	$(MAKE) eco-source
+	$(MAKE) views LEVEL=dedup_port ECO=1
+
+compact-flow: compact-port
+	$(MAKE) final LEVEL=dedup_top COMPACT=1
 
 # LEVELS
 port:
@@ -246,9 +285,11 @@ early-%:
 
 check-floorplan: $(EARLY_LEVELS:%=check-floorplan-%)
 
+# With COMPACT=1 the placed top is read from the compact layout with the compact settings.
 check-floorplan-%:
 	$(MAKE) place LEVEL=$*
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(PNR_RUN) flow/scripts/check_floorplan.tcl
+	LEVEL=$* BUILD_DIR=$(LAYOUT_ROOT)/$* FLOW_VARIANT=$(if $(filter 1dedup_top,$(COMPACT)$*),compact) \
+	    LOOKUP_CENTRE=$(LOOKUP_CENTRE) $(PNR_RUN) flow/scripts/check_floorplan.tcl
 
 model:
 	bash model/murphi/run_models.sh
@@ -335,27 +376,40 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Release 1.1 is the counter ECO: the frozen databases of release 1.0 are rebuilt as its start, and the sign-off
-# command, the own checks and the hand-off run on the ECO's layouts. Every check runs even after one fails, so
-# that a run shows all that is open. The partition's sign-off runs beside the top's ECO stages, which need only
-# the partition's views.
+# Release 1.2 is the compact top on the counter ECO's partition: the partition of release 1.0 and its ECO are
+# rebuilt as in 1.1, the compact top is laid out from synthesis, and the sign-off command, the own checks and the
+# hand-off run on the partition of 1.1 and the compact top. The top of release 1.0 and its ECO (release 1.1) are
+# rebuilt beside the compact top's sign-off and compared with run r13's digests. Every check runs even after one
+# fails, so that a run shows all that is open. The hand-off names the commit that the run started from, since
+# sign-off's --record rewrites runs/signoff.csv during the run.
 signoff:
-	$(MAKE) eco-flow-port
+	commit=$$(git describe --always --dirty --abbrev=7); \
 	status=0; \
+	$(MAKE) compact-port || exit 1; \
 	{ $(SIGNOFF_RUN) signoff/dedup_port_eco.toml > $(BUILD)/signoff-port.log 2>&1; echo $$? > $(BUILD)/signoff-port.status; } & \
-	$(MAKE) final LEVEL=dedup_top ECO=1 || status=1; \
+	$(MAKE) final LEVEL=dedup_top COMPACT=1 || status=1; \
+	$(MAKE) partition-clocks COMPACT=1 STAGE=4_cts || status=1; \
 	wait; cat $(BUILD)/signoff-port.log; test "$$(cat $(BUILD)/signoff-port.status)" = 0 || status=1; \
-	$(SIGNOFF_RUN) signoff/dedup_top_eco.toml || status=1; \
-	$(MAKE) own-checks ECO=1 || status=1; \
-	$(MAKE) scan LEVEL=dedup_port ECO=1 || status=1; \
-	$(MAKE) scan LEVEL=dedup_top ECO=1 || status=1; \
+	{ $(MAKE) release-layouts > $(BUILD)/release-layouts.log 2>&1; echo $$? > $(BUILD)/release-layouts.status; } & \
+	$(SIGNOFF_RUN) signoff/dedup_top_compact.toml || status=1; \
+	wait; tail -n 25 $(BUILD)/release-layouts.log; test "$$(cat $(BUILD)/release-layouts.status)" = 0 || status=1; \
+	$(MAKE) flat-timing COMPACT=1 STAGE=4_cts || status=1; \
+	$(MAKE) own-checks COMPACT=1 || status=1; \
+	$(MAKE) scan LEVEL=dedup_port COMPACT=1 || status=1; \
+	$(MAKE) scan LEVEL=dedup_top COMPACT=1 || status=1; \
 	$(MAKE) xcheck ECO=1 || status=1; \
 	$(MAKE) eco-test-on-frozen || status=1; \
 	$(MAKE) equiv-patched LEVEL=dedup_port || status=1; \
-	$(MAKE) equiv-patched LEVEL=dedup_top || status=1; \
-	$(MAKE) handoff-table ECO=1 || status=1; \
-	$(MAKE) handoff ECO=1 || status=1; \
+	$(MAKE) equiv LEVEL=dedup_top COMPACT=1 || status=1; \
+	$(MAKE) handoff-table COMPACT=1 HANDOFF_COMMIT=$$commit || status=1; \
+	$(MAKE) handoff COMPACT=1 HANDOFF_COMMIT=$$commit || status=1; \
 	exit $$status
+
+# The layouts of releases 1.0 and 1.1 from this checkout, compared with those of run r13.
+release-layouts:
+	$(MAKE) final LEVEL=dedup_top
+	$(MAKE) final LEVEL=dedup_top ECO=1
+	python3 scripts/layout_digests.py --build $(BUILD) --compare runs/r13_layouts.txt
 
 # SCAN SHIFT
 # Every chain of a level's final netlist is shifted through in shift mode. The top reads the partition's netlist.
@@ -375,8 +429,11 @@ scan:
 # of other limits (tests/cases/own_checks). The hold table and flat timing start one session per mode and corner
 # with the same command.
 OWN_CHECK_RUN = PNR_RUN="$(PNR_RUN)" $(PNR_RUN)
+# A stage other than the final one is named in the top's log files.
+STAGE_SUFFIX = $(if $(filter-out 6_final,$(STAGE)),_$(STAGE))
 
-.PHONY: hold-table clock-report cell-report flat-timing port-buffers own-checks own-check-faults handoff-table handoff
+.PHONY: hold-table clock-report cell-report flat-timing port-buffers partition-clocks top-area own-checks \
+        own-check-faults handoff-table handoff
 
 hold-table clock-report cell-report:
 	@mkdir -p $(BUILD_DIR)/logs
@@ -387,7 +444,7 @@ FLAT_PORT_DIR ?= $(LAYOUT_ROOT)/dedup_port
 flat-timing:
 	@mkdir -p $(LAYOUT_ROOT)/dedup_top/logs
 	TOP_DIR=$(LAYOUT_ROOT)/dedup_top PORT_DIR=$(FLAT_PORT_DIR) $(OWN_CHECK_RUN) scripts/flat_timing.tcl 2>&1 | \
-	    tee $(LAYOUT_ROOT)/dedup_top/logs/flat_timing.log
+	    tee $(LAYOUT_ROOT)/dedup_top/logs/flat_timing$(STAGE_SUFFIX).log
 
 # The top's ports that go straight into a partition meet the partition's own port buffer, which sign-off cannot
 # see in the partition's abstract. One session reads the partition, the next the top.
@@ -399,6 +456,20 @@ port-buffers:
 	PHASE=top TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(LAYOUT_ROOT)/dedup_top PORT_DIR=$(LAYOUT_ROOT)/dedup_port \
 	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee -a $(LAYOUT_ROOT)/dedup_top/logs/port_buffers.log
 
+# The partitions' clock arrivals are compared with release 1.1's table in runs/. REFERENCE=1 writes the table
+# instead, naming LAYOUT_RUN and LAYOUT_COMMIT as the layout's origin.
+PARTITION_CLOCK_TABLE ?= runs/r13_partition_clocks.txt
+partition-clocks:
+	@mkdir -p $(LAYOUT_ROOT)/dedup_top/logs
+	TOP_DIR=$(LAYOUT_ROOT)/dedup_top TABLE=$(PARTITION_CLOCK_TABLE) REFERENCE=$(REFERENCE) \
+	    LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_COMMIT=$(LAYOUT_COMMIT) $(OWN_CHECK_RUN) scripts/partition_clocks.tcl 2>&1 | \
+	    tee $(LAYOUT_ROOT)/dedup_top/logs/partition_clocks$(STAGE_SUFFIX).log
+
+top-area:
+	@mkdir -p $(LAYOUT_ROOT)/dedup_top/logs
+	TOP_DIR=$(LAYOUT_ROOT)/dedup_top $(OWN_CHECK_RUN) scripts/top_area.tcl 2>&1 | \
+	    tee $(LAYOUT_ROOT)/dedup_top/logs/top_area$(STAGE_SUFFIX).log
+
 # HAND-OFF
 # The hand-off targets read the final layouts as they stand and never start a layout stage, because a hand-off of
 # a finished run must not rebuild it when a stamp differs. LAYOUT_RUN and LAYOUT_COMMIT name the run that made the
@@ -408,7 +479,7 @@ LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
 HANDOFF_DIR = $(LAYOUT_ROOT)/handoff
 HANDOFF_TABLE ?= doc/hold_handoff.rst
 HANDOFF_MODES = func shift
-HANDOFF_COMMIT = $(shell git describe --always --dirty --abbrev=7)
+HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
 
 handoff-table:
 	@mkdir -p $(HANDOFF_DIR)/table
@@ -459,6 +530,10 @@ own-checks:
 	done; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) port-buffers || status=1; \
+	if [ "$(COMPACT)" = 1 ]; then \
+	    $(MAKE) partition-clocks || status=1; \
+	    $(MAKE) top-area || status=1; \
+	fi; \
 	exit $$status
 
 clean:

@@ -12,6 +12,10 @@ file mkdir $build_dir $report_dir $build_dir/logs
 set_thread_count $threads
 
 source $repo_dir/flow/config/$level.tcl
+# A variant of a level (the compact top) reads its own settings after the level's.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $repo_dir/flow/config/${level}_$::env(FLOW_VARIANT).tcl
+}
 
 # TECHNOLOGY AND CELLS
 set lef_dir $platform_dir/lef

@@ -268,6 +268,34 @@ dict for {key pins} $branches {
     puts "cts: [$macro getName] [llength $pins] clock pins on $cts_macro_buffer from [$parent_net getName]"
 }
 
+# ROOT BUFFERS
+# The tree builder places a root buffer between its loads. In the compact top it put ring_clk's 70 um from the
+# port, so that the port's own driver carried the wire and the partitions' ring_clk came 55 ps late. A level that
+# lists clocks in cts_root_at_port moves their root buffers beside their ports, inside the core.
+if {[info exists cts_root_at_port]} {
+    set core [$block getCoreArea]
+    foreach clock [get_clocks $cts_root_at_port] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            set pin_box [$bterm getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+            set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                lassign [$inst getLocation] old_x old_y
+                $inst setLocation $x $y
+                puts [format "cts: %s root buffer %s moved %.1f um to its port" [get_name $clock] [$inst getName] \
+                    [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]]
+            }
+        }
+    }
+}
+
 # FAR GATED REGISTERS
 # Placement leaves some gates far from part of their registers. Such a part gets a copy of its gate at its centre,
 # clocked from the tree net of the nearest other gate, so that it sits at the same depth as its neighbours.
@@ -607,6 +635,208 @@ foreach clock_port $leaf_clocks {
     }
     puts [format "cts: %s groups: %d outside %.0f ps of the mean, %d moved and %d kept, now %.1f to %.1f ps from %.1f ps" \
         $clock_port $outside $cts_group_limit [llength $moved] $kept $low $high $mean]
+}
+
+# MACRO BRANCHES
+# A level that sets cts_macro_lead gives each bank's macro clock buffers a driver of their own at their centre, so
+# that the ways of a bank, which share their write data, are clocked together: a spread between them costs hold
+# buffers on one way and setup on another. The bank's driver hangs on the tree net within cts_macro_reach that
+# brings the bank's latest macro clock pin nearest cts_macro_lead ahead of the mean register arrival. In the
+# compact top the nearest leaf's parent clocked the eastern banks' macros up to 160 ps after the mean, and their
+# read data missed the centre by 25 ps.
+if {[info exists cts_macro_lead]} {
+    set clock_port $cts_macro_clock
+    set banks {}
+    for {set index 0} {$index < $buffer_count} {incr index} {
+        set buffer [$block findInst "macro_clock_buffer_$index"]
+        set macro_name ""
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set macro_name [[$iterm getInst] getName]
+            }
+        }
+        if {![regexp $table_bank_pattern $macro_name -> bank]} {
+            error "cts: macro clock buffer [$buffer getName] drives no table way"
+        }
+        dict lappend banks $bank $buffer
+    }
+
+    # One driver for each bank, on the net of its first way's buffer for a start.
+    set bank_drivers {}
+    dict for {bank buffers} $banks {
+        set driver [odb::dbInst_create $block $macro_buffer_master "macro_bank_clock_buffer_$bank"]
+        set bank_net [odb::dbNet_create $block "macro_bank_clock_$bank"]
+        $bank_net setSigType CLOCK
+        [$driver findITerm A] connect [[[lindex $buffers 0] findITerm A] getNet]
+        [$driver findITerm Y] connect $bank_net
+        set sum_x 0
+        set sum_y 0
+        foreach buffer $buffers {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $bank_net
+            lassign [$buffer getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $driver setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+        $driver setPlacementStatus PLACED
+        dict set bank_drivers $bank $driver
+    }
+
+    proc bank_arrival {buffers} {
+        set arrivals {}
+        foreach buffer $buffers {
+            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend arrivals [late_arrival $iterm]
+                }
+            }
+        }
+        return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set target [expr {$mean - $cts_macro_lead}]
+    set nets [clock_load_nets [[$block findBTerm $clock_port] getNet]]
+    set reach [expr {$cts_macro_reach * $dbu}]
+    set moved {}
+    dict for {bank driver} $bank_drivers {
+        set offset [expr {[lindex [bank_arrival [dict get $banks $bank]] 1] - $target}]
+        if {abs($offset) <= $cts_macro_tolerance} {
+            continue
+        }
+        set input [$driver findITerm A]
+        set wanted [expr {[late_arrival $input] - $offset}]
+        lassign [$driver getLocation] x y
+        set best ""
+        foreach entry $nets {
+            lassign $entry net net_driver arrival
+            lassign [$net_driver getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $net eq [$input getNet]} {
+                continue
+            }
+            if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+                set best [list $net $arrival]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 1] - $wanted) >= abs($offset)} {
+            continue
+        }
+        lappend moved [list $bank [$input getNet] $offset]
+        $input disconnect
+        $input connect [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    set kept 0
+    foreach entry $moved {
+        lassign $entry bank old_net old_offset
+        if {abs([lindex [bank_arrival [dict get $banks $bank]] 1] - $target) > abs($old_offset)} {
+            set input [[dict get $bank_drivers $bank] findITerm A]
+            $input disconnect
+            $input connect $old_net
+        } else {
+            incr kept
+        }
+    }
+    estimate_parasitics -placement
+    set low ""
+    set high ""
+    set spread 0
+    dict for {bank buffers} $banks {
+        lassign [bank_arrival $buffers] earliest latest
+        set low [expr {$low eq "" ? $earliest : min($low, $earliest)}]
+        set high [expr {$high eq "" ? $latest : max($high, $latest)}]
+        set spread [expr {max($spread, $latest - $earliest)}]
+    }
+    puts [format "cts: %s macros: %d banks on drivers of their own, %d moved and %d kept, now %.1f to %.1f ps from\
+        the mean of %.1f ps, at most %.1f ps apart in a bank" $clock_port [dict size $banks] [llength $moved] $kept \
+        [expr {$low - $mean}] [expr {$high - $mean}] $mean $spread]
+}
+
+# PARTITION CLOCK PINS
+# A level that sets cts_partition_clock_limits holds the arrival of some clock pins of its partitions, counted from
+# the arrival at the same partition's reference clock pin, at most at the given offsets (slow corner, placement
+# estimates). A pin that comes later moves to the tree net within cts_macro_reach whose clock loads come nearest
+# the offset less cts_partition_clock_margin, and back if that leaves it later than before.
+if {[info exists cts_partition_clock_limits]} {
+    estimate_parasitics -placement
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend nets {*}[clock_load_nets [[$block findBTerm [get_full_name $source]] getNet]]
+        }
+    }
+    set reach [expr {$cts_macro_reach * $dbu}]
+    proc partition_pin_offset {inst pin reference} {
+        return [expr {[late_arrival [$inst findITerm $pin]] - [late_arrival [$inst findITerm $reference]]}]
+    }
+    set moved {}
+    set late 0
+    dict for {inst_name limits} $cts_partition_clock_limits {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "cts: no partition $inst_name"
+        }
+        dict for {pin limit} $limits {
+            set offset [partition_pin_offset $inst $pin $cts_partition_reference_pin]
+            if {$offset <= $limit} {
+                continue
+            }
+            incr late
+            set iterm [$inst findITerm $pin]
+            set wanted [expr {[late_arrival $iterm] - ($offset - $limit + $cts_partition_clock_margin)}]
+            set clock_name [get_name [lindex [get_property [sta::db_to_sta_pin $iterm] clocks] 0]]
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set best ""
+            foreach entry $nets {
+                lassign $entry net net_driver arrival
+                lassign [$net_driver getLocation] driver_x driver_y
+                if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $net eq [$iterm getNet]} {
+                    continue
+                }
+                # Only nets of the pin's own clock.
+                set driver_clocks [get_property [sta::db_to_sta_pin [lindex [lmap term [$net getITerms] \
+                    {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]] clocks]
+                if {$clock_name ni [lmap driver_clock $driver_clocks {get_name $driver_clock}]} {
+                    continue
+                }
+                if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+                    set best [list $net $arrival]
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            lappend moved [list $inst $pin [$iterm getNet] $offset]
+            $iterm disconnect
+            $iterm connect [lindex $best 0]
+        }
+    }
+    estimate_parasitics -placement
+    set kept 0
+    foreach entry $moved {
+        lassign $entry inst pin old_net old_offset
+        if {[partition_pin_offset $inst $pin $cts_partition_reference_pin] > $old_offset} {
+            set iterm [$inst findITerm $pin]
+            $iterm disconnect
+            $iterm connect $old_net
+        } else {
+            incr kept
+        }
+    }
+    estimate_parasitics -placement
+    dict for {inst_name limits} $cts_partition_clock_limits {
+        set inst [$block findInst $inst_name]
+        dict for {pin limit} $limits {
+            puts [format "cts: %s/%s %.1f ps after %s, limit %.1f ps" $inst_name $pin \
+                [partition_pin_offset $inst $pin $cts_partition_reference_pin] $cts_partition_reference_pin $limit]
+        }
+    }
+    puts "cts: partition clock pins: $late late, [llength $moved] moved and $kept kept"
 }
 
 if {[llength $leaf_clocks] > 0} {

@@ -81,7 +81,12 @@ if {![info exists block_master]} {
     set row_width [expr {$block_count * $block_width + ($block_count - 1) * $block_channel}]
     set core_width [snap_up [expr {$row_width + 2 * $block_side_space}] $site_width]
     set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
-    set table_height [expr {2 * 2 * $macro_height + $table_row_gap}]
+    if {[info exists table_rows]} {
+        # A variant may give the table another number of rows of bank clusters.
+        set table_height [expr {$table_rows * 2 * $macro_height + ($table_rows - 1) * $table_row_gap}]
+    } else {
+        set table_height [expr {2 * 2 * $macro_height + $table_row_gap}]
+    }
     set core_height [snap_up [expr {$block_height + $merge_band + $table_height + $decision_band}] $row_height]
 }
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -24,7 +24,17 @@ foreach inst $ordered_blocks {
 # TABLE
 set macro_width [microns [[[lindex $macros 0] getMaster] getWidth]]
 set cluster_width [expr {2 * $macro_width + $cluster_channel}]
-set table_width [expr {4 * $cluster_width + 3 * $cluster_gap}]
+# The table has four columns of bank clusters in two rows unless a variant gives table_columns, and a variant may
+# widen the gap in the middle of a row into a column for the lookup centre (centre_column, in place of that gap).
+if {[info exists table_columns]} {
+    if {![info exists centre_column]} {
+        set centre_column $cluster_gap
+    }
+    set table_width [expr {$table_columns * $cluster_width + ($table_columns - 2) * $cluster_gap + $centre_column}]
+} else {
+    set table_columns 4
+    set table_width [expr {4 * $cluster_width + 3 * $cluster_gap}]
+}
 set table_x [expr {$core_llx + ($core_width - $table_width) / 2.0}]
 set table_y [expr {$block_y + $block_height + $merge_band}]
 set pin_channels {}
@@ -45,6 +55,28 @@ proc align_pins_to_tracks {inst} {
         set pin_center [expr {$x + [[$inst getMaster] getWidth] - ([$pin_box xMin] + [$pin_box xMax]) / 2}]
     }
     set error [expr {($pin_center - $pin_track_origin - $pin_track_offset) % $pin_track_step}]
+    # Where an M5 track crosses the pin, the router may drop its via onto the pin, and the via's M4 pad then
+    # reaches into the macro against the supply bars' ends (thousands of spacing faults at three macros of one
+    # floorplan). A level that sets pin_via_clearance moves the macro on by whole M3 pitches until every M5 track
+    # stands at least that far from the pin's centre.
+    if {[info exists ::pin_via_clearance]} {
+        lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] \
+            via_origin via_count via_step
+        set clearance [to_dbu $::pin_via_clearance]
+        set shifted 0
+        for {set pitches 0} {$pitches < $via_step} {incr pitches} {
+            set center [expr {$pin_center - $error - $pitches * $pin_track_step}]
+            set offset [expr {($center - $via_origin) % $via_step}]
+            if {min($offset, $via_step - $offset) >= $clearance} {
+                set error [expr {$error + $pitches * $pin_track_step}]
+                set shifted 1
+                break
+            }
+        }
+        if {!$shifted} {
+            error "floorplan: no position of [$inst getName] keeps the M5 tracks off its pins"
+        }
+    }
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x - $error}] $y
     $inst setPlacementStatus FIRM
@@ -56,9 +88,12 @@ foreach inst $macros {
         ![regexp $table_bank_pattern $name -> bank] || ![regexp $table_way_pattern $name -> way]} {
         error "macro $name is not a table way"
     }
-    set row [expr {$bank / 4}]
-    set column [expr {$bank % 4}]
+    set row [expr {$bank / $table_columns}]
+    set column [expr {$bank % $table_columns}]
     set cluster_x [expr {$table_x + $column * ($cluster_width + $cluster_gap)}]
+    if {[info exists centre_column] && $column >= $table_columns / 2} {
+        set cluster_x [expr {$cluster_x + $centre_column - $cluster_gap}]
+    }
     set cluster_y [expr {$table_y + $row * (2 * $macro_height + $table_row_gap)}]
     if {$way % 2 == 0} {
         set x $cluster_x
