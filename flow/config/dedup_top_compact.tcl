@@ -51,3 +51,9 @@ set cts_partition_clock_limits {
     u_port3 {core_clk 163.7 ring_clk 152.5}
 }
 set cts_root_at_port {core_clk ring_clk}
+# The centre column's local drivers sat up to 42 ps ahead of the mean with no later tree net within the top's
+# 40 um, which left the top's core_clk skew at 69.7 ps; they may look twice as far.
+set cts_port_leaf_reach 80.0
+
+# ECO
+set eco_slew_ports {scan_en}           ;# the routed scan_en tree reached 418 ps at a bank's flops

@@ -72,6 +72,47 @@ if {"shift_hold" in $repairs} {
         repair_slew
     }
 }
+# PORT TREES
+# A level that lists ports in eco_slew_ports repairs slew on their buffer trees alone, every other net being left
+# untouched: in the compact top the routed scan_en tree reached 418 ps at a bank's flops against the cells' 320 ps,
+# while a slew repair of the whole top had cost 45 ps of setup. The port's case is lifted meanwhile, as above.
+if {[info exists eco_slew_ports]} {
+    set tree_nets {}
+    set pending {}
+    foreach port $eco_slew_ports {
+        lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $tree_nets [$net getName]]} {
+            continue
+        }
+        dict set tree_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    set untouched {}
+    foreach net [get_nets *] {
+        if {![dict exists $tree_nets [get_full_name $net]]} {
+            lappend untouched $net
+        }
+    }
+    set_dont_touch $untouched
+    set held [get_ports $eco_slew_ports]
+    unset_case_analysis $held
+    repair_design
+    set_case_analysis [expr {$eco_mode eq "shift" ? 1 : 0}] $held
+    unset_dont_touch $untouched
+    puts "eco: slew repaired on [dict size $tree_nets] nets of the trees of $eco_slew_ports"
+}
+
 set kept {}
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
