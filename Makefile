@@ -45,6 +45,7 @@ endif
 # (doc/plan.rst, Compact top). COMPACT_ROOT lets a trial run in a folder of its own.
 COMPACT ?=
 LOOKUP_CENTRE ?= column
+FLOW_VARIANT =
 COMPACT_ROOT ?= $(BUILD)/compact
 ifeq ($(COMPACT),1)
 LAYOUT_ROOT = $(COMPACT_ROOT)
@@ -212,7 +213,7 @@ port-views:
 ifeq ($(COMPACT),1)
 	@mkdir -p $(LAYOUT_ROOT)
 	@test -L $(LAYOUT_ROOT)/dedup_port || ln -s $(abspath $(BUILD)/eco/dedup_port) $(LAYOUT_ROOT)/dedup_port
-	$(MAKE) views LEVEL=dedup_port ECO=1
+	$(MAKE) views LEVEL=dedup_port ECO=1 COMPACT=
 else
 	$(MAKE) views LEVEL=dedup_port
 endif

@@ -40,15 +40,16 @@ set cts_macro_lead 0.0                 ;# ps ahead of the mean register arrival
 set cts_macro_tolerance 10.0           ;# ps from the target that a bank may keep
 set cts_macro_reach 150.0              ;# um from a moved clock load to the tree net it may take
 # The partitions' shift padding was sized for the clock arrivals of release 1.1, so core_clk and ring_clk must
-# reach each partition no later, counted from its port clock, than in the routed 1.1 top at the slow corner (run
-# r13: core_clk 163.2, 172.6, 170.1 and 163.7 ps, ring_clk 144.2, 138.6, 147.4 and 152.5 ps after port_clk).
-set cts_partition_reference_pin port_clk
+# reach each partition no later, counted from its port clock, than in the routed 1.1 top. The port clocks come
+# straight from their pins as in 1.1, so the limits are 1.1's routed arrivals at the slow corner (run r13:
+# core_clk 224.9, 234.3, 232.6 and 225.4 ps, ring_clk 205.9, 200.3, 209.9 and 214.3 ps) plus 5 ps. Placement
+# estimates read these pins 10 ps or more over their routed arrival.
 set cts_partition_clock_margin 5.0     ;# ps below the limit when a pin moves
 set cts_partition_clock_limits {
-    u_port0 {core_clk 163.2 ring_clk 144.2}
-    u_port1 {core_clk 172.6 ring_clk 138.6}
-    u_port2 {core_clk 170.1 ring_clk 147.4}
-    u_port3 {core_clk 163.7 ring_clk 152.5}
+    u_port0 {core_clk 229.9 ring_clk 210.9}
+    u_port1 {core_clk 239.3 ring_clk 205.3}
+    u_port2 {core_clk 237.6 ring_clk 214.9}
+    u_port3 {core_clk 230.4 ring_clk 219.3}
 }
 set cts_root_at_port {core_clk ring_clk}
 # The centre column's local drivers sat up to 42 ps ahead of the mean with no later tree net within the top's

@@ -756,10 +756,11 @@ if {[info exists cts_macro_lead]} {
 }
 
 # PARTITION CLOCK PINS
-# A level that sets cts_partition_clock_limits holds the arrival of some clock pins of its partitions, counted from
-# the arrival at the same partition's reference clock pin, at most at the given offsets (slow corner, placement
-# estimates). A pin that comes later moves to the tree net within cts_macro_reach whose clock loads come nearest
-# the offset less cts_partition_clock_margin, and back if that leaves it later than before.
+# A level that sets cts_partition_clock_limits holds the late arrival of some clock pins of its partitions at the
+# slow corner at most at the given times. A pin that comes later moves to the tree net within cts_macro_reach whose
+# clock loads come nearest the limit less cts_partition_clock_margin, and back if that leaves it later than before.
+# The limits are absolute: the partitions' port clocks come straight from their pins, whose placement estimate
+# read 31 ps over the routed arrival and would have hidden a late pin behind it.
 if {[info exists cts_partition_clock_limits]} {
     estimate_parasitics -placement
     set nets {}
@@ -769,8 +770,8 @@ if {[info exists cts_partition_clock_limits]} {
         }
     }
     set reach [expr {$cts_macro_reach * $dbu}]
-    proc partition_pin_offset {inst pin reference} {
-        return [expr {[late_arrival [$inst findITerm $pin]] - [late_arrival [$inst findITerm $reference]]}]
+    proc partition_pin_arrival {inst pin} {
+        return [late_arrival [$inst findITerm $pin]]
     }
     set moved {}
     set late 0
@@ -780,7 +781,7 @@ if {[info exists cts_partition_clock_limits]} {
             error "cts: no partition $inst_name"
         }
         dict for {pin limit} $limits {
-            set offset [partition_pin_offset $inst $pin $cts_partition_reference_pin]
+            set offset [partition_pin_arrival $inst $pin]
             if {$offset <= $limit} {
                 continue
             }
@@ -820,7 +821,7 @@ if {[info exists cts_partition_clock_limits]} {
     set kept 0
     foreach entry $moved {
         lassign $entry inst pin old_net old_offset
-        if {[partition_pin_offset $inst $pin $cts_partition_reference_pin] > $old_offset} {
+        if {[partition_pin_arrival $inst $pin] > $old_offset} {
             set iterm [$inst findITerm $pin]
             $iterm disconnect
             $iterm connect $old_net
@@ -832,8 +833,8 @@ if {[info exists cts_partition_clock_limits]} {
     dict for {inst_name limits} $cts_partition_clock_limits {
         set inst [$block findInst $inst_name]
         dict for {pin limit} $limits {
-            puts [format "cts: %s/%s %.1f ps after %s, limit %.1f ps" $inst_name $pin \
-                [partition_pin_offset $inst $pin $cts_partition_reference_pin] $cts_partition_reference_pin $limit]
+            puts [format "cts: %s/%s at %.1f ps, limit %.1f ps" $inst_name $pin [partition_pin_arrival $inst $pin] \
+                $limit]
         }
     }
     puts "cts: partition clock pins: $late late, [llength $moved] moved and $kept kept"
