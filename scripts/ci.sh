@@ -49,27 +49,37 @@ port_function_steps > build/ci/function_port.log 2>&1 &
 port_function_job=$!
 
 # FLOW AT FULL SIZE
-# The partition goes to its views, since the top reads them, and the top to its final database, which is where
-# the ECO starts. The ECO then runs at both levels.
+# The partition goes to its views and its counter ECO to its own, since the compact top reads them, and the compact
+# top is laid out from synthesis through detailed routing to its final database. The top of release 1.0 and its
+# ECO (release 1.1) are left to the release run (make signoff), which rebuilds them and compares their digests.
 {
     step "flow dedup_port" make views LEVEL=dedup_port THREADS="$threads"
-    step "flow dedup_top" make final LEVEL=dedup_top THREADS="$threads"
     step "eco dedup_port" make views LEVEL=dedup_port ECO=1 THREADS="$threads"
-    step "eco dedup_top" make final LEVEL=dedup_top ECO=1 THREADS="$threads"
+    step "flow compact dedup_top" make final LEVEL=dedup_top COMPACT=1 THREADS="$threads"
 
     # CHECKS OF THE PLACED AND ROUTED LEVELS
-    for level in dedup_port dedup_top; do
-        step "check flow $level" make check-flow LEVEL=$level THREADS="$threads"
-        step "early $level" signoff run signoff/$level.toml --early build/$level/3_place.def -j "$threads" \
-            --out build/ci/$level-early
-        step "floorplan $level" make check-floorplan LEVEL=$level THREADS="$threads"
-        step "scan $level" make scan LEVEL=$level SCAN_NETLIST=build/$level/last_flow.v \
-            SCAN_PORT_NETLIST=build/dedup_port/last_flow.v THREADS="$threads"
-        step "equivalence $level" make equiv LEVEL=$level NETLIST=build/$level/last_flow.v THREADS="$threads"
-        step "eco scan $level" make scan LEVEL=$level ECO=1 THREADS="$threads"
-        step "eco equivalence $level" make equiv LEVEL=$level ECO=1 THREADS="$threads"
-        step "eco reference equivalence $level" make equiv-patched LEVEL=$level THREADS="$threads"
-    done
+    level=dedup_port
+    step "check flow $level" make check-flow LEVEL=$level THREADS="$threads"
+    step "early $level" signoff run signoff/$level.toml --early build/$level/3_place.def -j "$threads" \
+        --out build/ci/$level-early
+    step "floorplan $level" make check-floorplan LEVEL=$level THREADS="$threads"
+    step "scan $level" make scan LEVEL=$level SCAN_NETLIST=build/$level/last_flow.v THREADS="$threads"
+    step "equivalence $level" make equiv LEVEL=$level NETLIST=build/$level/last_flow.v THREADS="$threads"
+    step "eco scan $level" make scan LEVEL=$level ECO=1 THREADS="$threads"
+    step "eco equivalence $level" make equiv LEVEL=$level ECO=1 THREADS="$threads"
+    step "eco reference equivalence $level" make equiv-patched LEVEL=$level THREADS="$threads"
+
+    level=dedup_top
+    step "check flow compact $level" make check-flow LEVEL=$level COMPACT=1 THREADS="$threads"
+    step "early compact $level" signoff run signoff/dedup_top_compact.toml --early build/compact/$level/3_place.def \
+        -j "$threads" --out build/ci/$level-compact-early
+    step "floorplan compact $level" make check-floorplan LEVEL=$level COMPACT=1 THREADS="$threads"
+    step "scan compact $level" make scan LEVEL=$level COMPACT=1 SCAN_NETLIST=build/compact/$level/last_flow.v \
+        THREADS="$threads"
+    step "equivalence compact $level" make equiv LEVEL=$level COMPACT=1 NETLIST=build/compact/$level/last_flow.v \
+        THREADS="$threads"
+    step "partition clocks compact $level" make partition-clocks COMPACT=1 THREADS="$threads"
+    step "area compact $level" make top-area COMPACT=1 THREADS="$threads"
 } > build/ci/flow.log 2>&1
 
 wait $top_function_job $port_function_job
