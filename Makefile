@@ -369,7 +369,7 @@ check-flow:
 # The README's layout picture of a level, drawn from its final DEF by the open layout viewer.
 picture:
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(LEVEL).png \
+	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(LEVEL)$(if $(FLOW_VARIANT),_$(FLOW_VARIANT)).png \
 	    openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
 # LANDING CHECKS

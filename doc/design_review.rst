@@ -2,7 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by working
+The plan was reviewed twice before design work, and its compact top once
+before that layout began, each time by working
 concrete cases through it and recomputing its budgets. Each row gives the
 failing case, its severity, what the design does about it and the test or
 run that covers it. Bench runs are named by their arguments in the bench's
@@ -192,6 +193,74 @@ Second review
      - Fixed. RVT flops at the macro pins need a lead of one leaf buffer,
        about 20 ps at FF and 40 ps at SS.
      - hold and skew tables of the routed database (not yet run)
+
+Review of the compact top
+=========================
+
+The plan of the compact top (``doc/plan.rst``, Compact top) was read once
+against the budgets, the limits and the mode changes, with nothing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A register stage kept in reserve for long L1, L3 or L6 wires leaves
+       eight descriptors outstanding against the merge's eight, so the merge
+       issues 8 times in 9 cycles (889 lookups per 1,000 cycles); the
+       forwarding would see five updates in flight, and about 256 more
+       flops push the top past ten chains of 1,000.
+     - serious
+     - No added stage. The floorplan closes with 1.1's stages.
+     - The locked bench's workload figures (``FIGURE lookups_per_kcycle``,
+       ``FIGURE port_stall_cycles``) in sign-off's gate simulation of the
+       compact top's final netlist, run r16; the placed worst L1, L3 and L6
+       paths of every placement in run r14
+   * - C2
+     - Turning the macros by 90 degrees puts pin edges against macros, or
+       makes the core 234.9 um high.
+     - serious
+     - Dropped. Eight clusters of 1.1's arrangement fit the width, with
+       their channels narrowed to 18 um for a central column.
+     - ``make check-floorplan LEVEL=dedup_top COMPACT=1``: macros inside the
+       core and apart by a halo, every pin edge facing logic, pin sides,
+       partition channels, M7 straps astride each partition's middle,
+       routing layers (CI and run r16)
+   * - C3
+     - The partitions' shift-mode padding was sized for 1.1's clock
+       arrivals. A rebuilt top tree 60 ps later at SS, about 30 ps at FF,
+       still meets 650 ps of insertion but breaks shift hold inside the
+       unchanged partitions.
+     - serious
+     - ``core_clk`` and ``ring_clk`` reach each partition at most 10 ps
+       later, counted from its port clock, than in 1.1 at SS, TT and FF. The
+       tree stage holds each pin to its 1.1 offset at SS.
+     - ``make partition-clocks`` after the tree (``STAGE=4_cts``) and on the
+       routed layout, against run r13's table; ``make flat-timing
+       STAGE=4_cts`` and ``make flat-timing`` in shift at SS, TT and FF
+       (runs r15 and r16)
+   * - C4
+     - The farthest cluster was put 205 um from the lookup centre; with the
+       centre north of the row it is about 240 um, and its far macro pins
+       about 285 um.
+     - minor
+     - Distances restated for each placement; the choice made on placed
+       paths.
+     - Run r14: worst L1, L3, L4, L6 and merge paths of three placements,
+       their congestion maps and pictures
+   * - C5
+     - A band table with the halos as a band of their own gave a core of
+       223.3 um and a die of about 100,710 um^2.
+     - minor
+     - Halos counted inside the neighbouring bands, as in 1.1. The chosen
+       floorplan's core is 194.7 um high.
+     - The ``die_area_um2`` goal of ``dedup_top-compact``'s sign-off (run
+       r16); ``make top-area``
 
 Found later
 ===========

@@ -1140,6 +1140,61 @@ pins on the west edge on M4. Its Liberty view is typical only (setup and
 hold 50 ps, clock to output 218 ps), so every figure that rests on it is an
 estimate.
 
+Compact top
+-----------
+
+Release 1.2 lays the top out again, from synthesis, in a smaller outline: the
+broker carries eight of these blocks, and about a fifth of the 1.1 top's core
+outside the partitions was filled. The function is that of release 1.1 (the
+frozen RTL with the counter ECO's patch) and the pipeline keeps its stages. A
+stage added anywhere from L1 to L6 would leave eight descriptors outstanding
+against the merge's eight, so the lookup rate would fall to 889 per 1,000
+cycles, and five updates would be in flight for the forwarding. The
+partition is release 1.1's, read through its views unchanged. The target is
+a die of at most 100,000 um^2 with every other target at its bar. Its own
+configuration is ``flow/config/dedup_top_compact.tcl`` (``make ...
+COMPACT=1``).
+
+The width is set by the partitions as before, so only the height can go.
+The table becomes one row of eight bank clusters, banks 0 to 7 west to east.
+We laid out three places for the lookup centre and chose the one with a
+column in the middle of the row (run r14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Height
+   * - partitions
+     - 81.5 um
+   * - link stages, merge queues and the merge
+     - 25.9 um
+   * - eight bank clusters, four either side of an 80 um column for the
+       lookup centre
+     - 67.2 um
+   * - decision logic, with the decision pins on the north edge
+     - 20.0 um
+
+A cluster keeps 1.1's arrangement (ways 0 and 2 in MY on the west, 1 and 3
+in R0 on the east, pins facing each other) with its logic channel narrowed
+from 27 um to 18 um, so a cluster is 34.7 um wide. The clusters stand 8.64 um
+apart (two halos), and the column between banks 3 and 4 takes the rest of
+the row. The core is 438.0 um x 194.7 um and the die 442.4 um x 199.0 um
+(88,027 um^2, 30% less than 1.1's 126,128 um^2). The farthest channel, of
+bank 0 or 7, is about 190 um from the middle of the column. The placement
+with the centre in a band north of the row missed L3, L4 and the merge by up
+to 87 ps at placement, because the row's 8.64 um gaps hold no rows and the
+paths from the merge to the centre and back had to cross 67 um of macros
+unbuffered. A slot of 27 um between clusters of 1.1's shape met timing at
+placement but crowded global routing (1.7% of the die above capacity).
+
+Every macro's pins lie between two M3 tracks, as in 1.1, and now also clear
+of the M5 tracks by at least 18 nm from the pin's centre. Where an M5 track
+crossed a pin, the router dropped its via onto the pin, and the via's M4 pad
+reached into the macro against the ends of its supply bars: 1,877 spacing
+faults at three macros that routing could not remove (run r15). Each macro
+moves by whole M3 pitches until both hold.
+
 Clock and hold plan
 ===================
 
@@ -1217,6 +1272,47 @@ partition's pins about 150 ps before ``core_clk`` and ``ring_clk`` at SS.
 Delaying them at the top would cost that much setup at ``in_ready``, which
 has +46 ps. The partition's layout therefore pads its own crossings from
 the port clock in ``shift`` (see Scan).
+
+Core clock in the compact top
+-----------------------------
+
+The compact top builds its ``core_clk`` tree by the same method, local
+drivers and a tree down to them, with four additions that its outline needs
+(run r15):
+
+* The root buffers of ``core_clk`` and ``ring_clk`` stand beside their ports.
+  The tree builder had put ``ring_clk``'s root 102 um from the port, so the
+  port's own driver carried the wire and the partitions' ``ring_clk`` came
+  about 25 ps later than in 1.1.
+* Each bank's four macro buffers hang on a driver of their own at their
+  centre, and that driver on the tree net, within 150 um, that clocks the
+  bank's macros nearest the mean register arrival. The nearest leaf's parent
+  had clocked the eastern banks' macros up to 160 ps after the mean, which
+  cost their read paths 70 ps, and the ways of one bank up to 96 ps apart,
+  which cost hold buffers on one way's write data and setup on another's.
+  After the move the macros come 3 to 20 ps after the mean at placement
+  estimates and the ways of a bank within 1 ps.
+* Local drivers more than 20 ps from the mean may move to a tree net up to
+  80 um away (40 um in 1.1). The centre column's drivers sat up to 42 ps
+  early with no later net within 40 um, which left the top's skew at
+  69.7 ps.
+* The partitions' shift-mode padding was sized for 1.1's clock arrivals
+  and cannot change, so ``core_clk`` and ``ring_clk`` must reach each
+  partition no later, counted from its port clock, than 10 ps after their
+  1.1 arrival at SS, TT and FF. The port clocks come straight from their
+  pins as in 1.1, so the tree stage holds each of these pins at most 5 ps
+  after its routed 1.1 arrival at SS, by placement estimates, and moves a
+  late one to an earlier tree net. The estimates read these pins 10 ps or
+  more over their routed arrival, and the port clocks 31 ps over, so a limit
+  on the offset from the port clock had let ``u_port0``'s ``core_clk`` come
+  11.5 ps late after routing.
+  ``make partition-clocks`` compares every pin and corner with run r13's
+  table (``runs/r13_partition_clocks.txt``), right after the tree
+  (``STAGE=4_cts``, placement estimates) and on the routed layout, and flat
+  shift-mode timing is read after the tree as well (``make flat-timing
+  STAGE=4_cts``). Before routing that check judges hold inside the
+  partitions and lists the top's own misses, which the routed layout's shift
+  repair takes.
 
 Hold at the macros
 ------------------

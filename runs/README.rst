@@ -162,3 +162,21 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - routed clean
      - 0
      - 5,052 / 8,695
+   * - `r14 <r14_compact_placement.rst>`__
+     - dedup_top (compact)
+     - global route of three placements of the lookup centre; the column chosen
+     - -44.4 / +5.2 / -25.9 (north, column, slot)
+     - n/a
+     - n/a
+     - 2,123 / 253 / 3,591 edges over the adjusted capacity, all with free tracks
+     - n/a
+     - n/a
+   * - `r15 <r15_compact_closure.rst>`__
+     - dedup_top (compact)
+     - final, seven runs of the column placement
+     - +29.7 (release settings)
+     - 0
+     - +14.3
+     - routed clean
+     - 0
+     - 8,522
