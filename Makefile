@@ -457,9 +457,11 @@ port-buffers:
 	PHASE=top TABLE=$(PORT_BUFFER_TABLE) TOP_DIR=$(LAYOUT_ROOT)/dedup_top PORT_DIR=$(LAYOUT_ROOT)/dedup_port \
 	    $(OWN_CHECK_RUN) scripts/port_buffer_check.tcl 2>&1 | tee -a $(LAYOUT_ROOT)/dedup_top/logs/port_buffers.log
 
-# The partitions' clock arrivals are compared with release 1.1's table in runs/. REFERENCE=1 writes the table
-# instead, naming LAYOUT_RUN and LAYOUT_COMMIT as the layout's origin.
-PARTITION_CLOCK_TABLE ?= runs/r13_partition_clocks.txt
+# The partitions' clock arrivals are compared with release 1.1's table in runs/, of the same stage: placement
+# estimates after the tree read the port clocks about 30 ps later than routing, so an estimate is held to the
+# estimate of release 1.1's tree. REFERENCE=1 writes the table instead, naming LAYOUT_RUN and LAYOUT_COMMIT as the
+# layout's origin.
+PARTITION_CLOCK_TABLE ?= runs/r13_partition_clocks$(STAGE_SUFFIX).txt
 partition-clocks:
 	@mkdir -p $(LAYOUT_ROOT)/dedup_top/logs
 	TOP_DIR=$(LAYOUT_ROOT)/dedup_top TABLE=$(PARTITION_CLOCK_TABLE) REFERENCE=$(REFERENCE) \

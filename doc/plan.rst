@@ -1307,8 +1307,11 @@ drivers and a tree down to them, with four additions that its outline needs
   on the offset from the port clock had let ``u_port0``'s ``core_clk`` come
   11.5 ps late after routing.
   ``make partition-clocks`` compares every pin and corner with run r13's
-  table (``runs/r13_partition_clocks.txt``), right after the tree
-  (``STAGE=4_cts``, placement estimates) and on the routed layout, and flat
+  routed table (``runs/r13_partition_clocks.txt``) on the routed layout, and
+  right after the tree (``STAGE=4_cts``, placement estimates) with the
+  estimates of 1.1's own tree at the same stage
+  (``runs/r13_partition_clocks_4_cts.txt``), since estimates set against
+  routed figures read up to 13 ps late where routing then read 12 ps early. Flat
   shift-mode timing is read after the tree as well (``make flat-timing
   STAGE=4_cts``). Before routing that check judges hold inside the
   partitions and lists the top's own misses, which the routed layout's shift
