@@ -81,8 +81,18 @@ The run of the release configuration (column8, whose stages ``make signoff`` rep
 
 * Partition clock pins, routed, counted from each port clock against run r13: ``core_clk`` from -5.1 to +2.1
   ps, ``ring_clk`` from -46.5 to -10.5 ps (``PARTITION_CLOCKS PASS``).
+* Right after the tree, against the estimates of 1.1's own tree at the same stage
+  (``runs/r13_partition_clocks_4_cts.txt``): at most +4.3 ps. Flat timing of that stage in shift finds hold
+  inside the partitions met (+47.6, +28.0 and +15.5 ps at SS, TT and FF) and the top's own ring handshake
+  missing by up to 35.5 ps at FF, which the routed layout's shift repair takes (+14.5 ps after it).
 * Worst setup +29.7 ps at SS in a session of the slow corner alone; no slew over 320 ps with the scan enable's
   case lifted.
+* Top core_clk skew 52.8 ps at an insertion of 395.7 ps, ``ring_clk`` 13.8 ps (own clock report); flat
+  ``core_clk`` skew 69.8 ps at SS; hold buffers 3.71% of the top's cell area; SLVT 21.5% of its cells; every
+  own check of ``make own-checks COMPACT=1`` passed.
+* The fault cases of the new checks ran once on this layout (``make own-check-faults CASES=...``):
+  ``partition_clocks`` (25 failing lines), ``top_area`` and, after the tree, ``flat_hold_cts`` failed as they
+  must; the floorplan check fails every new item on ``tests/cases/check_floorplan/bad_top.def``.
 
 What failed on the way, and what was not checked
 ------------------------------------------------
