@@ -14,7 +14,9 @@ Outline and pins
 ================
 
 Both levels are hard macros with their pins on M4 and M5 at the die edge.
-The outlines are those of the frozen floorplan.
+Release 1.2 is the compact top, 86.1 um lower than the top of releases 1.0
+and 1.1 (442.368 um x 285.120 um) with the same pins on the same edges; the
+partition is that of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ The outlines are those of the frozen floorplan.
      - Routing
      - Supply pins
    * - ``dedup_top``
-     - 442.368 x 285.120
+     - 442.368 x 198.990
      - M1 to M7
      - ``VDD``, ``VSS`` on M7
    * - ``dedup_port``
@@ -76,9 +78,9 @@ synchronised. All clocks must run while any reset is asserted. In scan
 shift every clock pin, including the four port clocks, takes the tester's
 100 MHz clock.
 
-The trees were measured at SS on the final layouts of release 1.1 in run
-r13 (commit ``2ca178b``, ``make clock-report ECO=1``), from the clock pin to
-the register clock pins. The targets are a skew of 60 ps per domain and level and an insertion
+The trees were measured at SS on the final layouts of release 1.2 in run
+r16 (``make clock-report COMPACT=1``), from the clock pin to the register
+clock pins. The targets are a skew of 60 ps per domain and level and an insertion
 of 380 ps for the port clocks and 650 ps for ``core_clk``.
 
 .. list-table::
@@ -90,12 +92,12 @@ of 380 ps for the port clocks and 650 ps for ``core_clk``.
      - Skew (ps)
    * - ``dedup_top``
      - ``core_clk``
-     - 381.8
-     - 50.3
+     - 395.7
+     - 52.8
    * - ``dedup_top``
      - ``ring_clk``
-     - 344.0
-     - 13.2
+     - 313.8
+     - 13.8
    * - ``dedup_top``
      - ``portN_clk``
      - 62 to the partition's ``port_clk`` pin
@@ -115,8 +117,13 @@ of 380 ps for the port clocks and 650 ps for ``core_clk``.
 
 The top's ``core_clk`` tree reaches each partition's clock pin early by that
 partition's own insertion. Across the hierarchy ``core_clk`` must stay within
-120 ps: flat timing of run r13 (every partition copy on its own parasitics)
-gives 54.5 ps at SS, 39.6 ps at TT and 33.8 ps at FF over 11,929 registers.
+120 ps: flat timing of run r16 (every partition copy on its own parasitics)
+gives 69.8 ps at SS, 55.1 ps at TT and 48.8 ps at FF over 11,929 registers.
+The compact top holds ``core_clk`` and ``ring_clk`` at each partition's pins
+within 10 ps of their 1.1 arrival, counted from the partition's port clock,
+since the partition's shift padding was sized for them: run r16 reads
+``core_clk`` from -5.1 to +2.1 ps and ``ring_clk`` from -46.5 to -10.5 ps
+against run r13 at SS, TT and FF (``make partition-clocks COMPACT=1``).
 
 Resets
 ======
@@ -272,7 +279,7 @@ There are T = 74 chains of at most 1,000 flops each, so a load takes at
 most 1,000 shift cycles at 100 MHz. ``scan_en`` high selects shift in every
 flop and turns on every clock gate. Chains are stitched by location and
 cross clock domains through DLLx1 lockup latches, 33 in each partition and
-20 in the top's own chains (final databases of runs r11 and r13). All clock pins must
+20 in the top's own chains (final databases of runs r11, r13 and r16). All clock pins must
 therefore be pulsed together from the tester in shift.
 
 Capture is timed in the functional mode, where the crossings between clock
@@ -282,8 +289,8 @@ clocks at SS. The partition's layout pads its crossings from the port clock
 for this in shift, and the top's layout pads its own ring handshake, so
 that flat timing in shift meets them (the specification's Scan section).
 A capture that pulses two clocks together relies on the same padding. Flat
-timing of run r13 meets hold in shift at every crossing at SS, TT and FF
-(worst +7.4 ps at FF); all 152 lockup latches and the scan inputs behind
+timing of run r16 meets hold in shift at every crossing at SS, TT and FF
+(worst +7.2 ps at FF, +7.4 ps on the layouts of run r13); all 152 lockup latches and the scan inputs behind
 them are timed. The padding rests on the top's trees as laid out, so a
 test program for another layout should pulse the domains of a crossing in
 separate capture cycles unless flat timing of that layout meets them.
@@ -357,17 +364,18 @@ supply pins on its top routing layer (M6 in the partition, M7 in the top),
 and the top's M7 straps reach the partitions' M6 pins, a VDD and a VSS strap
 astride the middle of every partition. The static IR drop limit of 3% per
 rail is shared as 1.5% in each partition and 1.5% in the top (10.5 mV each),
-because the drops add. Sign-off in run r13 measured 0.75% in the partition
-and 0.83% on VDD and on VSS in the top. These figures are estimates,
+because the drops add. Sign-off in run r16 measured 0.75% in the partition
+and 0.97% in the compact top (0.83% in the top of release 1.1, run r13). These figures are estimates,
 since each SRAM macro is taken at 2 mW from its typical-only view, 8 mW for
 the four partitions and 64 mW for the table.
 
 Hand-off views
 ==============
 
-The views of release 1.1 are those of the counter ECO's layouts. The
-release run writes them with ``make handoff ECO=1`` into
-``build/eco/handoff/LEVEL/``. ``make handoff`` writes the views of each
+The views of release 1.2 are those of the counter ECO's partition and of
+the compact top. The release run writes them with ``make handoff COMPACT=1``
+into ``build/compact/handoff/LEVEL/`` (release 1.1's with ``make handoff
+ECO=1`` into ``build/eco/handoff/LEVEL/``). ``make handoff`` writes the views of each
 level into ``build/handoff/LEVEL/`` from the final layouts in ``build/``, with a
 ``manifest.txt`` that names the run and commits and holds the sum of every
 file. It never starts a layout stage. The views of ``dedup_top`` are those
@@ -388,7 +396,7 @@ flow's own.
      - ``LEVEL.gds``
      - the final stage, which merges the cells' layouts into the routed
        DEF (the top's includes the partition's layout)
-     - sign-off's DRC and LVS in runs r11 and r13, at both levels. The kit has no
+     - sign-off's DRC and LVS in runs r11, r13 and r16, at both levels. The kit has no
        LVS deck, so LVS traces metal and vias to the cells' pins and
        extracts no device
      - the SRAM macros, which have no layout and stay empty cells
@@ -413,7 +421,7 @@ flow's own.
      - ``LEVEL.v``
      - the final stage
      - sign-off's equivalence check (with ``scan_en`` at 0), LVS and gate
-       simulation in runs r11 and r13, and the signal pins of every other view
+       simulation in runs r11, r13 and r16, and the signal pins of every other view
      - the supply connections (``6_final.pwr.v`` in ``build/`` has them)
    * - Parasitics
      - ``LEVEL.spef``
@@ -447,7 +455,7 @@ The hold hand-off table (Hold hand-off, generated by ``make
 handoff-table``) gives for each level alone and for the flat
 hierarchy, in each mode and corner, the hold buffers against the 7% budget
 and the worst hold slack with its endpoint. It also says how a hold buffer
-is counted. In run r13 both levels and the flat hierarchy meet hold and the
+is counted. In run r16 both levels and the flat hierarchy meet hold and the
 budget in both modes at every corner, the top alone outside the stream
 inputs that flat timing judges (below).
 
@@ -469,7 +477,7 @@ check stands in for each.
      - The helper for the mean clock arrival leaves the partitions'
        registers out, so the top's stream budgets count from the ideal edge
        while each partition's view counts its own clock insertion. The top
-       alone reads about -145 ps there at SS.
+       alone reads about -145 ps there at SS (-149.2 ps on the compact top).
      - ``make flat-timing``, and the flat rows of the hold hand-off table,
        which time both netlists and every copy's parasitics from the flat
        mean arrival
@@ -479,14 +487,16 @@ check stands in for each.
        pin meets the partition's own port buffer
      - ``make port-buffers``, which reads both databases: every switching
        port of the top meets a buffer, the partition's within 30 um of its
-       pin (runs r11 and r13)
+       pin (runs r11, r13 and r16)
 
 Open items
 ==========
 
 * The two items under What sign-off cannot see stay open in
   ``signoff/pending`` as limits of the sign-off command. Their own checks
-  pass on the layouts of run r11 and on the ECO's layouts of run r13.
+  pass on the layouts of run r11, on the ECO's layouts of run r13 and on the
+  compact top of run r16, where sign-off was tried again and still reads them
+  so.
 * The counter ECO's four-state check runs with each port clock never
   started, but it passes on the RTL of release 1.0 as well, because the
   simulator takes an unknown condition as false and so never loads an
@@ -502,5 +512,8 @@ Open items
   it does not change.
 * The capture rule under Scan rests on flat timing of these layouts. No
   test program has been written for it.
+* The testbench prints the time of a failure line in picoseconds under the
+  label ns (``BENCH FAIL at 1233500 ns`` in run r13 is 1,233.5 ns). The
+  bench is locked for release 1.2, so the label stays as it is.
 * Every figure that rests on the SRAM's typical-only view (timing at the
   macros, power and IR drop) is an estimate.

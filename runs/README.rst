@@ -180,3 +180,13 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - routed clean
      - 0
      - 8,522
+   * - `r16 <r16_release.rst>`__
+     - both
+     - release 1.2, the compact top on the 1.1 partition, with 1.0 and 1.1 rebuilt byte for byte; partition
+       SIGNOFF PASS, top only 'tool:' rows open
+     - +43.9 / +33.0 (sign-off)
+     - 0
+     - +11.9 / +14.3
+     - routed clean
+     - 0
+     - 5,052 / 8,522

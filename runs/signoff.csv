@@ -44,6 +44,21 @@ dedup_top,setup_slack_ns,0.037775
 dedup_top,synth_cells,32208
 dedup_top,timed_endpoints,56882
 dedup_top,wire_length_um,887288
+dedup_top-compact,bench_lookups_per_kcycle,1000
+dedup_top-compact,bench_port_stall_cycles,0
+dedup_top-compact,cell_area_um2,8522.39
+dedup_top-compact,core_area_um2,47664
+dedup_top-compact,die_area_um2,88026.8
+dedup_top-compact,excepted_endpoints,324
+dedup_top-compact,exceptions,14
+dedup_top-compact,hold_slack_ns,-0.149212
+dedup_top-compact,max_delays_ns,12.0337
+dedup_top-compact,period_ns,0.6779
+dedup_top-compact,power_mw,481.85
+dedup_top-compact,setup_slack_ns,0.03304
+dedup_top-compact,synth_cells,32231
+dedup_top-compact,timed_endpoints,56864
+dedup_top-compact,wire_length_um,880669
 dedup_top-eco,bench_lookups_per_kcycle,1000
 dedup_top-eco,bench_port_stall_cycles,0
 dedup_top-eco,cell_area_um2,8695.09
