@@ -134,7 +134,8 @@ this run started from the commit that adds it.
 
 A CI dry run from a clean clone with an empty HOME passed at commit ``4bbea1b``, which differs from the release
 commit only in the check after the tree and in documents (27 passed, 0 failed, 1,198 s); its compact top's final
-DEF is this run's.
+DEF is this run's. A second one at commit ``b011da3``, which records this run, passed as well (27 passed, 0
+failed, 1,154 s).
 
 Not checked: sign-off's DRC on a sample of the top's windows and its equivalence with ``scan_en`` at 0 only, as
 the command runs them; the flow's own final report, which times both corners in one session and reads the
