@@ -512,8 +512,5 @@ Open items
   it does not change.
 * The capture rule under Scan rests on flat timing of these layouts. No
   test program has been written for it.
-* The testbench prints the time of a failure line in picoseconds under the
-  label ns (``BENCH FAIL at 1233500 ns`` in run r13 is 1,233.5 ns). The
-  bench is locked for release 1.2, so the label stays as it is.
 * Every figure that rests on the SRAM's typical-only view (timing at the
   macros, power and IR drop) is an estimate.

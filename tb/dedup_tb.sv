@@ -128,7 +128,7 @@ module dedup_tb;
 
   // The process that fails runs on to the end of its time step, so the pass line checks the flag.
   function automatic void fail(string reason);
-    if (!failed) $display("BENCH FAIL at %0t ns: %s", $realtime, reason);
+    if (!failed) $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
     failed = 1'b1;
     $finish;
   endfunction
