@@ -15,7 +15,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: release-layouts compact-port compact-flow equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
+.PHONY: spares spares-flow release-layouts compact-port compact-flow equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
         signoff port-views clean FORCE
 
 all: flow
@@ -57,9 +57,30 @@ export FLOW_VARIANT LOOKUP_CENTRE
 endif
 endif
 
+# SPARE CELLS (release 1.3)
+# With SPARES=1 a level is built in build/spares/LEVEL from release 1.2's routed database before fill: the
+# partition of release 1.1 (build/eco/dedup_port) and the compact top (build/compact/dedup_top). The spares stage
+# adds the islands and routes their tie nets with every start wire held, and the final stage fills again. The top
+# reads the spare partition's views. The start levels are never built from this mode: make spares-flow builds them.
+SPARES ?=
+ifeq ($(SPARES),1)
+LAYOUT_ROOT = $(BUILD)/spares
+RTL_DIR = $(ECO_SOURCE)/rtl
+SPARES_START = $(if $(filter dedup_top,$(LEVEL)),$(BUILD)/compact/dedup_top,$(BUILD)/eco/dedup_port)
+FINAL_SOURCE = 5_4_spares
+export RTL_DIR FINAL_SOURCE
+ifeq ($(LEVEL),dedup_top)
+FLOW_VARIANT = compact
+export FLOW_VARIANT LOOKUP_CENTRE
+endif
+endif
+
 # STAGE FILES
 STAGES = floorplan place cts grt route eco final
 ifeq ($(ECO),1)
+STAGES = final
+endif
+ifeq ($(SPARES),1)
 STAGES = final
 endif
 ifeq ($(COMPACT)$(LEVEL),1dedup_port)
@@ -78,14 +99,14 @@ STAGE_INPUT_cts = 3_place.odb
 STAGE_INPUT_grt = 4_cts.odb
 STAGE_INPUT_route = 5_1_grt.odb
 STAGE_INPUT_eco = 5_2_route.odb
-STAGE_INPUT_final = 5_3_eco.odb
+STAGE_INPUT_final = $(if $(filter 1,$(SPARES)),5_4_spares.odb,5_3_eco.odb)
 
 RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
-ifneq ($(ECO)$(COMPACT),)
+ifneq ($(ECO)$(COMPACT)$(SPARES),)
 RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 endif
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL).*))
-FLOW_ENTRIES = $(STAGES) views image check_floorplan eco_function
+FLOW_ENTRIES = $(STAGES) views image check_floorplan eco_function spares
 FLOW_HELPERS = $(filter-out $(FLOW_ENTRIES:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
 FLOW_CONFIG = flow/config/$(LEVEL).tcl $(if $(FLOW_VARIANT),flow/config/$(LEVEL)_$(FLOW_VARIANT).tcl)
 
@@ -181,6 +202,45 @@ $(STAMPS)/eco.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
 endif
 endif
 
+# The spares stage. A round places the islands and routes their tie nets in a scratch design; where the router
+# leaves a violation, the spare cells under it have their places barred and the next round places again.
+ifeq ($(SPARES),1)
+SPARES_RUN = START_DIR=$(SPARES_START) $(PNR_RUN) flow/scripts/spares.tcl
+SPARES_ROUNDS = 6
+
+$(STAMPS)/spares.sha: private STAMP_FILES = $(SPARES_START)/5_3_eco.odb flow/scripts/spares.tcl flow/config/spares.tcl \
+                                            scripts/spares_def.py $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
+$(STAMPS)/spares.sha: private STAMP_WORDS = $(PNR_RUN)
+ifeq ($(LEVEL),dedup_top)
+$(STAMPS)/spares.sha: port-views
+$(STAMPS)/spares.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
+endif
+
+$(BUILD_DIR)/5_4_spares.odb: $(STAMPS)/spares.sha
+	@test -s $(SPARES_START)/5_3_eco.odb || { echo "no start database $(SPARES_START)/5_3_eco.odb: run make spares-flow"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	rm -f $(BUILD_DIR)/spares_blocked.txt
+	status=2; round=0; \
+	while [ $$status = 2 ] && [ $$round -lt $(SPARES_ROUNDS) ]; do \
+	    round=$$((round + 1)); \
+	    SPARES_PHASE=place $(SPARES_RUN) > $(BUILD_DIR)/logs/5_4_spares_place_$$round.log 2>&1 || { tail -n 5 $(BUILD_DIR)/logs/5_4_spares_place_$$round.log; exit 1; }; \
+	    grep '^spares' $(BUILD_DIR)/logs/5_4_spares_place_$$round.log; \
+	    status=0; SPARES_PHASE=route $(SPARES_RUN) > $(BUILD_DIR)/logs/5_4_spares_route_$$round.log 2>&1 || status=$$?; \
+	    grep '^spares' $(BUILD_DIR)/logs/5_4_spares_route_$$round.log; \
+	done; \
+	test $$status = 0 || { echo "spares: no clean tie routing after $$round rounds (status $$status)"; exit 1; }
+	python3 scripts/spares_def.py splice --placed $(BUILD_DIR)/spares_placed.def --routed $(BUILD_DIR)/spares_routed.def \
+	    --output $(BUILD_DIR)/spares_joined.def
+	SPARES_PHASE=join $(SPARES_RUN) 2>&1 | tee $(BUILD_DIR)/logs/5_4_spares_join.log
+	python3 scripts/spares_def.py compare --start $(BUILD_DIR)/spares_start.def --final $(BUILD_DIR)/5_4_spares.def \
+	    --report $(BUILD_DIR)/reports/spares_wiring.txt
+	@test -s $@ || { echo "spares did not write $@"; exit 1; }
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_4_spares.odb
+
+spares: $(BUILD_DIR)/5_4_spares.odb
+endif
+
 equiv-patched:
 	$(MAKE) equiv ECO=1 NETLIST=$(BUILD)/eco/$(LEVEL)/1_synth_patched.v
 
@@ -210,7 +270,9 @@ $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha: private STAMP_FOLDERS =
 endif
 
 port-views:
-ifeq ($(COMPACT),1)
+ifeq ($(SPARES),1)
+	$(MAKE) views LEVEL=dedup_port SPARES=1
+else ifeq ($(COMPACT),1)
 	@mkdir -p $(LAYOUT_ROOT)
 	@test -L $(LAYOUT_ROOT)/dedup_port || ln -s $(abspath $(BUILD)/eco/dedup_port) $(LAYOUT_ROOT)/dedup_port
 	$(MAKE) views LEVEL=dedup_port ECO=1 COMPACT=
@@ -255,6 +317,11 @@ compact-port:
 
 compact-flow: compact-port
 	$(MAKE) final LEVEL=dedup_top COMPACT=1
+
+# Release 1.3: the spare cells on the partition of release 1.1 and the compact top of release 1.2.
+spares-flow: compact-flow
+	$(MAKE) final LEVEL=dedup_port SPARES=1
+	$(MAKE) final LEVEL=dedup_top SPARES=1
 
 # LEVELS
 port:
@@ -367,9 +434,12 @@ check-flow:
 
 # PICTURE
 # The README's layout picture of a level, drawn from its final DEF by the open layout viewer.
+# With SPARES=1 the picture outlines the spare islands.
+PICTURE_NAME = $(LEVEL)$(if $(filter 1,$(SPARES)),_spares,$(if $(FLOW_VARIANT),_$(FLOW_VARIANT)))
 picture:
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(LEVEL)$(if $(FLOW_VARIANT),_$(FLOW_VARIANT)).png \
+	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(PICTURE_NAME).png \
+	    $(if $(filter 1,$(SPARES)),IMAGE_MARKS=$(BUILD_DIR)/reports/spares_islands.txt) \
 	    openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
 # LANDING CHECKS
@@ -377,40 +447,43 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Release 1.2 is the compact top on the counter ECO's partition: the partition of release 1.0 and its ECO are
-# rebuilt as in 1.1, the compact top is laid out from synthesis, and the sign-off command, the own checks and the
-# hand-off run on the partition of 1.1 and the compact top. The top of release 1.0 and its ECO (release 1.1) are
-# rebuilt beside the compact top's sign-off and compared with run r13's digests. Every check runs even after one
-# fails, so that a run shows all that is open. The hand-off names the commit that the run started from, since
-# sign-off's --record rewrites runs/signoff.csv during the run.
+# Release 1.3 is release 1.2 with spare cells: the partition of release 1.0 and its ECO are rebuilt as in 1.1, the
+# compact top as in 1.2, both compared with their runs' digests, and the spares stage and the final stage run on the
+# partition of 1.1 and the compact top. The sign-off command, the own checks and the hand-off run on the two spare
+# layouts. The top of release 1.0 and its ECO (release 1.1) are rebuilt beside the top's sign-off and compared with
+# run r13's digests. Every check runs even after one fails, so that a run shows all that is open. The hand-off names
+# the commit that the run started from, since sign-off's --record rewrites runs/signoff.csv during the run.
 signoff:
 	commit=$$(git describe --always --dirty --abbrev=7); \
 	status=0; \
-	$(MAKE) compact-port || exit 1; \
-	{ $(SIGNOFF_RUN) signoff/dedup_port_eco.toml > $(BUILD)/signoff-port.log 2>&1; echo $$? > $(BUILD)/signoff-port.status; } & \
-	$(MAKE) final LEVEL=dedup_top COMPACT=1 || status=1; \
-	$(MAKE) partition-clocks COMPACT=1 STAGE=4_cts || status=1; \
+	$(MAKE) compact-flow || exit 1; \
+	$(MAKE) final LEVEL=dedup_port SPARES=1 || exit 1; \
+	{ $(SIGNOFF_RUN) signoff/dedup_port_spares.toml > $(BUILD)/signoff-port.log 2>&1; echo $$? > $(BUILD)/signoff-port.status; } & \
+	$(MAKE) final LEVEL=dedup_top SPARES=1 || status=1; \
 	wait; cat $(BUILD)/signoff-port.log; test "$$(cat $(BUILD)/signoff-port.status)" = 0 || status=1; \
 	{ $(MAKE) release-layouts > $(BUILD)/release-layouts.log 2>&1; echo $$? > $(BUILD)/release-layouts.status; } & \
-	$(SIGNOFF_RUN) signoff/dedup_top_compact.toml || status=1; \
-	wait; tail -n 25 $(BUILD)/release-layouts.log; test "$$(cat $(BUILD)/release-layouts.status)" = 0 || status=1; \
-	$(MAKE) flat-timing COMPACT=1 STAGE=4_cts || status=1; \
-	$(MAKE) own-checks COMPACT=1 || status=1; \
-	$(MAKE) scan LEVEL=dedup_port COMPACT=1 || status=1; \
-	$(MAKE) scan LEVEL=dedup_top COMPACT=1 || status=1; \
+	$(SIGNOFF_RUN) signoff/dedup_top_spares.toml || status=1; \
+	wait; tail -n 40 $(BUILD)/release-layouts.log; test "$$(cat $(BUILD)/release-layouts.status)" = 0 || status=1; \
+	$(MAKE) own-checks SPARES=1 || status=1; \
+	$(MAKE) spare-report LEVEL=dedup_port || status=1; \
+	$(MAKE) spare-report LEVEL=dedup_top || status=1; \
+	$(MAKE) scan LEVEL=dedup_port SPARES=1 || status=1; \
+	$(MAKE) scan LEVEL=dedup_top SPARES=1 || status=1; \
 	$(MAKE) xcheck ECO=1 || status=1; \
 	$(MAKE) eco-test-on-frozen || status=1; \
-	$(MAKE) equiv-patched LEVEL=dedup_port || status=1; \
-	$(MAKE) equiv LEVEL=dedup_top COMPACT=1 || status=1; \
-	$(MAKE) handoff-table COMPACT=1 HANDOFF_COMMIT=$$commit || status=1; \
-	$(MAKE) handoff COMPACT=1 HANDOFF_COMMIT=$$commit || status=1; \
+	$(MAKE) equiv LEVEL=dedup_port SPARES=1 || status=1; \
+	$(MAKE) equiv LEVEL=dedup_top SPARES=1 || status=1; \
+	$(MAKE) handoff-table SPARES=1 HANDOFF_COMMIT=$$commit || status=1; \
+	$(MAKE) handoff SPARES=1 HANDOFF_COMMIT=$$commit || status=1; \
 	exit $$status
 
-# The layouts of releases 1.0 and 1.1 from this checkout, compared with those of run r13.
+# The layouts of releases 1.0 and 1.1 from this checkout, compared with those of run r13, and the compact top of
+# release 1.2 with that of run r16.
 release-layouts:
 	$(MAKE) final LEVEL=dedup_top
 	$(MAKE) final LEVEL=dedup_top ECO=1
 	python3 scripts/layout_digests.py --build $(BUILD) --compare runs/r13_layouts.txt
+	python3 scripts/layout_digests.py --build $(BUILD) --releases 1.2 --compare runs/r16_layouts.txt
 
 # SCAN SHIFT
 # Every chain of a level's final netlist is shifted through in shift mode. The top reads the partition's netlist.
@@ -473,6 +546,25 @@ top-area:
 	TOP_DIR=$(LAYOUT_ROOT)/dedup_top $(OWN_CHECK_RUN) scripts/top_area.tcl 2>&1 | \
 	    tee $(LAYOUT_ROOT)/dedup_top/logs/top_area$(STAGE_SUFFIX).log
 
+# SPARE REPORT
+# The islands of a level's spare layout against flow/config/spares.tcl and the spares stage's island table.
+# SPARE_DB and ISLAND_TABLE let a fault case give an edited copy of a database and the table it came from.
+SPARE_DIR ?= $(BUILD)/spares/$(LEVEL)
+SPARE_PORT_VIEWS ?= $(BUILD)/spares/dedup_port/views
+
+.PHONY: spare-report spare-fault-copy
+spare-report:
+	@mkdir -p $(SPARE_DIR)/logs
+	BUILD_DIR=$(SPARE_DIR) SPARE_DB=$(or $(SPARE_DB),$(SPARE_DIR)/$(or $(STAGE),6_final).odb) \
+	    ISLAND_TABLE=$(or $(ISLAND_TABLE),$(SPARE_DIR)/reports/spares_islands.txt) PORT_VIEWS=$(SPARE_PORT_VIEWS) \
+	    FLOW_VARIANT=$(if $(filter dedup_top,$(LEVEL)),compact) $(OWN_CHECK_RUN) scripts/spare_report.tcl 2>&1 | \
+	    tee $(SPARE_DIR)/logs/spare_report$(STAGE_SUFFIX).log
+
+# An edit of tests/cases/spares applied to a copy of a spare database, for the spare report's fault cases.
+spare-fault-copy:
+	SPARE_DB=$(SPARE_DB) SPARE_EDIT=tests/cases/spares/$(SPARE_EDIT).tcl SPARE_COPY=$(SPARE_COPY) \
+	    $(PNR_RUN) tests/cases/spares/apply_edit.tcl
+
 # HAND-OFF
 # The hand-off targets read the final layouts as they stand and never start a layout stage, because a hand-off of
 # a finished run must not rebuild it when a stamp differs. LAYOUT_RUN and LAYOUT_COMMIT name the run that made the
@@ -533,7 +625,7 @@ own-checks:
 	done; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) port-buffers || status=1; \
-	if [ "$(COMPACT)" = 1 ]; then \
+	if [ "$(COMPACT)$(SPARES)" = 1 ]; then \
 	    $(MAKE) partition-clocks || status=1; \
 	    $(MAKE) top-area || status=1; \
 	fi; \

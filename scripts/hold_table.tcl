@@ -190,8 +190,9 @@ foreach inst [$block getInsts] {
             set has_signal 1
         }
     }
-    # Fillers, decaps and taps have no signal pins and do not count as cell area.
-    if {!$has_signal} {
+    # Fillers, decaps and taps have no signal pins and do not count as cell area. Spare cells are left out too,
+    # so that the share is that of the working logic.
+    if {!$has_signal || [string match spare_* [$inst getName]]} {
         continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]

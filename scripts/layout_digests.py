@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Digests of the layouts of releases 1.0 and 1.1, written as a reference or compared with one.
+"""Digests of the layouts of releases 1.0, 1.1 and 1.2, written as a reference or compared with one.
 
 The netlists, DEF and parasitics are compared by SHA-256, the GDS by gds_digest.py, which leaves out the time
 stamps of its records.
@@ -15,6 +15,7 @@ from gds_digest import digest as gds_digest  # noqa: E402
 LAYOUTS = {
     "1.0": ["dedup_port", "dedup_top"],
     "1.1": ["eco/dedup_port", "eco/dedup_top"],
+    "1.2": ["compact/dedup_top"],
 }
 FILES = ["1_synth.v", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds"]
 
@@ -34,14 +35,19 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--write", help="write the digests to this file")
     parser.add_argument("--compare", help="compare the digests with this file")
+    parser.add_argument("--releases", default="1.0,1.1", help="releases to digest, comma-separated")
     arguments = parser.parse_args()
+    releases = arguments.releases.split(",")
+    unknown = [release for release in releases if release not in LAYOUTS]
+    if unknown:
+        sys.exit(f"layout_digests: no release {', '.join(unknown)}")
     if bool(arguments.write) == bool(arguments.compare):
         sys.exit("layout_digests: give --write or --compare")
 
     rows = []
     missing = []
-    for release, folders in LAYOUTS.items():
-        for folder in folders:
+    for release in releases:
+        for folder in LAYOUTS[release]:
             for name in FILES:
                 path = os.path.join(arguments.build, folder, name)
                 if not os.path.isfile(path):

@@ -111,6 +111,64 @@ awk '!($1 == "u_port0" && $2 == "tt")' "$table" >"$log_dir/partition_clocks_shor
 expect_input_fail partition_clocks_short PARTITION_CLOCKS '^u_port0 TT: no reference row' \
     make partition-clocks PARTITION_CLOCK_TABLE="$log_dir/partition_clocks_short.txt"
 
+# SCAN CHAINS
+# Netlists with spare cells added, where one functional flop is taken off its chain or a spare flop's SE is on a
+# functional net. The chains still trace and the shift would pass, so the walk must stop the run and name the flop.
+spares=tests/cases/scan/make_spare_netlist.py
+if wanted scan_unchained; then
+    python3 $spares "$layouts/dedup_port/6_final.v" "$log_dir/scan_unchained.v" --fault unchain \
+        >"$log_dir/scan_unchained_netlist.log" 2>&1
+    expect_input_fail scan_unchained SCAN '^scan_chains: dedup_port: flop .* is on no chain$' \
+        make scan LEVEL=dedup_port SCAN_NETLIST="$log_dir/scan_unchained.v" SCAN_DIR="$log_dir/scan_unchained"
+fi
+if wanted scan_spare_enable; then
+    python3 $spares "$layouts/dedup_port/6_final.v" "$log_dir/scan_spare_enable.v" --fault spare_enable \
+        >"$log_dir/scan_spare_enable_netlist.log" 2>&1
+    expect_input_fail scan_spare_enable SCAN 'spare flop spare_i03_sdff1 is on no chain and not tied off: SE on ' \
+        make scan LEVEL=dedup_port SCAN_NETLIST="$log_dir/scan_spare_enable.v" SCAN_DIR="$log_dir/scan_spare_enable"
+fi
+if wanted scan_unchained_top; then
+    python3 $spares "$layouts/dedup_port/6_final.v" "$log_dir/scan_spares_port.v" \
+        >"$log_dir/scan_unchained_top_netlist.log" 2>&1
+    python3 $spares "$layouts/dedup_top/6_final.v" "$log_dir/scan_unchained_top.v" --top dedup_top \
+        --port-netlist "$log_dir/scan_spares_port.v" --fault unchain >>"$log_dir/scan_unchained_top_netlist.log" 2>&1
+    expect_input_fail scan_unchained_top SCAN '^scan_chains: dedup_top: flop .* is on no chain$' \
+        make scan LEVEL=dedup_top SCAN_NETLIST="$log_dir/scan_unchained_top.v" \
+        SCAN_PORT_NETLIST="$log_dir/scan_spares_port.v" SCAN_DIR="$log_dir/scan_unchained_top"
+fi
+
+# SPARE CELLS
+# Each edit of tests/cases/spares goes into a copy of a spares database, never into the database itself, and the
+# spare report must fail on the copy with the message that names the fault. SPARE_DB and ISLAND_TABLE name the
+# database and its island table, SPARE_LEVEL their level.
+spare_level=${SPARE_LEVEL:-dedup_port}
+spare_db=${SPARE_DB:-$layouts/spares/$spare_level/6_final.odb}
+island_table=${ISLAND_TABLE:-$(dirname "$spare_db")/reports/spares_islands.txt}
+
+spare_fault() {
+    local edit=$1 message=$2
+    wanted "spare_$edit" || return 0
+    local folder=$log_dir/spare_$edit
+    if [ ! -f "$spare_db" ]; then
+        echo "fault spare_$edit: missing $spare_db"
+        bad=1
+        return 0
+    fi
+    rm -rf "$folder"
+    if ! make spare-fault-copy SPARE_DB="$spare_db" SPARE_EDIT=$edit SPARE_COPY="$folder/6_final.odb" \
+            >"$log_dir/spare_${edit}_copy.log" 2>&1; then
+        echo "fault spare_$edit: the edit did not apply (see $log_dir/spare_${edit}_copy.log)"
+        bad=1
+        return 0
+    fi
+    expect_input_fail "spare_$edit" SPARE_REPORT "$message" make spare-report LEVEL=$spare_level \
+        SPARE_DIR="$folder" SPARE_DB="$folder/6_final.odb" ISLAND_TABLE="$island_table"
+}
+
+spare_fault island_removed '^island i[0-9]+: missing'
+spare_fault output_connected '^spare outputs connected: [1-9]'
+spare_fault input_floating '^spare inputs floating: [1-9]'
+
 for name in ${CASES:-}; do
     if [[ " $ran " != *" $name "* ]]; then
         echo "fault $name: no such case"

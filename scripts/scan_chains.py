@@ -13,6 +13,13 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
+# Spare flops stay off the chains. One is left out only if its name and the nets of these pins say it is a spare.
+SPARE_PREFIX = "spare_"
+SPARE_TIE_PREFIX = "spare_tie_"
+SPARE_TIED_PINS = ("CLK", "SE", "SI")
+LISTED = 20
+UNCHAINED = 3  # exit status when every chain traces but flops are left off them
+
 
 class NetlistError(Exception):
     pass
@@ -241,7 +248,7 @@ class Level:
     def trace(self, chain):
         """Walk back from scan_out[chain] and return (length, parity, latches, start bit, flops from scan_in)."""
         net = f"scan_out[{chain}]"
-        self.own = 0
+        self.own = []
         length = 0
         parity = 0
         latches = 0
@@ -276,7 +283,7 @@ class Level:
             elif FLOP.match(cell) and pin == "QN":
                 length += 1
                 parity ^= 1
-                self.own += 1
+                self.own.append(name)
                 flops.append(name)
                 net = connections.get("SI")
             elif LATCH.match(cell) and pin == "Q":
@@ -316,7 +323,7 @@ def walk(modules, top, blocks, strict):
     high, low = module.ranges["scan_out"]
     level = Level(module, modules, blocks)
     chains = {}
-    chained = 0
+    chained = set()
     for chain in range(min(high, low), max(high, low) + 1):
         try:
             length, parity, latches, start, flops = level.trace(chain)
@@ -327,9 +334,43 @@ def walk(modules, top, blocks, strict):
             length, parity, latches, start, flops = 0, 0, 0, None, []
         chains[chain] = {"length": length, "parity": parity, "latches": latches, "start": start, "flops": flops}
         if start is not None:
-            chained += level.own
-    flops = sum(1 for cell, _, _ in module.instances if FLOP.match(cell))
-    return chains, flops - chained
+            chained.update(level.own)
+
+    # FLOPS OFF THE CHAINS
+    unchained = []
+    spares = []
+    for cell, name, pins in module.instances:
+        if not FLOP.match(cell) or name in chained:
+            continue
+        if not name.startswith(SPARE_PREFIX):
+            unchained.append(f"flop {name} is on no chain")
+            continue
+        loose = [f"{pin} on {describe(pins.get(pin))}" for pin in SPARE_TIED_PINS if not tied(pins.get(pin))]
+        if loose:
+            unchained.append(f"spare flop {name} is on no chain and not tied off: {', '.join(loose)}, "
+                             f"not on a {SPARE_TIE_PREFIX}* net")
+        else:
+            spares.append(name)
+    return chains, unchained, spares
+
+
+def tied(bits):
+    return bits is not None and len(bits) == 1 and bits[0].startswith(SPARE_TIE_PREFIX)
+
+
+def describe(bits):
+    if bits is None:
+        return "no connection"
+    if not bits:
+        return "an open pin"
+    return " ".join(bit.lstrip("'") for bit in bits)
+
+
+def report_unchained(top, unchained):
+    for line in unchained[:LISTED]:
+        print(f"scan_chains: {top}: {line}", file=sys.stderr)
+    if len(unchained) > LISTED:
+        print(f"scan_chains: {top}: {len(unchained) - LISTED} more flops on no chain", file=sys.stderr)
 
 
 def main():
@@ -347,13 +388,15 @@ def main():
         for name in arguments.block:
             if name not in modules:
                 raise NetlistError(f"no module {name} for the block")
-            block_chains, unchained = walk(modules, name, {}, True)
-            if unchained:
-                raise NetlistError(f"{unchained} flops of {name} are on no chain")
-            blocks[name] = Block(modules[name], block_chains)
+            block_chains, unchained, spares = walk(modules, name, {}, True)
             print(f"block {name}: {len(block_chains)} chains, "
-                  f"{sum(chain['length'] for chain in block_chains.values())} flops")
-        chains, unchained = walk(modules, arguments.top, blocks, False)
+                  f"{sum(chain['length'] for chain in block_chains.values())} flops, "
+                  f"{len(spares)} spare flops left out")
+            if unchained:
+                report_unchained(name, unchained)
+                raise NetlistError(f"{len(unchained)} flops of {name} are on no chain")
+            blocks[name] = Block(modules[name], block_chains)
+        chains, unchained, spares = walk(modules, arguments.top, blocks, False)
     except (NetlistError, OSError) as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         return 1
@@ -373,11 +416,15 @@ def main():
         if chain["length"] == 0:
             print(f"scan_chains: chain {index} holds no flop", file=sys.stderr)
             status = 1
-    if unchained:
-        print(f"scan_chains: {unchained} flops of {arguments.top} are on no chain", file=sys.stderr)
-        status = 1
     lengths = [chain["length"] for chain in chains.values()]
-    print(f"{arguments.top}: {len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}")
+    print(f"{arguments.top}: {len(chains)} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}, "
+          f"{len(spares)} spare flops left out")
+
+    # The shift can't see a flop that is on no chain, so this status stops the run when the chains themselves trace.
+    if unchained:
+        report_unchained(arguments.top, unchained)
+        print(f"scan_chains: {len(unchained)} flops of {arguments.top} are on no chain", file=sys.stderr)
+        status = status or UNCHAINED
 
     if arguments.out:
         with open(arguments.out, "w") as table:

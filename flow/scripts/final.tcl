@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 set start [clock seconds]
 
-load_stage 5_3_eco
+# The spare-cell layouts of release 1.3 come from the spares stage.
+load_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_3_eco"}]
 set ::clock_tree_built 1
 read_constraints
 set_wire_parasitics

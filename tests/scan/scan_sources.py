@@ -10,6 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 WALKER = os.path.join(ROOT, "scripts", "scan_chains.py")
 BENCH = os.path.join(ROOT, "tests", "scan", "dedup_scan_tb.sv")
 MACRO_MODEL = os.path.join(ROOT, "tests", "models", "fakeregfile_128x64.sv")
+UNCHAINED = 3  # the walker's status for flops on no chain
 
 
 def kit_models():
@@ -62,10 +63,14 @@ def main():
             "--out", table, "--order", os.path.join(arguments.out, "order.txt")]
     if os.path.exists(table):
         os.remove(table)
-    if subprocess.run(walk).returncode != 0:
+    status = subprocess.run(walk).returncode
+    if status != 0:
         if not os.path.exists(table):
             print("SCAN FAIL")
             sys.exit("scan_sources: the chains could not be traced")
+        if status == UNCHAINED:
+            print("SCAN FAIL")
+            sys.exit("scan_sources: flops are left off the chains, which the shift can't show")
         print("scan_sources: faults in the chains, the shift runs to show them", file=sys.stderr)
 
     # SOURCES

@@ -46,7 +46,7 @@ def main():
     with open(arguments.netlist) as source:
         text = source.read()
     modules = scan_chains.Parser(scan_chains.tokenize(text)).modules()
-    chains, _ = scan_chains.walk(modules, arguments.top, {}, True)
+    chains = scan_chains.walk(modules, arguments.top, {}, True)[0]
 
     # Flops in the middle of a chain, away from the lockup latches at its ends.
     def middle_flop(chain):
