@@ -15,7 +15,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: spares spares-flow release-layouts compact-port compact-flow equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
+.PHONY: spares spares-flow signoff-slack release-layouts compact-port compact-flow equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
         signoff port-views clean FORCE
 
 all: flow
@@ -464,6 +464,7 @@ signoff:
 	{ $(MAKE) release-layouts > $(BUILD)/release-layouts.log 2>&1; echo $$? > $(BUILD)/release-layouts.status; } & \
 	$(SIGNOFF_RUN) signoff/dedup_top_spares.toml || status=1; \
 	wait; tail -n 40 $(BUILD)/release-layouts.log; test "$$(cat $(BUILD)/release-layouts.status)" = 0 || status=1; \
+	$(MAKE) signoff-slack || status=1; \
 	$(MAKE) own-checks SPARES=1 || status=1; \
 	$(MAKE) spare-report LEVEL=dedup_port || status=1; \
 	$(MAKE) spare-report LEVEL=dedup_top || status=1; \
@@ -476,6 +477,13 @@ signoff:
 	$(MAKE) handoff-table SPARES=1 HANDOFF_COMMIT=$$commit || status=1; \
 	$(MAKE) handoff SPARES=1 HANDOFF_COMMIT=$$commit || status=1; \
 	exit $$status
+
+# Sign-off's slack items of both spare layouts against those of release 1.2 (run r16), at most 2 ps below.
+SLACK_TABLE ?= runs/r16_signoff_slack.txt
+signoff-slack:
+	python3 scripts/signoff_slack.py $(BUILD)/signoff/dedup_port-spares/report.json \
+	    $(BUILD)/signoff/dedup_top-spares/report.json --compare $(SLACK_TABLE) \
+	    --as dedup_port-eco,dedup_top-compact | tee $(BUILD)/signoff_slack.log
 
 # The layouts of releases 1.0 and 1.1 from this checkout, compared with those of run r13, and the compact top of
 # release 1.2 with that of run r16.

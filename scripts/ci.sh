@@ -50,8 +50,9 @@ port_function_job=$!
 
 # FLOW AT FULL SIZE
 # The partition goes to its views and its counter ECO to its own, since the compact top reads them, and the compact
-# top is laid out from synthesis through detailed routing to its final database. The top of release 1.0 and its
-# ECO (release 1.1) are left to the release run (make signoff), which rebuilds them and compares their digests.
+# top is laid out from synthesis through detailed routing to its final database; then both take their spare cells.
+# The top of release 1.0 and its ECO (release 1.1) are left to the release run (make signoff), which rebuilds them
+# and compares their digests.
 {
     step "flow dedup_port" make views LEVEL=dedup_port THREADS="$threads"
     step "eco dedup_port" make views LEVEL=dedup_port ECO=1 THREADS="$threads"
@@ -80,6 +81,19 @@ port_function_job=$!
         THREADS="$threads"
     step "partition clocks compact $level" make partition-clocks COMPACT=1 THREADS="$threads"
     step "area compact $level" make top-area COMPACT=1 THREADS="$threads"
+
+    # SPARE CELLS
+    # Release 1.3 on the partition's ECO and the compact top: the spares stage and the final stage at both levels,
+    # the spare report, the scan shift and the equivalence proof of each final netlist.
+    for level in dedup_port dedup_top; do
+        step "spares $level" make final LEVEL=$level SPARES=1 THREADS="$threads"
+    done
+    for level in dedup_port dedup_top; do
+        step "spare report $level" make spare-report LEVEL=$level THREADS="$threads"
+        step "scan spares $level" make scan LEVEL=$level SPARES=1 THREADS="$threads"
+        step "equivalence spares $level" make equiv LEVEL=$level SPARES=1 THREADS="$threads"
+    done
+    step "partition clocks spares" make partition-clocks SPARES=1 THREADS="$threads"
 } > build/ci/flow.log 2>&1
 
 wait $top_function_job $port_function_job

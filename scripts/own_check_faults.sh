@@ -169,6 +169,15 @@ spare_fault island_removed '^island i[0-9]+: missing'
 spare_fault output_connected '^spare outputs connected: [1-9]'
 spare_fault input_floating '^spare inputs floating: [1-9]'
 
+# SIGN-OFF SLACK
+# Release 1.2's table with the partition's FF hold raised by 10 ps: the spare layout then reads 10 ps below it.
+if wanted signoff_slack_drop; then
+    awk '$1 == "dedup_port-eco" && $2 == "hold/func/FF" { $3 += 10 } { print }' runs/r16_signoff_slack.txt \
+        >"$log_dir/signoff_slack_drop.txt"
+fi
+expect_input_fail signoff_slack_drop SIGNOFF_SLACK '^FAIL dedup_port-spares hold/func/FF' \
+    make signoff-slack SLACK_TABLE="$log_dir/signoff_slack_drop.txt"
+
 for name in ${CASES:-}; do
     if [[ " $ran " != *" $name "* ]]; then
         echo "fault $name: no such case"

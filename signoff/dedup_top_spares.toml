@@ -11,14 +11,14 @@ def = "build/spares/dedup_top/6_final.def"
 gds = "build/spares/dedup_top/6_final.gds"
 
 # FROZEN
-# Every cell of release 1.2 keeps its place and connections and the clock tree stays as it was. The exceptions:
-# - spare_* are the new spare cells and tie cells, placed in free sites, with no output connected;
-# - spare_tie_* are the nets that tie every spare input to a constant inside its island;
-# - FILLER_* are the fill cells, placed again around the spares by the final stage.
+# Every cell of release 1.2 keeps its place and connections and the clock tree stays as it was. The one exception is
+# spare_*, the spare and tie cells placed in free sites with no output connected, whose flip-flops and clock gates
+# are new sinks on tie nets. Their tie nets (spare_tie_*) and the fill placed again around them by the final stage
+# need no entry: the check names no net and leaves fill out, and fails on an entry that matches no change.
 [frozen]
 start = "build/compact/dedup_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "clock_tree"]
-except = ["spare_*", "spare_tie_*", "FILLER_*"]
+except = ["spare_*"]
 reason = "spare cells added in free sites of release 1.2's routed compact top, their tie nets routed around the held wiring, and the fill placed again around them"
 
 [[mode]]

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""The slack items of sign-off reports (setup, hold, output and pulse-width checks by mode and corner), written as a
+reference table or compared with one. A comparison fails where an item falls more than --drop-ps below the
+reference, or where an item of either side is missing or unreadable."""
+import argparse
+import json
+import re
+import sys
+
+NUMBER = re.compile(r"^(-?[0-9.]+(?:e-?[0-9]+)?) ns\b")
+
+
+def slack_items(path):
+    with open(path) as stream:
+        report = json.load(stream)
+    check = report.get("checks", {}).get("slack")
+    if not check or not check.get("items"):
+        raise ValueError(f"{path}: no slack items")
+    items = {}
+    for item in check["items"]:
+        match = NUMBER.match(item.get("text", ""))
+        if not match:
+            raise ValueError(f"{path}: unreadable slack item {item.get('name')}: {item.get('text', '')[:60]}")
+        items[item["name"]] = float(match.group(1)) * 1000.0
+    return report.get("name", "?"), items
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+", help="report.json of each configuration")
+    parser.add_argument("--write", help="write the items to this table")
+    parser.add_argument("--compare", help="compare with this table")
+    parser.add_argument("--as", dest="names", default="",
+                        help="comma-separated names in the table to compare each report with, in order")
+    parser.add_argument("--drop-ps", type=float, default=2.0)
+    arguments = parser.parse_args()
+    if bool(arguments.write) == bool(arguments.compare):
+        sys.exit("signoff_slack: give --write or --compare")
+    try:
+        reports = [slack_items(path) for path in arguments.reports]
+    except (OSError, ValueError) as error:
+        print(f"signoff_slack: {error}")
+        print("SIGNOFF_SLACK FAIL")
+        return 1
+
+    if arguments.write:
+        with open(arguments.write, "w") as table:
+            table.write("# configuration item slack_ps, written by scripts/signoff_slack.py --write\n")
+            for name, items in reports:
+                for item, value in items.items():
+                    table.write(f"{name} {item} {value:.1f}\n")
+        print(f"wrote {sum(len(items) for _, items in reports)} items to {arguments.write}")
+        return 0
+
+    reference = {}
+    with open(arguments.compare) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                print(f"signoff_slack: unreadable line {number} of {arguments.compare}")
+                print("SIGNOFF_SLACK FAIL")
+                return 1
+            reference.setdefault(fields[0], {})[fields[1]] = float(fields[2])
+    names = arguments.names.split(",") if arguments.names else [name for name, _ in reports]
+    if len(names) != len(reports):
+        sys.exit("signoff_slack: --as needs one name for each report")
+    failed = 0
+    for (name, items), against in zip(reports, names):
+        if against not in reference:
+            print(f"FAIL {name}: no rows of {against} in {arguments.compare}")
+            failed += 1
+            continue
+        before = reference[against]
+        for item in sorted(set(before) | set(items)):
+            if item not in items or item not in before:
+                print(f"FAIL {name} {item}: only in {'the reference' if item in before else 'this run'}")
+                failed += 1
+                continue
+            change = items[item] - before[item]
+            verdict = "FAIL" if change < -arguments.drop_ps else "ok"
+            failed += verdict == "FAIL"
+            print(f"{verdict} {name} {item}: {items[item]:.1f} ps, {against} {before[item]:.1f} ps, {change:+.1f} ps")
+    print(f"SIGNOFF_SLACK {'FAIL' if failed else 'PASS'} (at most {arguments.drop_ps:.1f} ps below the reference)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
