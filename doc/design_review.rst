@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, and its compact top once
-before that layout began, each time by working
+The plan was reviewed twice before design work, and its compact top and its
+spare cells once each before that layout began, each time by working
 concrete cases through it and recomputing its budgets. Each row gives the
 failing case, its severity, what the design does about it and the test or
 run that covers it. Bench runs are named by their arguments in the bench's
@@ -261,6 +261,75 @@ against the budgets, the limits and the mode changes, with nothing run.
        floorplan's core is 194.7 um high.
      - The ``die_area_um2`` goal of ``dedup_top-compact``'s sign-off (run
        r16); ``make top-area``
+
+Review of the spare cells
+=========================
+
+The plan of the spare cells (``doc/plan.rst``, Spare cells) was read once
+against the requirements, ordinary operation, mode changes, tie-offs and the
+budgets, with nothing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Tied-off spare flip-flops are on no scan chain, and the scan check
+       fails on every unchained flip-flop, at the partition and in the top's
+       strict reading of it.
+     - serious
+     - The scan check leaves out flip-flops named ``spare_*`` whose clock,
+       SE and SI are on ``spare_tie_*`` nets, prints their number and still
+       fails on any other unchained flip-flop. A spare flip-flop taken into
+       use is clocked from its domain's nearest leaf and stitched between two
+       flip-flops of that domain.
+     - ``make scan`` at both levels on the spare layouts (run r18: 34 and 72
+       spare flip-flops left out); the fault cases ``scan_unchained``,
+       ``scan_unchained_top`` and ``scan_spare_enable`` of ``make
+       own-check-faults``, which fail as they must (run r17)
+   * - E2
+     - A plain incremental detailed route of the tie nets moves neighbouring
+       wires and clock trunks, which the ``[frozen]`` clock-tree item does
+       not compare, and costs minutes per 10,000 cells.
+     - serious
+     - The tie nets are routed in a scratch design with every start net
+       held as special wiring; the stage compares every start net's wiring
+       with release 1.2's and fails on a changed clock net.
+     - The stage's wiring comparison (``reports/spares_wiring.txt``: no start
+       net changed at either level, runs r17 and r18); ``make
+       partition-clocks`` and ``make flat-timing`` on the spare layouts
+       (run r18); CI's time
+   * - E3
+     - Free rows kept beside each island are filled by the final stage, and
+       a metal-only ECO keeps that fill, so they give no repair room.
+     - serious
+     - No reserved rows. The repair room of a metal-only ECO is the spare
+       cells themselves.
+     - ``make spare-report``: each island's mix and box (run r18)
+   * - E4
+     - Two hold buffers per island leave about 8 within reach of a register,
+       while the counter ECO's 32 changed registers took 101 hold buffers in
+       shift.
+     - serious
+     - Eight hold-repair buffers per island, and a cluster of eight within
+       15 um of each crossing where shift hold binds.
+     - ``make spare-report``: hold-repair buffers within 15 um of each
+       crossing and within the reach of each register (run r18)
+   * - E5
+     - The island counts missed their own 30 um reach at the top, and a
+       cluster's logic channel, which is also its macros' pin channel, was
+       kept out whole.
+     - serious
+     - Counts derived from the reach: 30 um at the partition, 40 um at the
+       top. The keep-out covers the pin-access rows in front of a macro's pin
+       edge, not the whole channel.
+     - ``make spare-report``: the farthest register from an island of each
+       function at each level against 30 and 40 um (run r18)
 
 Found later
 ===========

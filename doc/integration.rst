@@ -356,6 +356,67 @@ from the mean clock arrival at the top's registers:
      - 20% of the period
 
 
+Spare cells
+===========
+
+Release 1.3 carries islands of spare cells at both levels, so that a later
+change of function can be made in the metal and via layers alone. Each
+island holds two scan flip-flops (``SDFHx1``), a clock gate (``ICGx1``), four
+inverters, two ``BUFx2`` and two ``BUFx4``, eight hold-repair buffers
+(``HB1xp67``), four NAND2, four NOR2, two each of NAND3, NOR3, AOI21, OAI21,
+AOI22, OAI22, XOR2 and XNOR2, and its own tie cells, all in regular Vt.
+Beside the islands, a cluster of eight hold-repair buffers sits within 15 um
+of each crossing where shift hold binds (the configuration handshake, the
+counter handshake and the ring node).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Clusters
+     - Spare cells
+     - Farthest register from an island
+   * - ``dedup_port``
+     - 17, a 4 x 4 grid over the logic and one more in the south-east
+     - 3
+     - 979, 85.6 um^2
+     - 27.5 um (reach 30 um)
+   * - ``dedup_top``
+     - 36, in the link and decision bands, the lookup centre's column and
+       two in each cluster's channel
+     - 3
+     - 2,043, 179.5 um^2
+     - 38.2 um (reach 40 um)
+
+Every island's place is in ``reports/spares_islands.txt`` of the level's
+build folder, and ``make spare-report LEVEL=...`` lists each island's cells
+and box. The cells are named ``spare_iNN_FUNCTIONk`` (for example
+``spare_i03_nand21``) and ``spare_h_CROSSING_holdk``, their tie cells
+``spare_iNN_tieloK`` and ``spare_iNN_tiehiK``, and the tie nets
+``spare_tie_iNN_loK`` and ``spare_tie_iNN_hiK``. Every spare input sits on a
+tie net of its own island (flip-flops, the clock gate, inverters, buffers,
+NOR, OAI, XOR and XNOR inputs low, NAND and AOI inputs high) and no spare
+output is connected. Spares and tie nets are dont_touch.
+
+A metal-only change takes a spare into use as follows.
+
+* Cut the tie wire at each input that the change needs and route the new
+  signal to it; the other inputs stay tied. A constant comes from the tie
+  net of either value in the same island.
+* A spare flip-flop takes its clock from the nearest leaf net of its domain
+  and is stitched into a scan chain between two flip-flops of that domain,
+  since the island holds no lockup latch. The own scan check fails on any
+  flip-flop that is on no chain unless its clock, SE and SI are all on tie
+  nets.
+* Hold repair of the new paths uses the island's hold-repair buffers, and at
+  a crossing the cluster's, about three a changed bit as the counter ECO
+  needed in shift.
+* The base layers stay (sign-off's ``[frozen]`` keeps ``base_layers``,
+  fill too). The new wires are routed with every other wire held, as the
+  spares stage routes the tie nets (``flow/scripts/spares.tcl``): a plain
+  incremental route moves neighbouring wires and clock trunks.
+
 Power
 =====
 
@@ -372,10 +433,11 @@ the four partitions and 64 mW for the table.
 Hand-off views
 ==============
 
-The views of release 1.2 are those of the counter ECO's partition and of
-the compact top. The release run writes them with ``make handoff COMPACT=1``
-into ``build/compact/handoff/LEVEL/`` (release 1.1's with ``make handoff
-ECO=1`` into ``build/eco/handoff/LEVEL/``). ``make handoff`` writes the views of each
+The views of release 1.3 are those of the spare partition and the spare
+compact top. The release run writes them with ``make handoff SPARES=1`` into
+``build/spares/handoff/LEVEL/`` (release 1.2's with ``make handoff
+COMPACT=1`` into ``build/compact/handoff/LEVEL/``, release 1.1's with ``make
+handoff ECO=1`` into ``build/eco/handoff/LEVEL/``). ``make handoff`` writes the views of each
 level into ``build/handoff/LEVEL/`` from the final layouts in ``build/``, with a
 ``manifest.txt`` that names the run and commits and holds the sum of every
 file. It never starts a layout stage. The views of ``dedup_top`` are those

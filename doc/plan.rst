@@ -1048,6 +1048,151 @@ gate, and the 69 changed registers allow 3 hold buffers each and 10 for
 slew, 300 added. The old cones (76 cells with their buffers) and their 145
 hold buffers give 221, and we allow 230 removed.
 
+Spare cells
+===========
+
+Release 1.3 adds spare cells to both levels of release 1.2, so that the next
+change of function can be made in the metal and via layers alone. Everything
+else of release 1.2 stays: the function (the frozen RTL with the counter
+ECO's patch), every existing cell with its connections and place, the clock
+trees and their wires, ports, pins and outlines, and every target at its
+bar. The start at each level is release 1.2's routed database before fill:
+the partition of release 1.1 and the compact top.
+
+Islands
+-------
+
+Spares come in islands of one mix, in regular Vt, the flavour that hold
+repair uses most at both levels, and from masters that the flow places, so
+that each has its timing views at the three corners. The mix follows the
+counter ECO, whose 32 changed partition registers took 101 hold buffers in
+shift, about three a bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - Per island
+     - Inputs tied
+   * - scan flip-flop, clock gate
+     - ``SDFHx1``, ``ICGx1``
+     - 2, 1
+     - low
+   * - inverter, buffers of two strengths
+     - ``INVx1``, ``BUFx2``, ``BUFx4``
+     - 4, 2, 2
+     - low
+   * - hold-repair buffer
+     - ``HB1xp67``
+     - 8
+     - low
+   * - NAND2, NOR2, NAND3, NOR3
+     - ``NAND2xp5``, ``NOR2xp67``, ``NAND3x1``, ``NOR3x1``
+     - 4, 4, 2, 2
+     - high for NAND, low for NOR
+   * - AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2
+     - ``xp5`` sizes
+     - 2 each
+     - high for AOI, low for the rest
+   * - tie-low, tie-high
+     - ``TIELOx1``, ``TIEHIx1``
+     - 9, 4
+     - (at most 8 inputs each)
+
+That is 43 spares and 13 tie cells, 4.9 um^2, enough for a 4-bit incrementer
+or comparator, a 2:1 multiplexer a bit, a clock-gated register pair with
+scan, and the hold repair of the new paths. Both constants lie in each
+island, so a change that needs one takes it from an island's tie net. Every
+input is tied inside its island (a flip-flop's D, SI, SE and clock low, the
+clock gate's enable low), so a change cuts one tie wire per input, and no
+spare output is connected. A spare flip-flop taken into use is clocked from
+the nearest leaf net of its domain and stitched into a chain between two
+flip-flops of that domain, since the island holds no lockup latch. Spares
+are named ``spare_*`` and their tie nets ``spare_tie_*``.
+
+Beside the islands, a cluster of eight hold-repair buffers sits within 15 um
+of each crossing where shift hold binds: the configuration handshake, the
+counter handshake and the ring node, at each level. A crossing's place is
+the median of its registers.
+
+The counts follow from the reach, every standard-cell register (flip-flop,
+latch or clock gate) within a Manhattan distance of an island's centre. A
+band of height h needs its islands at most 2 (R - h/2) apart for a reach R.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach
+     - Islands
+   * - ``dedup_port``
+     - 30 um
+     - a 4 x 4 grid over the logic west of the macros, and one more where a
+       register was still out of reach, 17 in all
+   * - ``dedup_top``
+     - 40 um
+     - 8 in the link and merge band (21.6 um high, so at most 54.4 um
+       apart), 8 in the decision band, a 2 x 2 grid in the lookup centre's
+       column and two in each cluster's logic channel, at a quarter and
+       three quarters of its length, 36 in all
+
+The spares come to about 1.7% of the partition's standard-cell area and
+2.1% of the top's, against about 2% and 3% planned and 4% at most.
+
+Placement
+---------
+
+An island's cells go into free sites of release 1.2's placement, within a
+box of about 10 x 10 um around its nominal centre, each cell to the
+reachable free place nearest its tie cell. They keep out of macro halos, the
+rows in front of a macro's pin edge (2.16 um beyond the halo), the port
+buffers' rows and the clock roots. No rows are reserved beside an island,
+because the final stage fills every free site and a metal-only change keeps
+that fill. The partial blockages of the pin channels become soft ones, since
+the channel rows beyond the pin-access rows are where the partition's east
+logic, which is full, has room (see run r17).
+
+The start's wires all stay, so a spare's pin can be reached only through an
+M2 track that no start wire covers above it. A place is taken only if every
+signal pin keeps two free tracks, and the scan flip-flop and clock gate,
+which carry M2 of their own, keep clear of start wires on M2. Where the box
+holds too few such places, a box up to 80% wider at the same centre goes
+ahead of a move, since a move costs reach, and the stage reports any move.
+
+The spares stage
+----------------
+
+The stage runs on release 1.2's routed database before fill, with every
+start cell locked. A round places the islands and clusters, ties every
+input and writes the placed DEF. The tie nets are then routed in a scratch
+design read from that DEF, in which every other net is held: its wiring is
+turned into special wiring that the router keeps clear of, and only the tie
+nets are routed. Where the router leaves a violation, the spare cells under
+it have their places barred and the next round places again. The routed
+tie nets are spliced into the placed DEF, which becomes the stage's
+database, and every start net's wiring is compared with release 1.2's. A
+changed clock net fails the stage, and any other changed net is listed. The
+flow's final stage then fills again. The partition's views are written from
+its spare layout, and the top reads them.
+
+Sign-off's configurations are ``signoff/dedup_port_spares.toml`` and
+``signoff/dedup_top_spares.toml``, each with the level's locked limits and a
+``[frozen]`` table on release 1.2's final DEF that keeps ports, pins, pin
+order, outline, netlist, placement and clock tree, with the spares, their
+tie nets and the fill as its only exceptions.
+
+Spares lie outside every timing path, so setup and hold change only through
+the tie nets' coupling. The sign-off figures may fall at most 2 ps below
+release 1.2's at any level, corner and mode. The clock trees and the
+partitions' clock arrivals stay as they are, and hold buffers are counted
+without spares. The own scan check leaves out the tied spare flip-flops and
+fails on any other flip-flop that is on no chain. ``make spare-report``
+lists every island's mix and box, the farthest register from an island of
+each function, the hold-repair buffers within 15 um of each crossing, every
+spare input on a tie, no spare output connected, and the area, utilization,
+SLVT share and leakage with and without spares.
+
 Floorplan
 =========
 

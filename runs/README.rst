@@ -190,3 +190,22 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - routed clean
      - 0
      - 5,052 / 8,522
+   * - `r17 <r17_spares_stage.rst>`__
+     - both
+     - spares stage and final on release 1.2's routed layouts: 17 and 36 islands, no start net changed
+     - +33.6 / +29.7
+     - 0
+     - +10.6 / +14.3
+     - tie nets routed clean
+     - 0
+     - 5,138 / 8,702 (with spares)
+   * - `r18 <r18_release.rst>`__
+     - both
+     - release 1.3, the spare layouts on the rebuilt 1.1 partition and 1.2 compact top, with 1.0, 1.1 and 1.2
+       rebuilt byte for byte
+     - see record
+     - 0
+     - see record
+     - tie nets routed clean
+     - 0
+     - 5,138 / 8,702 (with spares)
