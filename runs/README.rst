@@ -202,10 +202,10 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
    * - `r18 <r18_release.rst>`__
      - both
      - release 1.3, the spare layouts on the rebuilt 1.1 partition and 1.2 compact top, with 1.0, 1.1 and 1.2
-       rebuilt byte for byte
-     - see record
+       rebuilt byte for byte; partition SIGNOFF PASS, top only 'tool:' rows open
+     - +43.9 / +32.9 (sign-off)
      - 0
-     - see record
+     - +11.7 / +14.3
      - tie nets routed clean
      - 0
      - 5,138 / 8,702 (with spares)

@@ -29,6 +29,21 @@ dedup_port-eco,setup_slack_ns,0.043942
 dedup_port-eco,synth_cells,26833
 dedup_port-eco,timed_endpoints,17622
 dedup_port-eco,wire_length_um,300005
+dedup_port-spares,bench_lookups_per_kcycle,1000
+dedup_port-spares,bench_port_stall_cycles,0
+dedup_port-spares,cell_area_um2,5138.02
+dedup_port-spares,core_area_um2,7455.75
+dedup_port-spares,die_area_um2,8225.1
+dedup_port-spares,excepted_endpoints,314
+dedup_port-spares,exceptions,22
+dedup_port-spares,hold_slack_ns,0.01171
+dedup_port-spares,max_delays_ns,13.1437
+dedup_port-spares,period_ns,0.6779
+dedup_port-spares,power_mw,31.6526
+dedup_port-spares,setup_slack_ns,0.043921
+dedup_port-spares,synth_cells,26833
+dedup_port-spares,timed_endpoints,17622
+dedup_port-spares,wire_length_um,301188
 dedup_top,bench_lookups_per_kcycle,1000
 dedup_top,bench_port_stall_cycles,0
 dedup_top,cell_area_um2,8692.61
@@ -74,3 +89,18 @@ dedup_top-eco,setup_slack_ns,0.03777
 dedup_top-eco,synth_cells,32223
 dedup_top-eco,timed_endpoints,56896
 dedup_top-eco,wire_length_um,887678
+dedup_top-spares,bench_lookups_per_kcycle,1000
+dedup_top-spares,bench_port_stall_cycles,0
+dedup_top-spares,cell_area_um2,8701.85
+dedup_top-spares,core_area_um2,47664
+dedup_top-spares,die_area_um2,88026.8
+dedup_top-spares,excepted_endpoints,324
+dedup_top-spares,exceptions,14
+dedup_top-spares,hold_slack_ns,-0.149678
+dedup_top-spares,max_delays_ns,12.0337
+dedup_top-spares,period_ns,0.6779
+dedup_top-spares,power_mw,481.878
+dedup_top-spares,setup_slack_ns,0.032876
+dedup_top-spares,synth_cells,32231
+dedup_top-spares,timed_endpoints,56864
+dedup_top-spares,wire_length_um,881658
