@@ -194,6 +194,10 @@ new tie wires and fill.
 What failed on the way, and what was not checked
 ------------------------------------------------
 
+A CI dry run from a clean clone with an empty HOME passed at commit ``463c469``, which differs from the release
+commit only in documents and the CI entry's header (36 passed, 0 failed, 1,277 s); its spare layouts' final DEF
+are this run's, byte for byte.
+
 A first sign-off of ``dedup_port-spares`` failed ``frozen`` on exceptions that matched no change (run r17); the
 release commit lists ``spare_*`` alone. A first sign-off of the top in run r17 was stopped after ``frozen``,
 ``slack`` and ``electrical``, which gave the figures of the pending rows, so that this run could start an hour
