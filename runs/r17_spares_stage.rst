@@ -76,4 +76,19 @@ leaves fill out), and ``record``, since a configuration gets its row only in a r
 now ``spare_*`` alone, and ``--only frozen`` then passed (8 of 8). The same run's slack items were within 0.5 ps
 of release 1.2's on every func item and 1.2 ps on every shift item.
 
-Not run here: sign-off of the top (run r18), CI.
+The new checks' fault cases ran on these layouts (``make own-check-faults CASES="spare_island_removed
+spare_output_connected spare_input_floating scan_unchained scan_spare_enable scan_unchained_top"``), and each
+failed as it must:
+
+.. code-block:: text
+
+   fault scan_unchained: failed as it must (scan_chains: dedup_port: flop u_input.beat_data_q[515]$_DFFE_PP_ is on no chain)
+   fault scan_spare_enable: failed as it must (... spare flop spare_i03_sdff1 is on no chain and not tied off: SE on net147 ...)
+   fault scan_unchained_top: failed as it must (scan_chains: dedup_top: flop g_port[1].u_queue.entry_signature[4][57]$_DFFE_PP_ is on no chain)
+   fault spare_island_removed: failed as it must (island i00: missing, none of its cells in the database, FAIL)
+   fault spare_output_connected: failed as it must (spare outputs connected: 1 (spare_i00_inv0/Y on _27720_), FAIL)
+   fault spare_input_floating: failed as it must (spare inputs floating: 1 (spare_i00_nand20/A), FAIL)
+   OWN_CHECK_FAULTS PASS
+
+Not run here: sign-off of the top (run r18), CI, and the other own checks' fault cases, which these changes do not
+touch.

@@ -198,6 +198,10 @@ A CI dry run from a clean clone with an empty HOME passed at commit ``463c469``,
 commit only in documents and the CI entry's header (36 passed, 0 failed, 1,277 s); its spare layouts' final DEF
 are this run's, byte for byte.
 
+The slack comparison's fault case ran on this run's two reports after the run (``make own-check-faults
+CASES=signoff_slack_drop``) and failed as it must: ``FAIL dedup_port-spares hold/func/FF: 11.7 ps, dedup_port-eco
+21.9 ps, -10.2 ps``.
+
 A first sign-off of ``dedup_port-spares`` failed ``frozen`` on exceptions that matched no change (run r17); the
 release commit lists ``spare_*`` alone. A first sign-off of the top in run r17 was stopped after ``frozen``,
 ``slack`` and ``electrical``, which gave the figures of the pending rows, so that this run could start an hour
