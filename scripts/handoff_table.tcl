@@ -134,6 +134,10 @@ if {[info exists ::env(HANDOFF_SESSION)] && [lindex $::env(HANDOFF_SESSION) 0] e
         if {[lsearch -not -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] {POWER|GROUND}] < 0} {
             continue
         }
+        # Spare cells (release 1.3) lie on no path, and their hold-repair buffers are no repair.
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         set area [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
         set cell_area [expr {$cell_area + $area}]
         set group {}
@@ -529,7 +533,8 @@ lappend text [paragraph "A hold buffer is a cell that hold repair inserted. Hold
     whatever their master. Delay cells (HB1 to HB4) that other repairs placed keep those repairs' names (rebuffer,\
     load_slew, fanout, max_length) and do not count. They are given beside the budget to show that it holds either\
     way. One layout serves every mode and corner, so a level has the same count in each of its rows. Cell area is\
-    that of every standard cell with signal pins, without fillers, decaps, taps, macros and partitions."] ""
+    that of every standard cell with signal pins, without fillers, decaps, taps, macros, partitions and spare\
+    cells."] ""
 set table_rows {}
 foreach level $levels {
     set figures [dict get $cells $level]
