@@ -198,6 +198,12 @@ A CI dry run from a clean clone with an empty HOME passed at commit ``463c469``,
 commit only in documents and the CI entry's header (36 passed, 0 failed, 1,277 s); its spare layouts' final DEF
 are this run's, byte for byte.
 
+The hold hand-off table that this run wrote counted the islands' hold-repair buffers (160 at the partition, 312
+at the top) among the other delay cells and the spare cells in the cell area, against the rule that hold buffers
+are counted without spares. The table's script now leaves spare cells out, and ``make handoff-table SPARES=1`` on
+this run's layouts, at the commit that fixes it, rewrote ``doc/hold_handoff.rst``: the shares are those of the
+own hold table (4.18% and 3.71%, flat 4.04%), and the slacks are unchanged.
+
 The slack comparison's fault case ran on this run's two reports after the run (``make own-check-faults
 CASES=signoff_slack_drop``) and failed as it must: ``FAIL dedup_port-spares hold/func/FF: 11.7 ps, dedup_port-eco
 21.9 ps, -10.2 ps``.
