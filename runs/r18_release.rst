@@ -90,11 +90,16 @@ SRAM's typical-only view and are estimates.
      - ``dedup_port`` 1.3 (r18)
      - ``dedup_top`` 1.2 (r16)
      - ``dedup_top`` 1.3 (r18)
-   * - Standard-cell area, with spares (sign-off)
-     - 5,052 um^2
-     - 5,138 um^2
-     - 8,522 um^2
-     - 8,702 um^2
+   * - Standard cells, with spares / without (spare report; taps, fill and decap aside)
+     - 33,838
+     - 34,817 / 33,838
+     - 57,346
+     - 59,389 / 57,346
+   * - Standard-cell area, with spares / without (sign-off, spare report)
+     - 5,052.5 um^2
+     - 5,138.0 / 5,052.5 um^2
+     - 8,522.4 um^2
+     - 8,701.9 / 8,522.4 um^2
    * - Spare and tie cells
      - none
      - 979 in 17 islands and 3 clusters, 85.6 um^2, 1.69%
