@@ -427,10 +427,16 @@ Partition registers (hop 1 to 4)
      - 0
      - port cycles with ``in_valid`` high and ``in_ready`` low
 
-The counters have 16 bits and wrap. Each lives in the domain whose events it
-counts and is cleared by that domain's reset, never by the ring reset.
-``PACKET_COUNT`` and ``STALL_COUNT`` count in the port domain, and the top
-counters in the core domain.
+The counters have 16 bits. ``PACKET_COUNT``, which is also the next handle,
+and ``LOOKUP_COUNT``, which software reads as a rate, wrap from 0xFFFF to 0.
+``STALL_COUNT``, ``DROP_COUNT``, ``LATE_COUNT`` and ``AGED_COUNT`` saturate:
+once one reads 0xFFFF it stays there under further events, and
+``AGED_COUNT``, which adds the number of ways cleared in a cycle (0 to 4),
+takes 0xFFFF when the sum would pass it. Each counter lives in the domain
+whose events it counts and is cleared by that domain's reset, a saturated
+counter too, never by the ring reset. ``PACKET_COUNT`` and ``STALL_COUNT``
+count in the port domain, and the top counters in the core domain. Releases
+1.0 to 1.3 wrap every counter.
 
 A read of a counter or of ``TOP_STATUS`` returns the ring node's copy, which
 each completed round trip of the handshake renews. It gives the domain's
