@@ -15,7 +15,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-.PHONY: spares spares-flow signoff-slack release-layouts compact-port compact-flow equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
+.PHONY: function-checks metal-source metal-mutants metal-test-on-spares metal_eco metal-list metal-flow metal-reference spares spares-flow signoff-slack release-layouts compact-port compact-flow equiv-patched eco-source eco-flow eco-flow-port eco-frozen eco-test-on-frozen ci check-flow all flow port top synth floorplan place cts grt route eco final views equiv early check-floorplan model bench xcheck \
         signoff port-views clean FORCE
 
 all: flow
@@ -75,6 +75,28 @@ export FLOW_VARIANT LOOKUP_CENTRE
 endif
 endif
 
+# METAL-ONLY ECO (release 1.4)
+# With METAL=1 a level is built in build/metal/LEVEL from release 1.3's final database (build/spares/LEVEL), fill
+# included, by the metal_eco stage alone: spare cells taken into use and nets rewired in the metal and via layers.
+# The RTL, bench and model are copies with the counter ECO's patches and then those of eco/saturating_counters
+# applied (make metal-source). Synthesis of that copy is the reference of the equivalence checks.
+METAL ?=
+METAL_NAME = saturating_counters
+METAL_PATCHES = $(sort $(wildcard eco/$(METAL_NAME)/*.patch))
+METAL_SOURCE = $(BUILD)/metal/source
+ifeq ($(METAL),1)
+LAYOUT_ROOT = $(BUILD)/metal
+RTL_DIR = $(METAL_SOURCE)/rtl
+METAL_START = $(BUILD)/spares/$(LEVEL)
+FINAL_SOURCE = 5_5_metal
+FINAL_FILL = 0
+export RTL_DIR FINAL_SOURCE FINAL_FILL
+ifeq ($(LEVEL),dedup_top)
+FLOW_VARIANT = compact
+export FLOW_VARIANT LOOKUP_CENTRE
+endif
+endif
+
 # STAGE FILES
 STAGES = floorplan place cts grt route eco final
 ifeq ($(ECO),1)
@@ -85,6 +107,9 @@ STAGES = final
 endif
 ifeq ($(COMPACT)$(LEVEL),1dedup_port)
 STAGES =
+endif
+ifeq ($(METAL),1)
+STAGES = final
 endif
 STAGE_OUTPUT_floorplan = 2_floorplan.odb
 STAGE_OUTPUT_place = 3_place.odb
@@ -99,11 +124,14 @@ STAGE_INPUT_cts = 3_place.odb
 STAGE_INPUT_grt = 4_cts.odb
 STAGE_INPUT_route = 5_1_grt.odb
 STAGE_INPUT_eco = 5_2_route.odb
-STAGE_INPUT_final = $(if $(filter 1,$(SPARES)),5_4_spares.odb,5_3_eco.odb)
+STAGE_INPUT_final = $(if $(filter 1,$(METAL)),5_5_metal.odb,$(if $(filter 1,$(SPARES)),5_4_spares.odb,5_3_eco.odb))
 
 RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 ifneq ($(ECO)$(COMPACT)$(SPARES),)
 RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+endif
+ifeq ($(METAL),1)
+RTL = $(sort $(wildcard $(METAL_SOURCE)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(METAL_SOURCE)/rtl/*.sv)))
 endif
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL).*))
 FLOW_ENTRIES = $(STAGES) views image check_floorplan eco_function spares
@@ -157,13 +185,14 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 # stages up to routing. The same edits made to the frozen synthesized netlist give 1_synth_patched.v, the netlist
 # that sign-off's equivalence check compares the layout with, since the resynthesized netlist restructures logic
 # that the ECO leaves alone. make equiv-patched proves it equal to the patched RTL.
-ifeq ($(ECO),1)
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CONE_LEF = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
            $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef \
            $(if $(filter dedup_top,$(LEVEL)),$(PORT_VIEWS)/dedup_port.lef)
 CONE_LIB = $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_*_RVT_SS_nldm_*.lib.gz))
+
+ifeq ($(ECO),1)
 
 $(STAMPS)/cones.sha: $(BUILD_DIR)/1_synth.v
 $(STAMPS)/cones.sha: private STAMP_FILES = $(FROZEN_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v scripts/eco_cones.py \
@@ -241,6 +270,74 @@ $(STAMPS)/final.sha: $(BUILD_DIR)/5_4_spares.odb
 spares: $(BUILD_DIR)/5_4_spares.odb
 endif
 
+# The metal_eco stage. The list of cuts and connections (eco/saturating_counters/LEVEL.list, written by make
+# metal-list) is applied to release 1.3's final database, the edited netlist is proved against the patched RTL, the
+# changed nets are routed in a scratch design with every other net held, spliced in, and the result is compared
+# with release 1.3's DEF.
+METAL_LIST = eco/$(METAL_NAME)/$(LEVEL).list
+ifeq ($(METAL),1)
+METAL_RUN = METAL_UPPER=$(METAL_UPPER) METAL_START_DB=$(METAL_START)/6_final.odb METAL_LIST=$(METAL_LIST) $(PNR_RUN) flow/scripts/metal_eco.tcl
+
+$(STAMPS)/metal.sha: private STAMP_FILES = $(METAL_START)/6_final.odb $(METAL_START)/6_final.def $(METAL_LIST) \
+                                           flow/scripts/metal_eco.tcl scripts/metal_def.py scripts/spares_def.py \
+                                           $(RTL) $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
+$(STAMPS)/metal.sha: private STAMP_WORDS = $(PNR_RUN) $(METAL_UPPER)
+ifeq ($(LEVEL),dedup_top)
+$(STAMPS)/metal.sha: port-views
+$(STAMPS)/metal.sha: private STAMP_FOLDERS = $(PORT_VIEWS)
+endif
+
+$(BUILD_DIR)/5_5_metal.odb: $(STAMPS)/metal.sha
+	@test -s $(METAL_START)/6_final.odb || { echo "no start database $(METAL_START)/6_final.odb: run make spares-flow"; exit 1; }
+	@test -n "$(RTL)" || { echo "no patched RTL: run make metal-source"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	METAL_PHASE=apply CORNER=ss $(METAL_RUN) 2>&1 | tee $(BUILD_DIR)/logs/5_5_metal_apply.log
+	$(MAKE) equiv METAL=1 NETLIST=$(BUILD_DIR)/metal_edited.v
+	METAL_PHASE=route $(METAL_RUN) > $(BUILD_DIR)/logs/5_5_metal_route.log 2>&1 || \
+	    { grep '^metal_eco' $(BUILD_DIR)/logs/5_5_metal_route.log; tail -n 5 $(BUILD_DIR)/logs/5_5_metal_route.log; exit 1; }
+	grep '^metal_eco' $(BUILD_DIR)/logs/5_5_metal_route.log
+	python3 scripts/metal_def.py splice --edited $(BUILD_DIR)/metal_edited.def --routed $(BUILD_DIR)/metal_routed.def \
+	    --nets $(BUILD_DIR)/metal_nets.txt --output $(BUILD_DIR)/metal_joined.def
+	METAL_PHASE=join CORNER=ss $(METAL_RUN) 2>&1 | tee $(BUILD_DIR)/logs/5_5_metal_join.log
+	python3 scripts/metal_def.py compare --start $(METAL_START)/6_final.def --final $(BUILD_DIR)/5_5_metal.def \
+	    --list $(METAL_LIST) --removed $(BUILD_DIR)/metal_removed_nets.txt --report $(BUILD_DIR)/reports/metal_wiring.txt
+	@test -s $@ || { echo "metal_eco did not write $@"; exit 1; }
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_5_metal.odb
+
+# The equivalence reference of the metal layout: release 1.3's reference netlist with the changed registers' cones
+# from the patched RTL's synthesis, which make equiv proves equal to the patched RTL. The fresh synthesis alone
+# restructures the partition's CRC lanes, which sign-off's proof then leaves undecided. The saturation differs from
+# the old next state only at 0xFFFF, so the cone comparison needs a million random patterns to see it.
+METAL_REFERENCE_START = $(if $(filter dedup_top,$(LEVEL)),$(BUILD)/compact/dedup_top/1_synth.v,$(BUILD)/eco/dedup_port/1_synth_patched.v)
+$(STAMPS)/reference.sha: $(BUILD_DIR)/1_synth.v
+$(STAMPS)/reference.sha: private STAMP_FILES = $(METAL_REFERENCE_START) $(BUILD_DIR)/1_synth.v scripts/eco_cones.py \
+                                               $(CONE_LEF)
+
+$(BUILD_DIR)/1_synth_patched.v: $(STAMPS)/reference.sha
+	@mkdir -p $(BUILD_DIR)/logs
+	python3 scripts/eco_cones.py --before $(METAL_REFERENCE_START) --after $(BUILD_DIR)/1_synth.v \
+	    --lef $(CONE_LEF) --liberty $(CONE_LIB) --patterns 1048576 --prefix metal_ref_ \
+	    --tcl $(BUILD_DIR)/metal_reference.tcl --summary $(BUILD_DIR)/metal_reference.json --patched $@.new \
+	    2>&1 | tee $(BUILD_DIR)/logs/metal_reference.log
+	$(MAKE) equiv METAL=1 NETLIST=$@.new
+	mv $@.new $@
+
+metal-reference: $(BUILD_DIR)/1_synth_patched.v
+
+metal_eco: $(BUILD_DIR)/5_5_metal.odb
+endif
+
+# The list is written once from release 1.3's final DEF and committed; the stage checks every cut against it.
+metal-list:
+	python3 scripts/metal_eco_list.py --level $(LEVEL) --def $(BUILD)/spares/$(LEVEL)/6_final.def --output $(METAL_LIST)
+
+# Release 1.4: the metal-only ECO on both levels of release 1.3.
+metal-flow: spares-flow
+	$(MAKE) metal-source
+	$(MAKE) final LEVEL=dedup_port METAL=1
+	$(MAKE) final LEVEL=dedup_top METAL=1
+
 equiv-patched:
 	$(MAKE) equiv ECO=1 NETLIST=$(BUILD)/eco/$(LEVEL)/1_synth_patched.v
 
@@ -270,7 +367,9 @@ $(foreach stage,$(STAGES),$(eval $(STAMPS)/$(stage).sha: private STAMP_FOLDERS =
 endif
 
 port-views:
-ifeq ($(SPARES),1)
+ifeq ($(METAL),1)
+	$(MAKE) views LEVEL=dedup_port METAL=1
+else ifeq ($(SPARES),1)
 	$(MAKE) views LEVEL=dedup_port SPARES=1
 else ifeq ($(COMPACT),1)
 	@mkdir -p $(LAYOUT_ROOT)
@@ -291,6 +390,16 @@ eco-source:
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE).new < $$patch; done
 	rm -rf $(ECO_SOURCE)
 	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+
+# The metal-only ECO's sources start from the counter ECO's.
+metal-source:
+	rm -rf $(METAL_SOURCE).new
+	mkdir -p $(METAL_SOURCE).new/tests
+	cp -r rtl tb model $(METAL_SOURCE).new/
+	cp -r tests/xcheck tests/models $(METAL_SOURCE).new/tests/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SOURCE).new < $$patch; done
+	rm -rf $(METAL_SOURCE)
+	mv $(METAL_SOURCE).new $(METAL_SOURCE)
 
 # The frozen levels are built first, as the ECO's start, then the ECO of the partition and of the top.
 eco-flow: eco-flow-port
@@ -364,8 +473,8 @@ model:
 
 # TESTBENCH
 BENCH_DIR = $(LAYOUT_ROOT)/bench
-BENCH_DESIGN = designs/dedup_top$(if $(ECO),_eco).json
-TB_DIR = $(if $(ECO),$(ECO_SOURCE)/tb,tb)
+BENCH_DESIGN = designs/dedup_top$(if $(METAL),_metal,$(if $(ECO),_eco)).json
+TB_DIR = $(if $(METAL),$(METAL_SOURCE)/tb,$(if $(ECO),$(ECO_SOURCE)/tb,tb))
 BENCH_SOURCES = $(RTL) tests/models/fakeregfile_128x64.sv $(sort $(wildcard $(TB_DIR)/*_pkg.sv)) \
                 $(sort $(filter-out %_pkg.sv,$(wildcard $(TB_DIR)/*.sv)))
 
@@ -376,6 +485,10 @@ $(BENCH_DIR)/sources.sha: FORCE
 $(BENCH_DIR)/dedup_tb: $(BENCH_DIR)/sources.sha
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_BUILD) -Mdir $(BENCH_DIR)/obj -o ../dedup_tb $(BENCH_SOURCES) 2>&1 | tee $(BENCH_DIR)/build.log
+
+# Sign-off takes twelve runs from the design file. The metal-only ECO's counter test runs beside them, or alone
+# with BENCH_ONLY_EXTRA=1.
+BENCH_EXTRA = $(if $(METAL),+test=saturation)
 
 # The simulator ends a run with its own report lines (starting with "- "), which the verdict skips.
 bench: $(BENCH_DIR)/dedup_tb
@@ -392,7 +505,7 @@ bench: $(BENCH_DIR)/dedup_tb
 	    else \
 	        echo "FAIL $$words (see $(BENCH_DIR)/run$$number.log)"; status=1; \
 	    fi; \
-	done < <(tail -n +2 $(BENCH_DIR)/runs.txt); \
+	done < <($(if $(BENCH_ONLY_EXTRA),,tail -n +2 $(BENCH_DIR)/runs.txt;) for words in $(BENCH_EXTRA); do echo "$$words"; done); \
 	exit $$status
 
 # The ECO's counter test run on the frozen RTL of release 1.0 with the patched bench. It must fail there: this is
@@ -410,16 +523,39 @@ eco-test-on-frozen:
 	grep 'BENCH FAIL' $(FROZEN_TEST_DIR)/run.log
 	! grep -qx 'BENCH PASS' $(FROZEN_TEST_DIR)/run.log
 
+# The metal-only ECO's counter test run on the RTL of release 1.3 with the patched bench. It must fail there.
+SPARES_TEST_DIR = $(BUILD)/metal/spares-test
+SPARES_RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+
+metal-test-on-spares:
+	@test -d $(METAL_SOURCE)/tb || { echo "no metal ECO bench: run make metal-source first"; exit 1; }
+	@test -d $(ECO_SOURCE)/rtl || { echo "no release 1.3 RTL: run make eco-source first"; exit 1; }
+	@mkdir -p $(SPARES_TEST_DIR)
+	$(BENCH_BUILD) -Mdir $(SPARES_TEST_DIR)/obj -o ../dedup_tb $(SPARES_RTL) tests/models/fakeregfile_128x64.sv \
+	    $(sort $(wildcard $(METAL_SOURCE)/tb/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(METAL_SOURCE)/tb/*.sv))) \
+	    > $(SPARES_TEST_DIR)/build.log 2>&1
+	$(SPARES_TEST_DIR)/dedup_tb +test=saturation +period_ns=0.6779 > $(SPARES_TEST_DIR)/run.log 2>&1 || true
+	grep 'BENCH FAIL' $(SPARES_TEST_DIR)/run.log
+	! grep -qx 'BENCH PASS' $(SPARES_TEST_DIR)/run.log
+
+# Mutants of the saturating counters, each applied to a copy of the metal-only ECO's sources, built and run on
+# +test=saturation, which must fail. MUTANT_JOBS builds run at once with THREADS threads each.
+MUTANT_JOBS ?= 3
+
+metal-mutants:
+	@test -d $(METAL_SOURCE)/tb || { echo "no metal ECO bench: run make metal-source first"; exit 1; }
+	BENCH_BUILD="$(BENCH_BUILD)" METAL_SOURCE=$(METAL_SOURCE) MUTANT_JOBS=$(MUTANT_JOBS) bash tests/saturation_mutants.sh
+
 # Four-state run from reset: no control output of the top may stay unknown.
 # The simulator ends with success either way, so the verdict is read from the log.
 # The ECO's bench also runs with each port's clock never started (+unclocked_port=N).
-XCHECK_BENCH = $(if $(ECO),$(ECO_SOURCE)/tests/xcheck,tests/xcheck)/dedup_xcheck_tb.sv
-XCHECK_CASES = $(if $(ECO),all 0 1 2 3,all)
+XCHECK_BENCH = $(if $(METAL),$(METAL_SOURCE),$(if $(ECO),$(ECO_SOURCE),.))/tests/xcheck/dedup_xcheck_tb.sv
+XCHECK_CASES = $(if $(ECO)$(METAL),all 0 1 2 3,all)
 xcheck:
 	@mkdir -p $(LAYOUT_ROOT)/xcheck
 	status=0; \
 	for case in $(XCHECK_CASES); do \
-	    log=$(LAYOUT_ROOT)/xcheck/run$(if $(ECO),_$$case).log; \
+	    log=$(LAYOUT_ROOT)/xcheck/run$(if $(ECO)$(METAL),_$$case).log; \
 	    $(XCHECK_RUN) $(RTL) tests/models/fakeregfile_128x64.sv $(XCHECK_BENCH) \
 	        $$(test $$case = all || echo +unclocked_port=$$case) 2>&1 | tee $$log; \
 	    grep -q '^XCHECK PASS' $$log || { echo "xcheck $$case failed, see $$log"; status=1; }; \
@@ -447,46 +583,75 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Release 1.3 is release 1.2 with spare cells: the partition of release 1.0 and its ECO are rebuilt as in 1.1, the
-# compact top as in 1.2, both compared with their runs' digests, and the spares stage and the final stage run on the
-# partition of 1.1 and the compact top. The sign-off command, the own checks and the hand-off run on the two spare
-# layouts. The top of release 1.0 and its ECO (release 1.1) are rebuilt beside the top's sign-off and compared with
-# run r13's digests. Every check runs even after one fails, so that a run shows all that is open. The hand-off names
-# the commit that the run started from, since sign-off's --record rewrites runs/signoff.csv during the run.
+# Release 1.4 is the metal-only change on release 1.3: the layouts of 1.3 are rebuilt as before and compared with
+# run r19's digests, the metal_eco stage runs at both levels, and the sign-off command, the own checks, the mask
+# comparison and the hand-off run on the two metal layouts. The top of release 1.0 and its ECO (release 1.1) are
+# rebuilt beside the top's sign-off, and the layouts of 1.0, 1.1 and 1.2 are compared with runs r13 and r16. Every
+# check runs even after one fails, so that a run shows all that is open. The hand-off names the commit that the run
+# started from, since sign-off's --record rewrites runs/signoff.csv during the run.
 signoff:
 	commit=$$(git describe --always --dirty --abbrev=7); \
 	status=0; \
-	$(MAKE) compact-flow || exit 1; \
-	$(MAKE) final LEVEL=dedup_port SPARES=1 || exit 1; \
-	{ $(SIGNOFF_RUN) signoff/dedup_port_spares.toml > $(BUILD)/signoff-port.log 2>&1; echo $$? > $(BUILD)/signoff-port.status; } & \
-	$(MAKE) final LEVEL=dedup_top SPARES=1 || status=1; \
-	wait; cat $(BUILD)/signoff-port.log; test "$$(cat $(BUILD)/signoff-port.status)" = 0 || status=1; \
+	$(MAKE) metal-source || exit 1; \
+	{ $(MAKE) function-checks THREADS=2 > $(BUILD)/function-checks.log 2>&1; echo $$? > $(BUILD)/function-checks.status; } & \
+	function_job=$$!; \
+	$(MAKE) spares-flow || exit 1; \
+	python3 scripts/layout_digests.py --build $(BUILD) --releases 1.3 --compare runs/r19_layouts.txt || status=1; \
+	$(MAKE) final LEVEL=dedup_port METAL=1 || exit 1; \
+	$(MAKE) metal-reference LEVEL=dedup_port METAL=1 || exit 1; \
+	{ $(SIGNOFF_RUN) signoff/dedup_port_metal.toml > $(BUILD)/signoff-port.log 2>&1; echo $$? > $(BUILD)/signoff-port.status; } & \
+	port_job=$$!; \
+	$(MAKE) synth LEVEL=dedup_top METAL=1 || status=1; \
+	$(MAKE) final LEVEL=dedup_top METAL=1 || status=1; \
+	wait $$port_job; cat $(BUILD)/signoff-port.log; test "$$(cat $(BUILD)/signoff-port.status)" = 0 || status=1; \
 	{ $(MAKE) release-layouts > $(BUILD)/release-layouts.log 2>&1; echo $$? > $(BUILD)/release-layouts.status; } & \
-	$(SIGNOFF_RUN) signoff/dedup_top_spares.toml || status=1; \
-	wait; tail -n 40 $(BUILD)/release-layouts.log; test "$$(cat $(BUILD)/release-layouts.status)" = 0 || status=1; \
-	$(MAKE) signoff-slack || status=1; \
-	$(MAKE) own-checks SPARES=1 || status=1; \
-	$(MAKE) spare-report LEVEL=dedup_port || status=1; \
-	$(MAKE) spare-report LEVEL=dedup_top || status=1; \
-	$(MAKE) scan LEVEL=dedup_port SPARES=1 || status=1; \
-	$(MAKE) scan LEVEL=dedup_top SPARES=1 || status=1; \
-	$(MAKE) xcheck ECO=1 || status=1; \
-	$(MAKE) eco-test-on-frozen || status=1; \
-	$(MAKE) equiv LEVEL=dedup_port SPARES=1 || status=1; \
-	$(MAKE) equiv LEVEL=dedup_top SPARES=1 || status=1; \
-	$(MAKE) handoff-table SPARES=1 HANDOFF_COMMIT=$$commit || status=1; \
-	$(MAKE) handoff SPARES=1 HANDOFF_COMMIT=$$commit || status=1; \
+	layouts_job=$$!; \
+	$(SIGNOFF_RUN) signoff/dedup_top_metal.toml || status=1; \
+	wait $$layouts_job; tail -n 40 $(BUILD)/release-layouts.log; test "$$(cat $(BUILD)/release-layouts.status)" = 0 || status=1; \
+	wait $$function_job; cat $(BUILD)/function-checks.log; test "$$(cat $(BUILD)/function-checks.status)" = 0 || status=1; \
+	$(MAKE) signoff-slack METAL=1 || status=1; \
+	$(MAKE) own-checks METAL=1 || status=1; \
+	$(MAKE) mask-diff || status=1; \
+	$(MAKE) spare-report LEVEL=dedup_port METAL=1 || status=1; \
+	$(MAKE) spare-report LEVEL=dedup_top METAL=1 || status=1; \
+	$(MAKE) scan LEVEL=dedup_port METAL=1 || status=1; \
+	$(MAKE) scan LEVEL=dedup_top METAL=1 || status=1; \
+	$(MAKE) equiv LEVEL=dedup_port METAL=1 || status=1; \
+	$(MAKE) equiv LEVEL=dedup_top METAL=1 || status=1; \
+	$(MAKE) handoff-table METAL=1 HANDOFF_COMMIT=$$commit || status=1; \
+	$(MAKE) handoff METAL=1 HANDOFF_COMMIT=$$commit || status=1; \
 	exit $$status
 
-# Sign-off's slack items of both spare layouts against those of release 1.2 (run r16), at most 2 ps below.
+# The metal-only ECO's checks that need no layout, run beside the flow in make signoff: the four-state check, the
+# bench with the saturation test, that test failing on release 1.3's RTL, and the saturation mutants.
+function-checks:
+	status=0; \
+	$(MAKE) xcheck METAL=1 || status=1; \
+	$(MAKE) bench METAL=1 || status=1; \
+	$(MAKE) metal-test-on-spares || status=1; \
+	$(MAKE) metal-mutants || status=1; \
+	exit $$status
+
+# Sign-off's slack items of both spare layouts against those of release 1.2 (run r16), at most 2 ps below. With
+# METAL=1 those of both metal layouts against release 1.3's (run r19): an item whose worst path crosses a rewired
+# net is listed with its path instead.
+ifeq ($(METAL),1)
+SLACK_TABLE ?= runs/r19_signoff_slack.txt
+SLACK_REPORTS = $(BUILD)/signoff/dedup_port-metal/report.json $(BUILD)/signoff/dedup_top-metal/report.json
+SLACK_NAMES = dedup_port-spares,dedup_top-spares
+SLACK_CHANGED = $(foreach level,$(LEVELS),--changed $(level)-metal=$(BUILD)/metal/$(level)/5_5_metal.def:$(BUILD)/metal/$(level)/metal_nets.txt)
+else
 SLACK_TABLE ?= runs/r16_signoff_slack.txt
+SLACK_REPORTS = $(BUILD)/signoff/dedup_port-spares/report.json $(BUILD)/signoff/dedup_top-spares/report.json
+SLACK_NAMES = dedup_port-eco,dedup_top-compact
+endif
 signoff-slack:
-	python3 scripts/signoff_slack.py $(BUILD)/signoff/dedup_port-spares/report.json \
-	    $(BUILD)/signoff/dedup_top-spares/report.json --compare $(SLACK_TABLE) \
-	    --as dedup_port-eco,dedup_top-compact | tee $(BUILD)/signoff_slack.log
+	python3 scripts/signoff_slack.py $(SLACK_REPORTS) --compare $(SLACK_TABLE) --as $(SLACK_NAMES) $(SLACK_CHANGED) | \
+	    tee $(LAYOUT_ROOT)/signoff_slack.log
 
 # The layouts of releases 1.0 and 1.1 from this checkout, compared with those of run r13, and the compact top of
-# release 1.2 with that of run r16.
+# release 1.2 with that of run r16. Release 1.3's spare layouts are compared with run r19's by make signoff, since
+# they are the metal-only change's start.
 release-layouts:
 	$(MAKE) final LEVEL=dedup_top
 	$(MAKE) final LEVEL=dedup_top ECO=1
@@ -556,7 +721,14 @@ top-area:
 
 # SPARE REPORT
 # The islands of a level's spare layout against flow/config/spares.tcl and the spares stage's island table.
-# SPARE_DB and ISLAND_TABLE let a fault case give an edited copy of a database and the table it came from.
+# SPARE_DB and ISLAND_TABLE let a fault case give an edited copy of a database and the table it came from. With
+# METAL=1 the report reads the metal-only change's layout with release 1.3's island table and the change's list.
+ifeq ($(METAL),1)
+SPARE_DIR ?= $(BUILD)/metal/$(LEVEL)
+SPARE_PORT_VIEWS ?= $(BUILD)/metal/dedup_port/views
+ISLAND_TABLE ?= $(BUILD)/spares/$(LEVEL)/reports/spares_islands.txt
+SPARE_LIST ?= $(METAL_LIST)
+endif
 SPARE_DIR ?= $(BUILD)/spares/$(LEVEL)
 SPARE_PORT_VIEWS ?= $(BUILD)/spares/dedup_port/views
 
@@ -565,19 +737,64 @@ spare-report:
 	@mkdir -p $(SPARE_DIR)/logs
 	BUILD_DIR=$(SPARE_DIR) SPARE_DB=$(or $(SPARE_DB),$(SPARE_DIR)/$(or $(STAGE),6_final).odb) \
 	    ISLAND_TABLE=$(or $(ISLAND_TABLE),$(SPARE_DIR)/reports/spares_islands.txt) PORT_VIEWS=$(SPARE_PORT_VIEWS) \
-	    FLOW_VARIANT=$(if $(filter dedup_top,$(LEVEL)),compact) $(OWN_CHECK_RUN) scripts/spare_report.tcl 2>&1 | \
-	    tee $(SPARE_DIR)/logs/spare_report$(STAGE_SUFFIX).log
+	    SPARE_LIST=$(SPARE_LIST) FLOW_VARIANT=$(if $(filter dedup_top,$(LEVEL)),compact) \
+	    $(OWN_CHECK_RUN) scripts/spare_report.tcl 2>&1 | tee $(SPARE_DIR)/logs/spare_report$(STAGE_SUFFIX).log
 
 # An edit of tests/cases/spares applied to a copy of a spare database, for the spare report's fault cases.
 spare-fault-copy:
 	SPARE_DB=$(SPARE_DB) SPARE_EDIT=tests/cases/spares/$(SPARE_EDIT).tcl SPARE_COPY=$(SPARE_COPY) \
 	    $(PNR_RUN) tests/cases/spares/apply_edit.tcl
 
+# MASK COMPARISON
+# Each level's GDS of the metal-only ECO against that of release 1.3, flattened and XORed layer by layer. Only the
+# metal, via, text and cell boundary layers may differ. At the top the partition cell inside each release's top GDS
+# is also held to that release's partition GDS. Both levels run even when the first fails.
+MASK_OLD ?= $(BUILD)/spares
+MASK_NEW ?= $(BUILD)/metal
+MASK_REPORTS ?= $(MASK_NEW)
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASK_DIFF = $(MASK_PYTHON) scripts/mask_diff.py --jobs 4
+MASK_FAULTS = $(BUILD)/mask_diff_work/faults
+MASK_BAD_GDS = $(MASK_PYTHON) tests/cases/mask_diff/make_bad_gds.py
+
+.PHONY: mask-diff mask-diff-fault
+mask-diff:
+	status=0; \
+	$(MASK_DIFF) --old $(MASK_OLD)/dedup_port/6_final.gds --new $(MASK_NEW)/dedup_port/6_final.gds --top dedup_port \
+	    --report $(MASK_REPORTS)/dedup_port/reports/mask_diff.txt || status=1; \
+	$(MASK_DIFF) --old $(MASK_OLD)/dedup_top/6_final.gds --new $(MASK_NEW)/dedup_top/6_final.gds --top dedup_top \
+	    --partition dedup_port --old-partition $(MASK_OLD)/dedup_port/6_final.gds \
+	    --new-partition $(MASK_NEW)/dedup_port/6_final.gds --report $(MASK_REPORTS)/dedup_top/reports/mask_diff.txt || status=1; \
+	exit $$status
+
+# Release 1.3's GDS against copies with one shape changed (tests/cases/mask_diff). An SDT shape moved in the
+# partition and an Active shape added in the top must fail, an M3 shape added in the partition must pass, and an
+# unchanged top given the M3 copy as its partition must fail.
+mask-diff-fault:
+	@mkdir -p $(MASK_FAULTS)
+	$(MASK_BAD_GDS) $(MASK_OLD)/dedup_port/6_final.gds $(MASK_FAULTS)/port_sdt_moved.gds --layer 88/0 --edit move
+	$(MASK_BAD_GDS) $(MASK_OLD)/dedup_port/6_final.gds $(MASK_FAULTS)/port_m3_added.gds --layer 30/0 --edit add
+	$(MASK_BAD_GDS) $(MASK_OLD)/dedup_top/6_final.gds $(MASK_FAULTS)/top_active_added.gds --layer 11/0 --edit add
+	! $(MASK_DIFF) --old $(MASK_OLD)/dedup_port/6_final.gds --new $(MASK_FAULTS)/port_sdt_moved.gds --top dedup_port \
+	    --report $(MASK_FAULTS)/port_sdt_moved.txt
+	grep -Eq '^SDT +88/0 +CHANGED BASE' $(MASK_FAULTS)/port_sdt_moved.txt
+	$(MASK_DIFF) --old $(MASK_OLD)/dedup_port/6_final.gds --new $(MASK_FAULTS)/port_m3_added.gds --top dedup_port \
+	    --report $(MASK_FAULTS)/port_m3_added.txt
+	grep -qx 'masks of the respin: M3' $(MASK_FAULTS)/port_m3_added.txt
+	! $(MASK_DIFF) --old $(MASK_OLD)/dedup_top/6_final.gds --new $(MASK_FAULTS)/top_active_added.gds --top dedup_top \
+	    --partition dedup_port --old-partition $(MASK_OLD)/dedup_port/6_final.gds \
+	    --new-partition $(MASK_OLD)/dedup_port/6_final.gds --report $(MASK_FAULTS)/top_active_added.txt
+	grep -Eq '^Active +11/0 +CHANGED BASE' $(MASK_FAULTS)/top_active_added.txt
+	! $(MASK_DIFF) --old $(MASK_OLD)/dedup_top/6_final.gds --new $(MASK_OLD)/dedup_top/6_final.gds --top dedup_top \
+	    --partition dedup_port --old-partition $(MASK_OLD)/dedup_port/6_final.gds \
+	    --new-partition $(MASK_FAULTS)/port_m3_added.gds --report $(MASK_FAULTS)/top_partition_mismatch.txt
+	grep -q '^partition dedup_port in the new top .*: DIFFERENT' $(MASK_FAULTS)/top_partition_mismatch.txt
+
 # HAND-OFF
 # The hand-off targets read the final layouts as they stand and never start a layout stage, because a hand-off of
 # a finished run must not rebuild it when a stamp differs. LAYOUT_RUN and LAYOUT_COMMIT name the run that made the
 # layouts in build/.
-LAYOUT_RUN ?= r18
+LAYOUT_RUN ?= r21
 LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
 HANDOFF_DIR = $(LAYOUT_ROOT)/handoff
 HANDOFF_TABLE ?= doc/hold_handoff.rst
@@ -633,7 +850,7 @@ own-checks:
 	done; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) port-buffers || status=1; \
-	if [ "$(COMPACT)$(SPARES)" = 1 ]; then \
+	if [ "$(COMPACT)$(SPARES)$(METAL)" = 1 ]; then \
 	    $(MAKE) partition-clocks || status=1; \
 	    $(MAKE) top-area || status=1; \
 	fi; \

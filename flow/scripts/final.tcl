@@ -8,7 +8,10 @@ read_constraints
 set_wire_parasitics
 
 # FILL
-filler_placement $fill_cells
+# A metal-only change keeps the fill of its start.
+if {![info exists ::env(FINAL_FILL)] || $::env(FINAL_FILL)} {
+    filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 
