@@ -16,6 +16,16 @@ set corner_tag {ss SS tt TT ff FF}
 set stream_fields {in_valid in_data[*] in_sop in_eop in_empty[*] in_timestamp[*] in_l3_offset[*] in_l4_offset[*]
     in_hdr_kind[*]}
 
+proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match spare_tie_* [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc fail {message} {
     puts $message
     puts "HANDOFF_TABLE FAIL"
@@ -134,8 +144,9 @@ if {[info exists ::env(HANDOFF_SESSION)] && [lindex $::env(HANDOFF_SESSION) 0] e
         if {[lsearch -not -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] {POWER|GROUND}] < 0} {
             continue
         }
-        # Spare cells (release 1.3) lie on no path, and their hold-repair buffers are no repair.
-        if {[string match spare_* [$inst getName]]} {
+        # Spare cells (release 1.3) lie on no path, and their hold-repair buffers are no repair. A spare that a
+        # metal-only change took into use (its output on a net other than a tie net) is working logic.
+        if {[string match spare_* [$inst getName]] && ![spare_in_use $inst]} {
             continue
         }
         set area [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
@@ -158,6 +169,7 @@ if {[info exists ::env(HANDOFF_SESSION)] && [lindex $::env(HANDOFF_SESSION) 0] e
     set ::clock_tree_built 1
     read_sdc $repo_dir/constraints/$level.$mode.sdc
     source $platform_dir/setRC.tcl
+
     set_wire_rc -clock -layer M5
     read_spef $level_dir/6_final.spef
     report_annotation
@@ -533,8 +545,8 @@ lappend text [paragraph "A hold buffer is a cell that hold repair inserted. Hold
     whatever their master. Delay cells (HB1 to HB4) that other repairs placed keep those repairs' names (rebuffer,\
     load_slew, fanout, max_length) and do not count. They are given beside the budget to show that it holds either\
     way. One layout serves every mode and corner, so a level has the same count in each of its rows. Cell area is\
-    that of every standard cell with signal pins, without fillers, decaps, taps, macros, partitions and spare\
-    cells."] ""
+    that of every standard cell with signal pins, without fillers, decaps, taps, macros, partitions and the spare\
+    cells that no change has taken into use."] ""
 set table_rows {}
 foreach level $levels {
     set figures [dict get $cells $level]

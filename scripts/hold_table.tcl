@@ -13,6 +13,17 @@ file mkdir $work_dir $report_dir $build_dir/logs
 set_thread_count $threads
 
 source $repo_dir/flow/config/$level.tcl
+
+proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match spare_tie_* [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
     source $repo_dir/flow/config/${level}_$::env(FLOW_VARIANT).tcl
 }
@@ -191,8 +202,9 @@ foreach inst [$block getInsts] {
         }
     }
     # Fillers, decaps and taps have no signal pins and do not count as cell area. Spare cells are left out too,
-    # so that the share is that of the working logic.
-    if {!$has_signal || [string match spare_* [$inst getName]]} {
+    # so that the share is that of the working logic, but a spare that a metal-only change took into use (its
+    # output on a net other than a tie net) is working logic.
+    if {!$has_signal || ([string match spare_* [$inst getName]] && ![spare_in_use $inst])} {
         continue
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Digests of the layouts of releases 1.0, 1.1 and 1.2, written as a reference or compared with one.
+"""Digests of the layouts of releases 1.0 to 1.3, written as a reference or compared with one.
 
 The netlists, DEF and parasitics are compared by SHA-256, the GDS by gds_digest.py, which leaves out the time
 stamps of its records.
@@ -16,8 +16,11 @@ LAYOUTS = {
     "1.0": ["dedup_port", "dedup_top"],
     "1.1": ["eco/dedup_port", "eco/dedup_top"],
     "1.2": ["compact/dedup_top"],
+    "1.3": ["spares/dedup_port", "spares/dedup_top"],
 }
 FILES = ["1_synth.v", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds"]
+# The spare layouts start from release 1.2's databases and have no synthesis of their own.
+RELEASE_FILES = {"1.3": FILES[1:]}
 
 
 def file_digest(path):
@@ -48,7 +51,7 @@ def main():
     missing = []
     for release in releases:
         for folder in LAYOUTS[release]:
-            for name in FILES:
+            for name in RELEASE_FILES.get(release, FILES):
                 path = os.path.join(arguments.build, folder, name)
                 if not os.path.isfile(path):
                     missing.append(path)

@@ -145,29 +145,38 @@ spare_level=${SPARE_LEVEL:-dedup_port}
 spare_db=${SPARE_DB:-$layouts/spares/$spare_level/6_final.odb}
 island_table=${ISLAND_TABLE:-$(dirname "$spare_db")/reports/spares_islands.txt}
 
+# A case may name another database, and further make variables for the report after it.
 spare_fault() {
-    local edit=$1 message=$2
+    local edit=$1 message=$2 database=${3:-$spare_db}
+    shift 2
+    [ $# -eq 0 ] || shift
     wanted "spare_$edit" || return 0
     local folder=$log_dir/spare_$edit
-    if [ ! -f "$spare_db" ]; then
-        echo "fault spare_$edit: missing $spare_db"
+    if [ ! -f "$database" ]; then
+        echo "fault spare_$edit: missing $database"
         bad=1
         return 0
     fi
     rm -rf "$folder"
-    if ! make spare-fault-copy SPARE_DB="$spare_db" SPARE_EDIT=$edit SPARE_COPY="$folder/6_final.odb" \
+    if ! make spare-fault-copy SPARE_DB="$database" SPARE_EDIT=$edit SPARE_COPY="$folder/6_final.odb" \
             >"$log_dir/spare_${edit}_copy.log" 2>&1; then
         echo "fault spare_$edit: the edit did not apply (see $log_dir/spare_${edit}_copy.log)"
         bad=1
         return 0
     fi
     expect_input_fail "spare_$edit" SPARE_REPORT "$message" make spare-report LEVEL=$spare_level \
-        SPARE_DIR="$folder" SPARE_DB="$folder/6_final.odb" ISLAND_TABLE="$island_table"
+        SPARE_DIR="$folder" SPARE_DB="$folder/6_final.odb" ISLAND_TABLE="$island_table" "$@"
 }
 
 spare_fault island_removed '^island i[0-9]+: missing'
 spare_fault output_connected '^spare outputs connected: [1-9]'
 spare_fault input_floating '^spare inputs floating: [1-9]'
+
+# The metal-only change's database, read with release 1.3's island table and the change's list. METAL_DB names
+# another database of the change.
+metal_db=${METAL_DB:-$layouts/metal/$spare_level/6_final.odb}
+spare_fault used_input_floating '^spare inputs floating, spares in use: [1-9]' "$metal_db" \
+    SPARE_LIST=eco/saturating_counters/$spare_level.list
 
 # SIGN-OFF SLACK
 # Release 1.2's table with the partition's FF hold raised by 10 ps: the spare layout then reads 10 ps below it.
@@ -177,6 +186,27 @@ if wanted signoff_slack_drop; then
 fi
 expect_input_fail signoff_slack_drop SIGNOFF_SLACK '^FAIL dedup_port-spares hold/func/FF' \
     make signoff-slack SLACK_TABLE="$log_dir/signoff_slack_drop.txt"
+
+# Release 1.4's table with the partition's FF hold raised by 10 ps: the metal partition then reads 10 ps below it,
+# on a path that crosses no rewired net.
+if wanted metal_slack_drop; then
+    awk '$1 == "dedup_port-spares" && $2 == "hold/func/FF" { $3 += 10 } { print }' runs/r19_signoff_slack.txt \
+        >"$log_dir/metal_slack_drop.txt"
+fi
+expect_input_fail metal_slack_drop SIGNOFF_SLACK '^FAIL dedup_port-metal hold/func/FF' \
+    make signoff-slack METAL=1 SLACK_TABLE="$log_dir/metal_slack_drop.txt"
+
+# MASK COMPARISON
+# Release 1.3's GDS with one shape changed on a base layer at each level must fail, one M3 shape added must pass,
+# and a top whose partition cell differs from its partition GDS must fail (make mask-diff-fault holds each case).
+if wanted mask_diff; then
+    if make mask-diff-fault >"$log_dir/mask_diff.log" 2>&1; then
+        echo "fault mask_diff: failed as it must on SDT and Active and on the partition cell, passed on M3"
+    else
+        echo "fault mask_diff: a case did not end as it must (see $log_dir/mask_diff.log)"
+        bad=1
+    fi
+fi
 
 for name in ${CASES:-}; do
     if [[ " $ran " != *" $name "* ]]; then

@@ -1,0 +1,140 @@
+include = "signoff/dedup_port.limits.toml"
+name = "dedup_port-metal"
+design = "designs/dedup_port_metal.json"
+patience = 2
+
+# Release 1.4: the spare partition of release 1.3 with STALL_COUNT saturating, made in the metal and via layers
+# alone from spare cells. The reference is the patched RTL's own synthesis.
+[files]
+synth = "build/metal/dedup_port/1_synth_patched.v"
+def = "build/metal/dedup_port/6_final.def"
+gds = "build/metal/dedup_port/6_final.gds"
+
+# FROZEN
+# A metal-only change: every cell of release 1.3, spare and fill included, keeps its master and place, and the
+# clock tree, ports, pins and outline stay as they were.
+[frozen]
+start = "build/spares/dedup_port/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedup_port.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# PORT BUDGETS
+# Derived from the top's budgets less the top's port buffer and wire (see constraints/dedup_port.common.tcl)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "in_ready"
+modes = ["func"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "desc_credit"
+modes = ["func"]
+input_ns = [0.0, 0.4067]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+output_ns = [0.0, 0.4067]
+
+[[timing.port]]
+name = "wmark_*"
+modes = ["func"]
+output_ns = [0.0, 0.4067]
+
+[[timing.port]]
+name = "port_present"
+modes = ["func"]
+output_ns = [0.0, 0.4067]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3355]
+output_ns = [0.0, 0.3355]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock domain; transparent only while shift clocks are low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_descriptor_queue.u_pointer_sync.acknowledge_q", "u_descriptor_queue.u_pointer_sync.request_q", "u_registers.u_config_sync.acknowledge_q", "u_registers.u_config_sync.held_q", "u_registers.u_config_sync.request_q"]
+reason = "toggle handshakes of the descriptor queue and the ring configuration, each bit through dedup_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_side.port_present"]
+to = ["u_registers.u_status_sync.stage1_q"]
+reason = "port_present is read by the ring node through dedup_sync as a status bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_control.u_ring_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "raw ring reset into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_registers.u_config_sync.g_kept_return.u_destination_request_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core and port resets into the ring side's synchroniser, which clears the ring node's copy of the counters while the port clock may be stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_reset_control.u_port_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core and port resets into the port side's synchronisers, which request the port side's reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.port_reset_q", "u_reset_control.u_core_reset_sync.stage2_q", "u_reset_control.u_ring_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "a synchronised reset taken into another domain's synchroniser, so either side of a crossing clears both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_config_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.held_q"]
+reason = "held words of the toggle handshakes, taken only when the synchronised toggle says they are stable"

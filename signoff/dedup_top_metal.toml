@@ -1,0 +1,100 @@
+include = "signoff/dedup_top.limits.toml"
+name = "dedup_top-metal"
+design = "designs/dedup_top_metal.json"
+patience = 3
+
+# Release 1.4: the spare top of release 1.3 with DROP_COUNT, LATE_COUNT and AGED_COUNT saturating, made in the
+# metal and via layers alone from spare cells, on the metal partition's views. The reference is the patched RTL's
+# own synthesis.
+[files]
+synth = "build/metal/dedup_top/1_synth.v"
+def = "build/metal/dedup_top/6_final.def"
+gds = "build/metal/dedup_top/6_final.gds"
+
+# FROZEN
+# A metal-only change: every cell of release 1.3, spare and fill included, keeps its master and place, and the
+# clock tree, ports, pins and outline stay as they were.
+[frozen]
+start = "build/spares/dedup_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedup_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "dedup_port"
+lef = "build/metal/dedup_port/views/dedup_port.lef"
+gds = "build/metal/dedup_port/views/dedup_port.gds"
+lib = { slow = "build/metal/dedup_port/views/dedup_port_ss.lib", typical = "build/metal/dedup_port/views/dedup_port_tt.lib", fast = "build/metal/dedup_port/views/dedup_port_ff.lib" }
+report = "build/signoff/dedup_port-metal/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# Own four-state reset check: without the table clear the first decisions are unknown.
+[[fault]]
+patch = "tests/faults/table_clear_one_row.patch"
+build = "make metal-source"
+command = "make xcheck METAL=1"
+says = "XCHECK FAIL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain changes clock domain; transparent only while shift clocks are low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "port*_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.ring_rst_n", "u_port*.port_rst_n"]
+modes = ["func"]
+reason = "raw resets into the partitions' reset pins; inside, each feeds only its synchronisers, as the partition's own crossings check shows"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_registers.u_crossing.g_kept_return.u_destination_request_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core reset into the ring side's synchroniser, which clears the ring node's copy of the core counters while core_clk may be stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_ring_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core and ring resets into the top's two-flop synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2_q", "u_ring_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "a synchronised reset taken into the other domain's synchroniser, so either side of the ring crossing clears both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_crossing.acknowledge_q", "u_registers.u_crossing.held_q", "u_registers.u_crossing.request_q"]
+reason = "toggle handshake of the ring configuration and counters, each bit through dedup_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_crossing.return_held_q"]
+reason = "held word of counters and status, taken only when the synchronised acknowledge says it is stable"
+
+# AREA
+# The broker carries eight of these blocks, so the compact outline must give back a fifth of 1.1's 126,128 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 100000
