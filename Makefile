@@ -134,7 +134,7 @@ ifeq ($(METAL),1)
 RTL = $(sort $(wildcard $(METAL_SOURCE)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(METAL_SOURCE)/rtl/*.sv)))
 endif
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL).*))
-FLOW_ENTRIES = $(STAGES) views image check_floorplan eco_function spares
+FLOW_ENTRIES = $(STAGES) views image check_floorplan eco_function spares metal_eco
 FLOW_HELPERS = $(filter-out $(FLOW_ENTRIES:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
 FLOW_CONFIG = flow/config/$(LEVEL).tcl $(if $(FLOW_VARIANT),flow/config/$(LEVEL)_$(FLOW_VARIANT).tcl)
 
@@ -570,12 +570,13 @@ check-flow:
 
 # PICTURE
 # The README's layout picture of a level, drawn from its final DEF by the open layout viewer.
-# With SPARES=1 the picture outlines the spare islands.
-PICTURE_NAME = $(LEVEL)$(if $(filter 1,$(SPARES)),_spares,$(if $(FLOW_VARIANT),_$(FLOW_VARIANT)))
+# With SPARES=1 the picture outlines the spare islands, and with METAL=1 also the metal-only change's nets.
+PICTURE_NAME = $(LEVEL)$(if $(filter 1,$(METAL)),_metal,$(if $(filter 1,$(SPARES)),_spares,$(if $(FLOW_VARIANT),_$(FLOW_VARIANT))))
 picture:
 	@mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(PICTURE_NAME).png \
 	    $(if $(filter 1,$(SPARES)),IMAGE_MARKS=$(BUILD_DIR)/reports/spares_islands.txt) \
+	    $(if $(filter 1,$(METAL)),IMAGE_MARKS=$(BUILD)/spares/$(LEVEL)/reports/spares_islands.txt IMAGE_NETS=$(BUILD_DIR)/metal_nets.txt) \
 	    openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
 # LANDING CHECKS
