@@ -23,6 +23,7 @@ step() {
 # ECO SOURCES
 # The counter ECO's RTL and testbench are the frozen ones with the patches of eco/ applied.
 step "eco sources" make eco-source > build/ci/sources.log 2>&1
+step "metal sources" make metal-source >> build/ci/sources.log 2>&1
 cat build/ci/sources.log
 
 # FUNCTION
@@ -42,6 +43,9 @@ port_function_steps() {
     step xcheck make xcheck THREADS="$function_threads"
     step "xcheck eco" make xcheck ECO=1 THREADS="$function_threads"
     step "eco test fails on 1.0" make eco-test-on-frozen THREADS="$function_threads"
+    step "xcheck metal" make xcheck METAL=1 THREADS="$function_threads"
+    step "saturation test" make bench METAL=1 BENCH_ONLY_EXTRA=1 THREADS="$function_threads"
+    step "saturation test fails on 1.3" make metal-test-on-spares THREADS="$function_threads"
 }
 top_function_steps > build/ci/function_top.log 2>&1 &
 top_function_job=$!
@@ -94,6 +98,15 @@ port_function_job=$!
         step "equivalence spares $level" make equiv LEVEL=$level SPARES=1 THREADS="$threads"
     done
     step "partition clocks spares" make partition-clocks SPARES=1 THREADS="$threads"
+
+    # METAL-ONLY ECO
+    # Release 1.4 on the spare layouts: the metal_eco stage at both levels (its list applied, the edited netlist
+    # proved against the patched RTL, the changed nets routed with every other net held, the wiring compared with
+    # release 1.3's), then the equivalence of the final netlists.
+    for level in dedup_port dedup_top; do
+        step "metal $level" make final LEVEL=$level METAL=1 THREADS="$threads"
+        step "equivalence metal $level" make equiv LEVEL=$level METAL=1 THREADS="$threads"
+    done
 } > build/ci/flow.log 2>&1
 
 wait $top_function_job $port_function_job
