@@ -574,9 +574,11 @@ check-flow:
 PICTURE_NAME = $(LEVEL)$(if $(filter 1,$(METAL)),_metal,$(if $(filter 1,$(SPARES)),_spares,$(if $(FLOW_VARIANT),_$(FLOW_VARIANT))))
 picture:
 	@mkdir -p doc/images
+	$(if $(filter 1,$(METAL)),python3 scripts/metal_def.py segments --final $(BUILD_DIR)/6_final.def \
+	    --nets $(BUILD_DIR)/metal_nets.txt --output $(BUILD_DIR)/reports/metal_segments.txt)
 	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(PICTURE_NAME).png \
 	    $(if $(filter 1,$(SPARES)),IMAGE_MARKS=$(BUILD_DIR)/reports/spares_islands.txt) \
-	    $(if $(filter 1,$(METAL)),IMAGE_MARKS=$(BUILD)/spares/$(LEVEL)/reports/spares_islands.txt IMAGE_NETS=$(BUILD_DIR)/metal_nets.txt) \
+	    $(if $(filter 1,$(METAL)),IMAGE_MARKS=$(BUILD)/spares/$(LEVEL)/reports/spares_islands.txt IMAGE_SEGMENTS=$(BUILD_DIR)/reports/metal_segments.txt) \
 	    openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
 # LANDING CHECKS

@@ -4,6 +4,7 @@ with release 1.3's.
 
 splice:  --edited E.def --routed R.def --nets NETS.txt --output J.def
 compare: --start S.def --final F.def --list CHANGE.list --removed REMOVED.txt --report FILE
+segments: --final F.def --nets NETS.txt --output SEGMENTS.txt (the routed segments of those nets, for the picture)
 """
 import argparse
 import re
@@ -207,9 +208,33 @@ def compare(arguments):
     return 1 if failed else 0
 
 
+def segments(arguments):
+    wanted = set(read_names(arguments.nets))
+    final_nets = entries(read_lines(arguments.final), "NETS")
+    lines = []
+    for name in sorted(wanted):
+        if name not in final_nets:
+            raise DefError(f"net {name} is not in {arguments.final}")
+        for segment in re.split(r"\bNEW\b|\+ ROUTED", routing(final_nets[name])[1]):
+            points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", segment)
+            last = None
+            for x, y in points:
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                if last is not None and (x, y) != last:
+                    lines.append(f"{min(last[0], x)} {min(last[1], y)} {max(last[0], x)} {max(last[1], y)}")
+                last = (x, y)
+    if not lines:
+        raise DefError("no routed segments")
+    with open(arguments.output, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"metal_def: {len(lines)} segments of {len(wanted)} nets, wrote {arguments.output}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["splice", "compare"])
+    parser.add_argument("action", choices=["splice", "compare", "segments"])
     parser.add_argument("--edited")
     parser.add_argument("--routed")
     parser.add_argument("--nets")
@@ -221,7 +246,7 @@ def main():
     parser.add_argument("--report")
     arguments = parser.parse_args()
     try:
-        return splice(arguments) if arguments.action == "splice" else compare(arguments)
+        return {"splice": splice, "compare": compare, "segments": segments}[arguments.action](arguments)
     except (DefError, OSError) as error:
         print(f"metal_def: {error}")
         print("METAL_WIRING FAIL" if arguments.action == "compare" else "metal_def: splice failed")

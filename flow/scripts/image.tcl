@@ -30,8 +30,9 @@ if {[info exists ::env(IMAGE_MARKS)]} {
     close $table
 }
 # CHANGED NETS
-# The wires of a metal-only change's nets are drawn again on M9, widened, so they stand out at a small size.
-if {[info exists ::env(IMAGE_NETS)]} {
+# The routed segments of a metal-only change's nets (scripts/metal_def.py segments) are drawn again on M9, widened,
+# so that they stand out at a small size.
+if {[info exists ::env(IMAGE_SEGMENTS)]} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set layer [[[ord::get_db] getTech] findLayer M9]
@@ -39,21 +40,11 @@ if {[info exists ::env(IMAGE_NETS)]} {
     $marks setSpecial
     set wire [odb::dbSWire_create $marks ROUTED]
     set widen [expr {round(0.4 * $micron)}]
-    set shape [odb::dbShape]
-    set listing [open $::env(IMAGE_NETS)]
-    foreach name [split [string trim [read $listing]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            error "image: changed net $name has no wiring"
-        }
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin [$net getWire]
-        while {[$shapes next $shape]} {
-            if {![$shape isVia]} {
-                odb::dbSBox_create $wire $layer [expr {[$shape xMin] - $widen}] [expr {[$shape yMin] - $widen}] \
-                    [expr {[$shape xMax] + $widen}] [expr {[$shape yMax] + $widen}] STRIPE
-            }
-        }
+    set listing [open $::env(IMAGE_SEGMENTS)]
+    foreach entry [split [string trim [read $listing]] "\n"] {
+        lassign $entry x0 y0 x1 y1
+        odb::dbSBox_create $wire $layer [expr {$x0 - $widen}] [expr {$y0 - $widen}] [expr {$x1 + $widen}] \
+            [expr {$y1 + $widen}] STRIPE
     }
     close $listing
 }
