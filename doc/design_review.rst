@@ -331,6 +331,80 @@ budgets, with nothing run.
      - ``make spare-report``: the farthest register from an island of each
        function at each level against 30 and 40 um (run r18)
 
+Review of the metal-only ECO
+============================
+
+The plan of the metal-only ECO (``doc/plan.rst``, Metal-only ECO) was read
+once against the requirements, ordinary operation, limits, resets, mode
+changes and the budgets, with the released RTL and spare scripts read for
+facts and nothing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - Gating at the clock gate's enable keeps 0xFFFF through reset; gating
+       the event flop's output net puts the gate in its scan path; gating the
+       event flop's D counts a cycle early, so 0xFFFE with two events in a
+       row wraps to 0.
+     - serious
+     - The saturation enters at the function inputs of the gates that make
+       each counter's enable (the clock gate's OR2, or the increment and hold
+       gates where the netlist has no clock gate), and for ``AGED_COUNT`` at
+       the carry into bit 3, never at those three points.
+     - ``+test=saturation`` (reset while saturated, two events from 0xFFFE,
+       ``AGED_COUNT`` from 0xFFFB and 0xFFFC with four ways) and ``make
+       metal-test-on-spares``; the mutants of ``make metal-mutants``; ``make
+       scan`` at both levels and sign-off's gate simulation on the metal
+       layouts (run r21)
+   * - K2
+     - Spares counted in total: the top's three counters draw on about five
+       islands, whose farther ones lie 55 to 70 um away, and a clock gate's
+       enable is timed to the gate's earlier clock.
+     - serious
+     - Spares allocated by type from release 1.3's islands around the
+       placed registers, the gates with least slack first, and the worst
+       allocation timed at SS before routing. ``AGED_COUNT`` goes through the
+       carry into bit 3.
+     - The allocation tables and the worst new path at SS before and after
+       routing of each trial (run r20) and sign-off setup on both metal
+       layouts (run r21). The partition meets setup; the top does not, and
+       the record and ``signoff/pending`` say so
+   * - K3
+     - A tie net emptied by the change keeps only its driver, the splice step
+       stops on it, and the spare report's rule of every spare input on a
+       tie fails on every spare in use.
+     - minor
+     - An emptied net is deleted and its driver's output left open. The
+       splice and the spare report accept a spare input on the list's net or
+       its tie and an open tie cell that the list explains.
+     - The stage's removed-net lists and ``reports/metal_wiring.txt``;
+       ``make spare-report METAL=1`` at both levels and the fault case
+       ``spare_used_input_floating`` (runs r20 and r21)
+   * - K4
+     - ``dedup_top-metal`` is a new name with no pending rows, so the two
+       items that sign-off misreads at the top fail.
+     - minor
+     - The two 'tool:' rows are tried again on the metal layout and listed
+       under the new name only if still true, with flat timing and the
+       port-buffer check standing in.
+     - Sign-off of ``dedup_top-metal``, ``make flat-timing METAL=1`` and
+       ``make port-buffers METAL=1`` (run r21)
+   * - K5
+     - A mask comparison whose list of base layers leaves out SDT lets a
+       change on it pass.
+     - minor
+     - The comparison names the layers that may change (M1 to M9, V1 to V9,
+       text and boundary) and fails on a change to any other.
+     - ``make mask-diff`` on both levels and its fault case with one shape
+       changed on a base layer (``make mask-diff-fault``, runs r20 and r21)
+
 Found later
 ===========
 

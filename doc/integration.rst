@@ -417,6 +417,57 @@ A metal-only change takes a spare into use as follows.
   spares stage routes the tie nets (``flow/scripts/spares.tcl``): a plain
   incremental route moves neighbouring wires and clock trunks.
 
+Metal-only ECO of release 1.4
+-----------------------------
+
+Release 1.4 takes spare cells into use at both levels to make the event
+counters saturate (``doc/plan.rst``, Metal-only ECO). Every cell of release
+1.3, spare and fill included, keeps its master and place, so the base masks
+of release 1.3 serve unchanged and only these masks are made again
+(``make mask-diff``, run r21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Masks of the respin
+   * - ``dedup_port``
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+   * - ``dedup_top``, with its four partitions
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+
+M1 is unchanged at both levels: every cut tie wire and every new wire lies
+on M2 and above. The changes are listed by instance and pin in
+``eco/saturating_counters/dedup_port.list`` and ``dedup_top.list``, and the
+spares that each one used are given there with their islands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares in use
+     - Spares left
+   * - ``dedup_port``
+     - 10 (4 NOR3, 3 NOR2, 2 NAND3, 1 OAI21; islands i14, i10, i15)
+     - 745 of 755 logic spares, every hold cluster whole
+   * - ``dedup_top``
+     - 38 (11 NOR3, 6 NAND3, 6 NOR2, 4 NAND2, 4 INV, 2 each of OAI21, AOI21
+       and AOI22, 1 XNOR2; i01 for 23 of them, the rest from i18, i00, i02,
+       i19 and i20)
+     - 1,534 of 1,572, every hold cluster whole
+
+Island i01 at the top, which serves ``u_registers``, has no NOR3, NAND3,
+NAND2, NOR2, inverter, OAI21, AOI21 or AOI22 left, and the partition's i14
+no NAND3 or NOR3. ``make spare-report LEVEL=... METAL=1`` gives the spares
+left by island and function and the farthest register from an island with
+one left: at the partition 31.1 um for NAND3 and NOR3 (30 um for the others
+as before), and at the top 53.7 to 81.4 um for the functions that i01 gave
+up. A further change near those registers draws on islands farther away.
+A spare in use is working logic from now on: the hold table and the hand-off
+table count it in the cell area. Two of the partition's and five of the
+top's tie nets had no load left and were removed, so their tie cells' outputs
+are open.
+
 Power
 =====
 

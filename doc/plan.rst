@@ -1193,6 +1193,100 @@ each function, the hold-repair buffers within 15 um of each crossing, every
 spare input on a tie, no spare output connected, and the area, utilization,
 SLVT share and leakage with and without spares.
 
+Metal-only ECO
+==============
+
+Release 1.4 makes the event counters that software watches for trouble
+saturate, as a change in the metal and via layers of release 1.3 alone.
+``STALL_COUNT`` at the partition and ``DROP_COUNT``, ``LATE_COUNT`` and
+``AGED_COUNT`` at the top hold at 0xFFFF, ``AGED_COUNT`` takes 0xFFFF when
+its sum would pass it, and ``PACKET_COUNT`` and ``LOOKUP_COUNT`` keep
+wrapping (see the interface notes). The RTL change is
+``eco/saturating_counters/rtl.patch``, applied after the counter ECO's
+patches. Every cell of release 1.3, spare and fill included, keeps its
+master and place. The change takes spare cells into use and rewires nets in
+M1 and up, and touches no spare flip-flop, clock gate or clock net, so the
+clock trees and scan chains stay as they are.
+
+Where the saturation enters
+---------------------------
+
+Synthesis did not give every counter a clock gate. ``DROP_COUNT`` and
+``AGED_COUNT`` are clock-gated, with enable = reset or event.
+``STALL_COUNT`` and ``LATE_COUNT`` have their enable inside the next-state
+logic, where the event flop's QN enters a ripple carry chain at bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Netlist
+     - Saturation
+   * - ``STALL_COUNT``
+     - ``stall_q``'s QN feeds an inverter (the increment) and an AND2 (the
+       hold term), and through a hold buffer the next flop's SI
+     - both gates' inputs take stall_q's QN or all ones, from an OAI21 of
+       the two halves of an all-ones detect and stall_q
+   * - ``DROP_COUNT``
+     - the clock gate's enable is an OR2 of reset and the event (an AND2)
+     - the OR2's event input takes the event and not all ones
+   * - ``LATE_COUNT``
+     - late_event's buffered QN feeds an inverter and an OR2 at the head of
+       the carry chain
+     - both gates' inputs take late_event's QN or all ones
+   * - ``AGED_COUNT``
+     - full adders for bits 2 to 0, then a ripple chain from the inverted
+       carry into bit 3
+     - the carry into bit 3 is killed where bits 15 to 3 are all ones, and
+       bits 2 to 0 are forced high on that overflow outside reset
+
+No saturation enters on the event flop's output net (its SI), at its D or at
+the clock gate's enable. The all-ones detects read the registers' QN pins:
+NOR3 and NOR2 over groups of bits, then one NAND3 or NAND2 a half.
+
+The list and the stage
+----------------------
+
+``scripts/metal_eco_list.py`` writes the change as a list of cuts and
+connections by instance and pin (``eco/saturating_counters/LEVEL.list``,
+committed) from release 1.3's final DEF. It takes each gate from the islands
+by cell type, the nearest free spare to the pins it joins, the gates with
+least slack first. A NAND2 with one input left on its tie-high serves as an
+inverter, an OAI21 or OAI22 with inputs left low as a NAND2, and an AOI21 or
+AOI22 with inputs left high as a NOR2.
+
+The stage ``metal_eco`` (``make final LEVEL=... METAL=1``) reads release
+1.3's final database, applies the list, checks every cut against the net it
+names, removes the wiring of each changed net, and deletes a net left with no
+load (a tie net, or a start net whose loads all moved), leaving its driver's
+output open. It times the new paths at SS with wires estimated from the
+placement and writes the edited netlist, which ``make equiv`` proves equal to
+the patched RTL before anything is routed. The changed nets are then routed
+in a scratch design read from the edited DEF, with every other net held as
+special wiring, as in the spares stage, and spliced back
+(``scripts/metal_def.py``). The stage compares the result with release 1.3's
+DEF: every cell, pin, supply net, via and blockage must be the same, and a
+changed signal net must be on the list. A clock net that changes fails it.
+The final stage then writes the views and the GDS without a fill step. The
+partition is changed once, and the top reads its views in all four places.
+
+Timing at the top
+-----------------
+
+The partition's change meets setup with 104.8 ps to spare at SS. At the top
+the three counters lie in ``u_registers`` within a patch of about 20 x 10 um
+that one island (i01) serves. The next islands lie 35 to 55 um away, and
+each hop between islands with these cells costs 120 to 170 ps at SS,
+against 63 ps (``AGED_COUNT``), 127 ps (``LATE_COUNT``) and 145 ps
+(``DROP_COUNT``) of slack in release 1.3. Run r20 records the trials in the
+order that the plan gives (a nearer island, the upper layers, a spare
+BUFx4) and two other placements of the saturation. None meets setup. With first call on i01,
+``LATE_COUNT`` is still 94 ps short at SS, since two of its four NOR3 gates
+must come from i18, and the other two counters then miss by 208 and 688 ps. The change of the top's counters cannot be made in metal at
+1.475 GHz with release 1.3's islands, and no base layer is changed to get
+round it. The top's metal layout of release 1.4 carries the change with its
+setup misses, which ``signoff/pending`` lists.
+
 Floorplan
 =========
 
