@@ -59,7 +59,7 @@ def worst_path(folder, item, text):
         blocks = stream.read().split("Startpoint:")[1:]
     if not blocks:
         raise ValueError(f"{path}: no paths")
-    ends = re.findall(r"(\S+/\S+) to (\S+/\S+)$", text)
+    ends = re.findall(r", (\S+/\S+) to (\S+/\S+?)(?:;|$)", text)
     paths = [[pin.replace("\\", "") for pin in PIN.findall(block)] for block in blocks]
     if ends:
         start, end = (pin.replace("\\", "") for pin in ends[0])
@@ -132,6 +132,7 @@ def main():
             continue
         before = reference[against]
         for item in sorted(set(before) | set(items)):
+            pins = None
             if item not in items or item not in before:
                 print(f"FAIL {name} {item}: only in {'the reference' if item in before else 'this run'}")
                 failed += 1
@@ -146,12 +147,16 @@ def main():
                     continue
                 crossing = [pin for pin in pins or [] if pin in changes[name]]
                 if crossing:
+                    data = [pin for pin in pins if "clkbuf" not in pin and "_leaf" not in pin]
                     print(f"path {name} {item}: {items[item]:.1f} ps, {against} {before[item]:.1f} ps, {change:+.1f} ps,"
-                          f" crosses the change at {', '.join(crossing[:4])}; path {' '.join(pins)}")
+                          f" crosses the change at {', '.join(crossing[:4])}; path {' '.join(data)}")
                     continue
             verdict = "FAIL" if change < -arguments.drop_ps else "ok"
             failed += verdict == "FAIL"
-            print(f"{verdict} {name} {item}: {items[item]:.1f} ps, {against} {before[item]:.1f} ps, {change:+.1f} ps")
+            line = f"{verdict} {name} {item}: {items[item]:.1f} ps, {against} {before[item]:.1f} ps, {change:+.1f} ps"
+            if verdict == "FAIL" and name in changes and pins:
+                line += f"; path {' '.join(pin for pin in pins if 'clkbuf' not in pin and '_leaf' not in pin)}"
+            print(line)
     print(f"SIGNOFF_SLACK {'FAIL' if failed else 'PASS'} (at most {arguments.drop_ps:.1f} ps below the reference)")
     return 1 if failed else 0
 
