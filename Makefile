@@ -523,15 +523,21 @@ eco-test-on-frozen:
 	grep 'BENCH FAIL' $(FROZEN_TEST_DIR)/run.log
 	! grep -qx 'BENCH PASS' $(FROZEN_TEST_DIR)/run.log
 
-# The metal-only ECO's counter test run on the RTL of release 1.3 with the patched bench. It must fail there.
+# The metal-only ECO's counter test run on the RTL of release 1.3 with the patched bench. It must fail there. The
+# RTL of release 1.3 is copied here with the counter ECO's RTL patch, so that the test need not wait for
+# make eco-source, which the flow runs at the same time in make signoff.
 SPARES_TEST_DIR = $(BUILD)/metal/spares-test
-SPARES_RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+SPARES_RTL_PATCH = $(filter %/rtl.patch,$(ECO_PATCHES))
 
 metal-test-on-spares:
 	@test -d $(METAL_SOURCE)/tb || { echo "no metal ECO bench: run make metal-source first"; exit 1; }
-	@test -d $(ECO_SOURCE)/rtl || { echo "no release 1.3 RTL: run make eco-source first"; exit 1; }
-	@mkdir -p $(SPARES_TEST_DIR)
-	$(BENCH_BUILD) -Mdir $(SPARES_TEST_DIR)/obj -o ../dedup_tb $(SPARES_RTL) tests/models/fakeregfile_128x64.sv \
+	@test -n "$(SPARES_RTL_PATCH)" || { echo "no RTL patch in eco/$(ECO_NAME)"; exit 1; }
+	rm -rf $(SPARES_TEST_DIR)/source
+	mkdir -p $(SPARES_TEST_DIR)/source
+	cp -r rtl $(SPARES_TEST_DIR)/source/
+	patch -p1 -s -d $(SPARES_TEST_DIR)/source < $(SPARES_RTL_PATCH)
+	$(BENCH_BUILD) -Mdir $(SPARES_TEST_DIR)/obj -o ../dedup_tb $$(LC_ALL=C ls $(SPARES_TEST_DIR)/source/rtl/*_pkg.sv) \
+	    $$(LC_ALL=C ls $(SPARES_TEST_DIR)/source/rtl/*.sv | grep -v '_pkg\.sv$$') tests/models/fakeregfile_128x64.sv \
 	    $(sort $(wildcard $(METAL_SOURCE)/tb/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(METAL_SOURCE)/tb/*.sv))) \
 	    > $(SPARES_TEST_DIR)/build.log 2>&1
 	$(SPARES_TEST_DIR)/dedup_tb +test=saturation +period_ns=0.6779 > $(SPARES_TEST_DIR)/run.log 2>&1 || true
@@ -596,18 +602,21 @@ signoff:
 	commit=$$(git describe --always --dirty --abbrev=7); \
 	status=0; \
 	$(MAKE) metal-source || exit 1; \
-	{ $(MAKE) function-checks THREADS=2 > $(BUILD)/function-checks.log 2>&1; echo $$? > $(BUILD)/function-checks.status; } & \
+	{ $(MAKE) function-checks THREADS=2 > $(BUILD)/function-checks.log 2>&1 && echo 0 > $(BUILD)/function-checks.status || \
+	    echo 1 > $(BUILD)/function-checks.status; } & \
 	function_job=$$!; \
 	$(MAKE) spares-flow || exit 1; \
 	python3 scripts/layout_digests.py --build $(BUILD) --releases 1.3 --compare runs/r19_layouts.txt || status=1; \
 	$(MAKE) final LEVEL=dedup_port METAL=1 || exit 1; \
 	$(MAKE) metal-reference LEVEL=dedup_port METAL=1 || exit 1; \
-	{ $(SIGNOFF_RUN) signoff/dedup_port_metal.toml > $(BUILD)/signoff-port.log 2>&1; echo $$? > $(BUILD)/signoff-port.status; } & \
+	{ $(SIGNOFF_RUN) signoff/dedup_port_metal.toml > $(BUILD)/signoff-port.log 2>&1 && echo 0 > $(BUILD)/signoff-port.status || \
+	    echo 1 > $(BUILD)/signoff-port.status; } & \
 	port_job=$$!; \
 	$(MAKE) synth LEVEL=dedup_top METAL=1 || status=1; \
 	$(MAKE) final LEVEL=dedup_top METAL=1 || status=1; \
 	wait $$port_job; cat $(BUILD)/signoff-port.log; test "$$(cat $(BUILD)/signoff-port.status)" = 0 || status=1; \
-	{ $(MAKE) release-layouts > $(BUILD)/release-layouts.log 2>&1; echo $$? > $(BUILD)/release-layouts.status; } & \
+	{ $(MAKE) release-layouts > $(BUILD)/release-layouts.log 2>&1 && echo 0 > $(BUILD)/release-layouts.status || \
+	    echo 1 > $(BUILD)/release-layouts.status; } & \
 	layouts_job=$$!; \
 	$(SIGNOFF_RUN) signoff/dedup_top_metal.toml || status=1; \
 	wait $$layouts_job; tail -n 40 $(BUILD)/release-layouts.log; test "$$(cat $(BUILD)/release-layouts.status)" = 0 || status=1; \
