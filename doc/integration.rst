@@ -625,5 +625,18 @@ Open items
   it does not change.
 * The capture rule under Scan rests on flat timing of these layouts. No
   test program has been written for it.
+* Release 1.4's top carries the saturating counters in metal but misses
+  setup on their new paths (-326.4 ps at SS, -1.8 ps at TT, run r21), so
+  its metal layout is not a release that can be taped out. One island serves
+  ``u_registers``, and the plan's fixes (a nearer island, the upper layers, a
+  spare BUFx4) did not close it (run r20). A base-layer change, for example
+  more spares beside ``u_registers``, is outside a metal-only ECO and was not
+  made.
+* The held-wire routing keeps every start wire but not the coupling of a new
+  wire beside it: the partition's worst func setup item fell 5.4 ps and the
+  top's shift setup 2.9 ps on paths that cross no changed net (run r21).
+* The top's GDS holds each leaf cell that it shares with the partition
+  twice, once from the cell library and once from the partition's GDS, with
+  the same shapes. The mask comparison flattens both and is not affected.
 * Every figure that rests on the SRAM's typical-only view (timing at the
   macros, power and IR drop) is an estimate.

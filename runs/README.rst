@@ -209,3 +209,33 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - tie nets routed clean
      - 0
      - 5,138 / 8,702 (with spares)
+   * - `r19 <r19_layouts.txt>`__
+     - both
+     - release 1.3's spare layouts rebuilt from its commit ``5a3af5f``: the digests that later runs compare with,
+       and sign-off's slack items of those layouts (``r19_signoff_slack.txt``)
+     - +43.9 / +32.9 (sign-off)
+     - 0
+     - +11.7 / -149.7 (sign-off, stream inputs)
+     - n/a
+     - n/a
+     - 5,138 / 8,702 (with spares)
+   * - `r20 <r20_metal_stage.rst>`__
+     - both
+     - metal_eco stage on release 1.3's layouts: the partition's change meets setup, seven placements of the
+       top's change miss it
+     - +104.8 / -333.7 (new paths)
+     - n/a
+     - n/a
+     - changed nets routed clean
+     - 0
+     - 5,138 / 8,702
+   * - `r21 <r21_release.rst>`__
+     - both
+     - release 1.4, the metal-only ECO on release 1.3, with 1.0 to 1.3 rebuilt byte for byte; partition SIGNOFF
+       PASS, top SIGNOFF OPEN with its setup miss and the two 'tool:' rows
+     - +38.5 / -326.4 (sign-off)
+     - n/a
+     - +12.0 / +14.3
+     - changed nets routed clean
+     - 0
+     - 5,138 / 8,702

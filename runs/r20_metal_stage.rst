@@ -179,6 +179,24 @@ The wiring comparison of t4: every cell, pin, supply net and via of release
 out, whose three loads moved to the change) and five emptied tie nets
 removed, 3,435.0 um of wire.
 
+Coupling on held neighbours
+===========================
+
+The held-wire method keeps every start wire where it was, but a new wire
+beside one adds coupling to it. Sign-off's slack check on the partition
+(``signoff run --only slack``, then ``make signoff-slack METAL=1`` against
+run r19's table) found one item more than 2 ps below release 1.3's whose
+worst path crosses no changed net: setup in func at SS, the descriptor
+queue's held word to the core side (a max-delay path of the crossing),
+38.5 ps against 43.9 ps. Its hold buffers lie at x 65 to 69 um, y 51 to 68
+um, across the stall count's registers and the new wires from them, and
+the path's nets read 0.02 to 0.32 fF more. Routing the changed nets on the
+upper layers (M2 and M3 adjustment 0.8) made it 35.0 ps, so the release
+keeps the plain routing. At the top two shift items fall 2.9 ps (SS) and
+2.0 ps (TT) on a scan path into ``u_registers.u_crossing`` beside the
+counters, with 4.18 ns to spare. These are listed misses of the slack
+comparison, not of sign-off, whose slack check passes at the partition.
+
 Equivalence of the partition's reference
 ========================================
 

@@ -29,6 +29,21 @@ dedup_port-eco,setup_slack_ns,0.043942
 dedup_port-eco,synth_cells,26833
 dedup_port-eco,timed_endpoints,17622
 dedup_port-eco,wire_length_um,300005
+dedup_port-metal,bench_lookups_per_kcycle,1000
+dedup_port-metal,bench_port_stall_cycles,0
+dedup_port-metal,cell_area_um2,5138.02
+dedup_port-metal,core_area_um2,7455.75
+dedup_port-metal,die_area_um2,8225.1
+dedup_port-metal,excepted_endpoints,314
+dedup_port-metal,exceptions,22
+dedup_port-metal,hold_slack_ns,0.012021
+dedup_port-metal,max_delays_ns,13.1437
+dedup_port-metal,period_ns,0.6779
+dedup_port-metal,power_mw,31.655
+dedup_port-metal,setup_slack_ns,0.038541
+dedup_port-metal,synth_cells,26847
+dedup_port-metal,timed_endpoints,17622
+dedup_port-metal,wire_length_um,301553
 dedup_port-spares,bench_lookups_per_kcycle,1000
 dedup_port-spares,bench_port_stall_cycles,0
 dedup_port-spares,cell_area_um2,5138.02
@@ -89,6 +104,21 @@ dedup_top-eco,setup_slack_ns,0.03777
 dedup_top-eco,synth_cells,32223
 dedup_top-eco,timed_endpoints,56896
 dedup_top-eco,wire_length_um,887678
+dedup_top-metal,bench_lookups_per_kcycle,1000
+dedup_top-metal,bench_port_stall_cycles,0
+dedup_top-metal,cell_area_um2,8701.85
+dedup_top-metal,core_area_um2,47664
+dedup_top-metal,die_area_um2,88026.8
+dedup_top-metal,excepted_endpoints,324
+dedup_top-metal,exceptions,14
+dedup_top-metal,hold_slack_ns,-0.149678
+dedup_top-metal,max_delays_ns,12.0337
+dedup_top-metal,period_ns,0.6779
+dedup_top-metal,power_mw,481.903
+dedup_top-metal,setup_slack_ns,-0.326418
+dedup_top-metal,synth_cells,32195
+dedup_top-metal,timed_endpoints,56864
+dedup_top-metal,wire_length_um,884756
 dedup_top-spares,bench_lookups_per_kcycle,1000
 dedup_top-spares,bench_port_stall_cycles,0
 dedup_top-spares,cell_area_um2,8701.85
