@@ -484,8 +484,11 @@ the four partitions and 64 mW for the table.
 Hand-off views
 ==============
 
-The views of release 1.3 are those of the spare partition and the spare
-compact top. The release run writes them with ``make handoff SPARES=1`` into
+The views of release 1.4 are those of the metal partition and the metal
+compact top. The release run writes them with ``make handoff METAL=1`` into
+``build/metal/handoff/LEVEL/``. The top's views carry the change with its
+setup miss (Open items), so the partition's are the ones to hand off. Release
+1.3's views come from ``make handoff SPARES=1`` into
 ``build/spares/handoff/LEVEL/`` (release 1.2's with ``make handoff
 COMPACT=1`` into ``build/compact/handoff/LEVEL/``, release 1.1's with ``make
 handoff ECO=1`` into ``build/eco/handoff/LEVEL/``). ``make handoff`` writes the views of each

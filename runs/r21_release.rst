@@ -106,6 +106,19 @@ Verdicts
 
       BENCH FAIL at 75257.500 ns: ring: hop 1 address 003 reads 0779, expected ffff (mask ffff)
 
+Fault cases
+-----------
+
+In the release clone after the run, ``CASES="spare_used_input_floating metal_slack_drop mask_diff" bash
+scripts/own_check_faults.sh`` ran the new own checks on inputs they must fail, and ended in
+``OWN_CHECK_FAULTS PASS``::
+
+    fault spare_used_input_floating: failed as it must (spare inputs floating, spares in use: 1 (spare_i10_nor30/A), FAIL)
+    fault metal_slack_drop: failed as it must (FAIL dedup_port-metal hold/func/FF: 12.0 ps, dedup_port-spares 21.7 ps, -9.7 ps; ...)
+    fault mask_diff: failed as it must on SDT and Active and on the partition cell, passed on M3
+
+The other own-check fault cases of earlier releases were not run again.
+
 Masks of the respin
 -------------------
 
