@@ -17,8 +17,10 @@ step's status file was never written, since the shell stops at a failed command 
 main recipe then stopped reading it. The steps after that point were run by hand in the same clone, at the same
 commit and on the same build, in the order of the recipe (listed below), and took 11 minutes. Commit ``8491b36``
 fixes both faults: the test builds its own copy of release 1.3's RTL, and each background step writes its status
-also when it fails. The fixed test was run once in the development checkout and failed on release 1.3's RTL as it
-must. The release was not run again from a clean checkout with the fix.
+also when it fails. ``make function-checks THREADS=2`` in a clean clone of commit ``2b81643`` (which holds the fix),
+after ``make metal-source`` alone and with no ``make eco-source``, then ended with status 0 in 16 minutes: five
+``XCHECK PASS``, the thirteen bench runs passing, the saturation test failing on release 1.3's RTL as it must, and
+``MUTANTS PASS 24 of 24 killed``. The release was not run again from a clean checkout with the fix.
 
 The lock check reads N/A in both sign-off runs, because that clone had no reference copy of the locked limits
 beside it. ``signoff lock`` and ``signoff run --only lock`` for both configurations in the same clone, with the
