@@ -27,6 +27,9 @@ MASK_ALL = 0xF
 
 DEFAULT_WINDOW = 0x40
 
+# LOOKUP_COUNT and PACKET_COUNT (the next handle) wrap, DROP_COUNT holds at its top value.
+COUNT_TOP = 0xFFFF
+
 
 def _crc_table():
     table = []
@@ -118,6 +121,14 @@ def masked_message(packet, mask_ctrl=MASK_ALL):
 def signature(packet, mask_ctrl=MASK_ALL):
     state = crc64(masked_message(packet, mask_ctrl))
     return state ^ (packet.length & 0xFFFF)
+
+
+def wrapped(count, events=1):
+    return (count + events) & COUNT_TOP
+
+
+def saturated(count, events=1):
+    return min(count + events, COUNT_TOP)
 
 
 # TIME
@@ -219,13 +230,15 @@ class Model:
     def reset(self):
         self.table.clear()
         self.handles = [0] * PORTS
+        self.lookups = 0
+        self.drops = 0
 
     def run_phase(self, streams):
         """Decide one phase, given per-port lists; return decisions in merge order."""
         for stream in streams:
             for packet in stream:
                 packet.handle = self.handles[packet.port]
-                self.handles[packet.port] = (self.handles[packet.port] + 1) & 0xFFFF
+                self.handles[packet.port] = wrapped(self.handles[packet.port])
                 packet.signature = signature(packet, self.mask_ctrl[packet.port])
         merged = merge_order(streams)
         for packet in merged:
@@ -233,6 +246,6 @@ class Model:
                                              self.window)
             packet.drop = drop
             packet.age = age
-            self.lookups = (self.lookups + 1) & 0xFFFF
-            self.drops = (self.drops + int(drop)) & 0xFFFF
+            self.lookups = wrapped(self.lookups)
+            self.drops = saturated(self.drops, int(drop))
         return merged

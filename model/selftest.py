@@ -2,8 +2,9 @@ import random
 import unittest
 
 from model.dedup_model import (
-    KIND_IPV4, KIND_IPV6, KIND_TCP, KIND_UDP, MASK64, TIME_MODULUS, Model, Packet, Table,
-    crc64, crc64_bitwise, is_older, masked_positions, merge_order, signature,
+    COUNT_TOP, KIND_IPV4, KIND_IPV6, KIND_TCP, KIND_UDP, MASK64, PORTS, TIME_MODULUS, Model, Packet,
+    Table, crc64, crc64_bitwise, is_older, masked_positions, merge_order, saturated, signature,
+    wrapped,
 )
 from model.make_cases import CASES, make_content, make_copy
 
@@ -89,6 +90,29 @@ class Lookup(unittest.TestCase):
         self.assertEqual((drop, victim), (False, 0))
         drop, victim, _ = table.lookup(0, 10 << 10 | 7, 10 * 64, 64)
         self.assertEqual(victim, 1)
+
+
+class Counters(unittest.TestCase):
+    def test_limits(self):
+        self.assertEqual(wrapped(COUNT_TOP), 0)
+        self.assertEqual(saturated(0xFFFE), COUNT_TOP)
+        self.assertEqual(saturated(COUNT_TOP), COUNT_TOP)
+        self.assertEqual(saturated(0xFFFB, 4), COUNT_TOP)
+        self.assertEqual(saturated(0xFFFC, 4), COUNT_TOP)
+
+    def test_drops_hold_and_lookups_wrap(self):
+        rng = random.Random(5)
+        model = Model()
+        model.lookups = model.drops = 0xFFFE
+        model.handles[0] = COUNT_TOP
+        content = make_content(rng, 100)
+        streams = [[make_copy(rng, content, port, 1000 + port)] for port in range(PORTS)]
+        model.run_phase(streams)
+        self.assertEqual([stream[0].drop for stream in streams], [False, True, True, True])
+        self.assertEqual((model.drops, model.lookups), (COUNT_TOP, 2))
+        self.assertEqual((streams[0][0].handle, model.handles[0]), (COUNT_TOP, 0))
+        model.reset()
+        self.assertEqual((model.drops, model.lookups, model.handles[0]), (0, 0, 0))
 
 
 class Cases(unittest.TestCase):

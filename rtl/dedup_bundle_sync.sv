@@ -1,7 +1,8 @@
 // Continuously running toggle handshake that moves a held word between clock domains.
 module dedup_bundle_sync #(
   parameter int WIDTH        = 8,
-  parameter int RETURN_WIDTH = 1
+  parameter int RETURN_WIDTH = 1,
+  parameter bit KEEP_RETURN  = 1'b0    // returned word survives a source reset
 ) (
   input  logic                    source_clk,
   input  logic                    source_reset,
@@ -10,6 +11,7 @@ module dedup_bundle_sync #(
   output logic                    source_return_valid,
   input  logic                    destination_clk,
   input  logic                    destination_reset,
+  input  logic                    destination_reset_request,   // asynchronous, read only with KEEP_RETURN
   output logic [WIDTH-1:0]        destination_data,
   output logic                    destination_valid,
   input  logic [RETURN_WIDTH-1:0] destination_return_data
@@ -49,11 +51,48 @@ module dedup_bundle_sync #(
     if (source_clear) begin
       request_q <= 1'b0;
       source_return_valid <= 1'b0;
-      source_return <= '0;
     end else begin
       source_return_valid <= request_start;
       if (request_start) begin
         request_q <= ~request_q;
+      end
+    end
+  end
+
+  // RETURNED WORD
+  if (KEEP_RETURN) begin : g_kept_return
+    logic destination_request_seen;
+    logic return_skip_q;
+
+    dedup_sync u_destination_request_sync (
+      .clk (source_clk),
+      .d   (destination_reset_request),
+      .q   (destination_request_seen)
+    );
+
+    // The first word after a source reset or a seen destination reset request is not taken. It may have been
+    // captured before the destination clock stopped, or come from a destination that its reset never reached.
+    always_ff @(posedge source_clk) begin
+      if (source_reset | destination_request_seen) begin
+        return_skip_q <= 1'b1;
+      end else if (request_start & ~destination_reset_seen) begin
+        return_skip_q <= 1'b0;
+      end
+    end
+
+    // The destination's reset clears the copy, as it clears what the copy stands for. A source reset leaves it.
+    always_ff @(posedge source_clk) begin
+      if (destination_reset_seen | destination_request_seen) begin
+        source_return <= '0;
+      end else if (request_start & ~source_reset & ~return_skip_q) begin
+        source_return <= return_held_q;
+      end
+    end
+  end else begin : g_cleared_return
+    always_ff @(posedge source_clk) begin
+      if (source_clear) begin
+        source_return <= '0;
+      end else if (request_start) begin
         source_return <= return_held_q;
       end
     end

@@ -125,6 +125,7 @@ module dedup_port #(
     .ring_out_data   (ring_out_data),
     .port_clk        (port_clk),
     .port_reset      (port_reset),
+    .port_reset_request_raw (~port_rst_n | ~core_rst_n),
     .packet_count    (packet_count),
     .stall_count     (stall_count),
     .mask_control    (mask_control),

@@ -55,6 +55,7 @@ module dedup_port_descriptor_queue (
     .source_return_valid     (),
     .destination_clk         (core_clk),
     .destination_reset       (core_reset),
+    .destination_reset_request (1'b0),
     .destination_data        (core_word),
     .destination_valid       (core_word_valid),
     .destination_return_data (core_read_pointer)

@@ -126,13 +126,14 @@ module dedup_port_input #(
   end
 
   // STALL COUNT
+  // The count saturates: it holds at 0xFFFF until the port domain's reset clears it.
   always_ff @(posedge clk) begin
     if (reset) begin
       stall_q <= 1'b0;
       stall_count_q <= '0;
     end else begin
       stall_q <= in_valid & ~in_ready;
-      if (stall_q) begin
+      if (stall_q & ~&stall_count_q) begin
         stall_count_q <= stall_count_q + 16'd1;
       end
     end

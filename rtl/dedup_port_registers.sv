@@ -9,6 +9,7 @@ module dedup_port_registers (
 
   input  logic        port_clk,
   input  logic        port_reset,
+  input  logic        port_reset_request_raw,   // asynchronous, either reset of the port side
   input  logic [15:0] packet_count,
   input  logic [15:0] stall_count,
   output logic [3:0]  mask_control,
@@ -77,10 +78,12 @@ module dedup_port_registers (
 
   // CONFIGURATION CROSSING
   // The port side keeps its own copy, so a ring reset that clears the
-  // crossing leaves the mask in use until the default arrives.
+  // crossing leaves the mask in use until the default arrives. The ring side
+  // keeps its copy of the counters through a ring reset.
   dedup_bundle_sync #(
     .WIDTH        (4),
-    .RETURN_WIDTH (32)
+    .RETURN_WIDTH (32),
+    .KEEP_RETURN  (1'b1)
   ) u_config_sync (
     .source_clk              (ring_clk),
     .source_reset            (ring_reset),
@@ -89,6 +92,7 @@ module dedup_port_registers (
     .source_return_valid     (),
     .destination_clk         (port_clk),
     .destination_reset       (port_reset),
+    .destination_reset_request (port_reset_request_raw),
     .destination_data        (config_word),
     .destination_valid       (config_valid),
     .destination_return_data ({packet_count, stall_count})

@@ -351,6 +351,7 @@ module dedup_top (
     .ring_out_data  (ring_data[0]),
     .core_clk       (core_clk),
     .core_reset     (core_reset),
+    .core_reset_request_raw (~core_rst_n),
     .window         (window),
     .port_enable    (port_enable),
     .watchdog_limit (watchdog_limit),

@@ -11,6 +11,7 @@ module dedup_top_registers (
   // CORE
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        core_reset_request_raw,   // asynchronous
   output logic [13:0] window,
   output logic [3:0]  port_enable,
   output logic [15:0] watchdog_limit,
@@ -105,13 +106,15 @@ module dedup_top_registers (
 
   // CROSSING
   // Configuration goes to core_clk on the request and the counters and
-  // status come back on the acknowledge of the same running handshake.
+  // status come back on the acknowledge of the same running handshake. The
+  // ring side keeps its copy of them through a ring reset.
   assign ring_config = {ring_watchdog, ring_port_enable, ring_window};
   assign core_status = {port_absent, table_ready, aged_count, late_count, drop_count, lookup_count};
 
   dedup_bundle_sync #(
     .WIDTH        (CONFIG_BITS),
-    .RETURN_WIDTH (STATUS_BITS)
+    .RETURN_WIDTH (STATUS_BITS),
+    .KEEP_RETURN  (1'b1)
   ) u_crossing (
     .source_clk              (ring_clk),
     .source_reset            (ring_reset),
@@ -120,6 +123,7 @@ module dedup_top_registers (
     .source_return_valid     (),
     .destination_clk         (core_clk),
     .destination_reset       (core_reset),
+    .destination_reset_request (core_reset_request_raw),
     .destination_data        (core_config),
     .destination_valid       (core_config_valid),
     .destination_return_data (core_status)
@@ -141,6 +145,12 @@ module dedup_top_registers (
   end
 
   // COUNTERS
+  // LOOKUP_COUNT wraps, since it is read as a rate. DROP_COUNT, LATE_COUNT and AGED_COUNT saturate: each holds at
+  // 0xFFFF until the core domain's reset clears it, and AGED_COUNT takes 0xFFFF when its sum would pass it.
+  logic [16:0] aged_sum;
+
+  assign aged_sum = {1'b0, aged_count} + {14'd0, aged_event};
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       lookup_count <= 16'd0;
@@ -152,7 +162,7 @@ module dedup_top_registers (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       drop_count <= 16'd0;
-    end else if (drop_event) begin
+    end else if (drop_event & ~&drop_count) begin
       drop_count <= drop_count + 16'd1;
     end
   end
@@ -160,7 +170,7 @@ module dedup_top_registers (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       late_count <= 16'd0;
-    end else if (late_event) begin
+    end else if (late_event & ~&late_count) begin
       late_count <= late_count + 16'd1;
     end
   end
@@ -169,7 +179,7 @@ module dedup_top_registers (
     if (core_reset) begin
       aged_count <= 16'd0;
     end else if (aged_event != 3'd0) begin
-      aged_count <= aged_count + {13'd0, aged_event};
+      aged_count <= aged_sum[16] ? 16'hFFFF : aged_sum[15:0];
     end
   end
 

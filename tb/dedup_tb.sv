@@ -19,6 +19,7 @@ module dedup_tb;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic [PORTS-1:0] port_clk = '0;
+  bit core_clock_stopped = 1'b0;
   bit [PORTS-1:0] port_clock_stopped = '0;
   realtime port_period [PORTS] = '{default: PORT_PERIOD};   // a MAC may run slower than 900 MHz
   logic core_rst_n = 1'b0;
@@ -144,7 +145,10 @@ module dedup_tb;
     real period;
     if ($value$plusargs("period_ns=%f", period)) core_half_period = period / 2.0;
     #0.11;
-    forever #(core_half_period) core_clk = ~core_clk;
+    forever begin
+      #(core_half_period);
+      if (!(core_clock_stopped && !core_clk)) core_clk = ~core_clk;
+    end
   end
 
   initial forever #(RING_HALF_PERIOD) ring_clk = ~ring_clk;
@@ -276,7 +280,10 @@ module dedup_tb;
       in_timestamp[port] <= next_time;
 
       // handshake
-      if (in_valid[port] && !in_ready[port]) stall_cycles[port]++;
+      if (in_valid[port] && !in_ready[port]) begin
+        stall_cycles[port]++;
+        note_count(port, stall_cycles[port] - stalls_base[port]);
+      end
       load = 1'b0;
       if (port_in_reset[port]) begin
         driver_active[port] = 1'b0;
@@ -551,7 +558,14 @@ module dedup_tb;
                        planned.drop, planned.signature));
     end
     decisions++;
-    if (dec_drop) drops++;
+    if (dec_drop) begin
+      drops++;
+      note_count(DROP_RECORD, drops - drops_base);
+    end
+    if (lagging_ports[port]) begin
+      late_decisions++;
+      note_count(LATE_RECORD, late_decisions - late_base);
+    end
     decision_cycle[port] = core_cycles;
   endtask
 
@@ -599,11 +613,13 @@ module dedup_tb;
     end
   end
 
+  // Without on_edge the header is queued at once, so a call made just after an edge sends it
+  // at the next one.
   task automatic ring_access(bit read, int hop, logic [10:0] address, logic [15:0] data,
-                             output logic [15:0] result);
+                             output logic [15:0] result, input bit on_edge = 1'b1);
     int waited;
     logic [15:0] header;
-    @(posedge ring_clk);
+    if (on_edge) @(posedge ring_clk);
     ring_words.delete();
     ring_send.push_back({1'b1, read ? 2'b10 : 2'b01, 3'(hop), address});
     repeat ($urandom % 3) ring_send.push_back(17'h0);
@@ -631,8 +647,9 @@ module dedup_tb;
     if (hop >= 1 && hop <= PORTS && address == PORT_MASK_CTRL) model_mask_ctrl[hop-1] = data[3:0];
   endtask
 
-  task automatic ring_read(int hop, logic [10:0] address, output logic [15:0] result);
-    ring_access(1'b1, hop, address, 16'h0, result);
+  task automatic ring_read(int hop, logic [10:0] address, output logic [15:0] result,
+                           input bit on_edge = 1'b1);
+    ring_access(1'b1, hop, address, 16'h0, result, on_edge);
   endtask
 
   task automatic ring_check(int hop, logic [10:0] address, logic [15:0] value,
@@ -957,8 +974,8 @@ module dedup_tb;
   task automatic check_port_counters();
     #300;
     for (int port = 0; port < PORTS; port++) begin
-      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port]));
-      ring_check(port + 1, PORT_STALL_COUNT, 16'(stall_cycles[port]));
+      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port] - packets_base[port]));
+      ring_check(port + 1, PORT_STALL_COUNT, saturated(stall_cycles[port] - stalls_base[port]));
     end
   endtask
 
@@ -1028,11 +1045,674 @@ module dedup_tb;
     // with every port disabled, now still follows the watermarks and the sweeps go on
     ring_write(0, TOP_PORT_ENABLE, 16'h0000);
     #6000;
-    ring_check(0, TOP_AGED_COUNT, 16'(occupied_ways()));
+    ring_check(0, TOP_AGED_COUNT, saturated(occupied_ways()));
     #2000;
-    ring_check(0, TOP_AGED_COUNT, 16'(occupied_ways()));
+    ring_check(0, TOP_AGED_COUNT, saturated(occupied_ways()));
     ring_write(0, TOP_PORT_ENABLE, 16'h000F);
     settle_configuration();
+  endtask
+
+  // COUNTER COPIES
+  // A ring node's copy of a counter is at most 10 ring cycles old while its domain's clock runs.
+  localparam realtime COPY_AGE = 50.0;
+  // The design counts a packet up to 4 port cycles after the bench does, and the bench's counts
+  // are sampled once a ring cycle, so the window of accepted values is widened by 2 ring cycles.
+  localparam realtime COUNT_SLACK = 10.0;
+  localparam int COPY_SLOTS = 5 + 2 * PORTS;
+  localparam int HISTORY_CYCLES = 400;
+
+  typedef struct {
+    realtime     at;
+    logic [15:0] count [COPY_SLOTS];
+  } count_snapshot_t;
+
+  typedef struct {
+    int          hop;
+    logic [10:0] address;
+    logic [15:0] value;
+    realtime     start;
+    realtime     finish;
+    bit          stopped;    // the counting domain's clock is stopped
+    logic [15:0] exact;      // what a stopped domain must read
+    realtime     origin;     // the copy may be as old as this, less COPY_AGE
+    realtime     renewed;    // from here on the copy is renewed while the clock runs
+  } copy_read_t;
+
+  longint          packets_base [PORTS] = '{default: 0};
+  longint          stalls_base [PORTS] = '{default: 0};
+  longint          decisions_base = 0;
+  longint          drops_base = 0;
+  bit              record_counts = 1'b0;
+  count_snapshot_t count_history [$];
+  copy_read_t      copy_reads [$];
+  int              copy_reads_stopped = 0;
+  int              copy_reads_running = 0;
+  int              ring_cycles_since_release = 0;
+
+  function automatic int copy_slot(int hop, logic [10:0] address);
+    return hop == 0 ? int'(address) - 3 : 3 + 2 * hop + int'(address) - 2;
+  endfunction
+
+  // Counts since the last reset of their domain. Within a few microseconds of a core reset
+  // nothing has aged, and with every port enabled no descriptor is late. A core reset clears
+  // the status copy with the counters.
+  function automatic logic [15:0] reference_count(int hop, logic [10:0] address);
+    if (hop == 0)
+      case (address)
+        TOP_LOOKUP_COUNT: return 16'(decisions - decisions_base);
+        TOP_DROP_COUNT: return saturated(drops - drops_base);
+        TOP_STATUS: return core_rst_n ? 16'h0001 : 16'h0000;
+        default: return 16'h0000;
+      endcase
+    if (address == PORT_PACKET_COUNT) return 16'(packets_sent[hop-1] - packets_base[hop-1]);
+    return saturated(stall_cycles[hop-1] - stalls_base[hop-1]);
+  endfunction
+
+  task automatic rebase_port_counts(bit [PORTS-1:0] ports);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        packets_base[port] = packets_sent[port];
+        stalls_base[port] = stall_cycles[port];
+      end
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_cycles_since_release++;
+    if (record_counts) begin
+      count_snapshot_t snapshot;
+      snapshot.at = $realtime;
+      for (int address = 3; address <= 7; address++)
+        snapshot.count[copy_slot(0, 11'(address))] = reference_count(0, 11'(address));
+      for (int hop = 1; hop <= PORTS; hop++) begin
+        snapshot.count[copy_slot(hop, PORT_PACKET_COUNT)] = reference_count(hop, PORT_PACKET_COUNT);
+        snapshot.count[copy_slot(hop, PORT_STALL_COUNT)] = reference_count(hop, PORT_STALL_COUNT);
+      end
+      count_history.push_back(snapshot);
+      if (count_history.size() > HISTORY_CYCLES) void'(count_history.pop_front());
+    end
+  end
+
+  always @(posedge ring_rst_n or posedge core_rst_n) ring_cycles_since_release = 0;
+
+  function automatic logic [15:0] count_at(int hop, logic [10:0] address, realtime at);
+    for (int index = count_history.size() - 1; index >= 0; index--)
+      if (count_history[index].at <= at) return count_history[index].count[copy_slot(hop, address)];
+    fail($sformatf("no reference count of hop %0d address %h as early as %0.1f ns", hop, address, at));
+    return 'x;
+  endfunction
+
+  task automatic read_copy(int hop, logic [10:0] address, bit stopped, realtime origin,
+                           realtime renewed, bit on_edge = 1'b1);
+    copy_read_t item;
+    item.hop = hop;
+    item.address = address;
+    item.stopped = stopped;
+    item.exact = reference_count(hop, address);
+    item.origin = origin;
+    item.renewed = renewed;
+    item.start = $realtime;
+    ring_read(hop, address, item.value, on_edge);
+    item.finish = $realtime;
+    copy_reads.push_back(item);
+  endtask
+
+  // A stopped domain must read exactly its count. A running one may read any value that its
+  // counter had since 10 ring cycles before the copy was last known to be renewed.
+  task automatic check_copy_reads();
+    #(COUNT_SLACK + 1.0);
+    foreach (copy_reads[index]) begin
+      copy_read_t item;
+      logic [15:0] low;
+      logic [15:0] high;
+      realtime from;
+      item = copy_reads[index];
+      if (item.stopped) begin
+        if (item.value !== item.exact)
+          fail($sformatf("ring: hop %0d address %h reads %h at %0.1f ns with its clock stopped, expected %h",
+                         item.hop, item.address, item.value, item.start, item.exact));
+        copy_reads_stopped++;
+      end else begin
+        from = item.start >= item.renewed + COPY_AGE ? item.start : item.origin;
+        low = count_at(item.hop, item.address, from - COPY_AGE - COUNT_SLACK);
+        high = count_at(item.hop, item.address, item.finish + COUNT_SLACK);
+        if ($isunknown(item.value) || 16'(item.value - low) > 16'(high - low))
+          fail($sformatf("ring: hop %0d address %h reads %h at %0.1f ns after a ring reset, expected %h to %h",
+                         item.hop, item.address, item.value, item.start, low, high));
+        copy_reads_running++;
+      end
+    end
+    copy_reads.delete();
+  endtask
+
+  // Both handshakes restart at a fixed ring edge after a release, and each toggle of their
+  // request takes 3 ring cycles. A clock stopped at phases 0, 2 and 4 modulo 6 therefore leaves
+  // the acknowledge in both states over three trials.
+  task automatic wait_handshake_phase(int phase);
+    repeat (12) @(posedge ring_clk);
+    forever begin
+      @(posedge ring_clk);
+      #1;
+      if (ring_cycles_since_release % 6 == phase) break;
+    end
+  endtask
+
+  task automatic random_ring_phase();
+    @(posedge ring_clk);
+    #(0.1 + ($urandom % 4800) * 0.001);
+  endtask
+
+  // Minimum ring reset at a random phase. Returns in the ring cycle before the earliest edge at
+  // which the interface lets a word be taken.
+  task automatic ring_reset_random_phase(output realtime fall, output realtime rise);
+    random_ring_phase();
+    fall = $realtime;
+    pulse_resets(1'b0, '0, 1'b1);
+    rise = $realtime;
+    repeat (2) @(posedge ring_clk);
+    #1;
+  endtask
+
+  task automatic read_port_copies(int first, bit [PORTS-1:0] stopped, realtime origin [PORTS],
+                                  realtime renewed [PORTS], bit at_once);
+    for (int offset = 0; offset < PORTS; offset++) begin
+      int port;
+      port = (first + offset) % PORTS;
+      read_copy(port + 1, PORT_PACKET_COUNT, stopped[port], origin[port], renewed[port],
+                !(at_once && offset == 0));
+      read_copy(port + 1, PORT_STALL_COUNT, stopped[port], origin[port], renewed[port]);
+    end
+  endtask
+
+  task automatic read_top_copies(bit stopped, realtime origin, realtime renewed, bit at_once,
+                                 logic [10:0] last = TOP_STATUS);
+    for (int address = 3; address <= int'(last); address++)
+      read_copy(0, 11'(address), stopped, origin, renewed, !(at_once && address == 3));
+  endtask
+
+  // Traffic on every port, then one port idles and its clock stops before a ring reset.
+  task automatic copies_with_port_stopped(int port, int phase);
+    realtime fall;
+    realtime rise;
+    realtime stop;
+    realtime origin [PORTS];
+    realtime renewed [PORTS];
+    feed_ports('1, 200.0, 4.0, 60, 300, 30);
+    drain();
+    wait_handshake_phase(phase);
+    port_clock_stopped[port] = 1'b1;
+    wait (port_clk[port] === 1'b0);
+    stop = $realtime;
+
+    ring_reset_random_phase(fall, rise);
+    origin = '{default: fall};
+    renewed = '{default: rise};
+    read_port_copies(port, 4'(1 << port), origin, renewed, 1'b1);
+
+    port_clock_stopped[port] = 1'b0;
+    origin[port] = stop;
+    renewed[port] = $realtime;
+    read_port_copies(port, '0, origin, renewed, 1'b0);
+    check_copy_reads();
+  endtask
+
+  // Traffic on every port after a core reset, then the core idles and core_clk stops before a
+  // ring reset. The core reset is released 1 ns after a ring edge, as the handshake phase needs.
+  task automatic copies_with_core_stopped(int phase);
+    realtime fall;
+    realtime rise;
+    realtime stop;
+    @(posedge ring_clk);
+    #1;
+    pulse_resets(1'b1, '0, 1'b0);
+    decisions_base = decisions;
+    drops_base = drops;
+    rebase_port_counts('1);
+    wait_ports_ready();
+
+    feed_ports('1, 200.0, 4.0, 60, 300, 30);
+    drain();
+    wait_handshake_phase(phase);
+    core_clock_stopped = 1'b1;
+    wait (core_clk === 1'b0);
+    stop = $realtime;
+
+    ring_reset_random_phase(fall, rise);
+    read_top_copies(1'b1, fall, rise, 1'b1);
+
+    core_clock_stopped = 1'b0;
+    read_top_copies(1'b0, stop, $realtime, 1'b0);
+    check_copy_reads();
+  endtask
+
+  // A ring reset in mid-traffic with every clock running.
+  task automatic copies_in_traffic(bit top);
+    realtime fall;
+    realtime rise;
+    realtime origin [PORTS];
+    realtime renewed [PORTS];
+    fork
+      feed_ports('1, 900.0, 4.0, 60, 300, 30);
+      begin
+        #150;
+        ring_reset_random_phase(fall, rise);
+        origin = '{default: fall};
+        renewed = '{default: rise};
+        if (top) read_top_copies(1'b0, fall, rise, 1'b1);
+        else read_port_copies(int'($urandom % PORTS), '0, origin, renewed, 1'b1);
+        check_copy_reads();
+      end
+    join
+    drain();
+  endtask
+
+  // A port's own reset clears its copies with its clock stopped. The first read goes out at
+  // once, so hop 1 samples its copy right after the third ring edge of the reset, by which the
+  // copy must read 0. The clock then runs for a whole reset before the release.
+  task automatic copies_cleared_with_port_stopped(int port);
+    realtime released;
+    feed_ports('1, 200.0, 4.0, 60, 300, 30);
+    drain();
+    repeat (12) @(posedge ring_clk);
+    port_clock_stopped[port] = 1'b1;
+    wait (port_clk[port] === 1'b0);
+
+    random_ring_phase();
+    assert_resets(1'b0, 4'(1 << port), 1'b0);
+    rebase_port_counts(4'(1 << port));
+    read_copy(port + 1, PORT_PACKET_COUNT, 1'b1, $realtime, $realtime, 1'b0);
+    read_copy(port + 1, PORT_STALL_COUNT, 1'b1, $realtime, $realtime);
+
+    port_clock_stopped[port] = 1'b0;
+    #(RESET_LENGTH);
+    release_resets(1'b0, 4'(1 << port), 1'b0);
+    released = $realtime;
+    wait_ports_ready();
+    read_copy(port + 1, PORT_PACKET_COUNT, 1'b0, released, released);
+    read_copy(port + 1, PORT_STALL_COUNT, 1'b0, released, released);
+    check_copy_reads();
+  endtask
+
+  // A core reset also clears a port's counters. With that port's clock stopped, only the core
+  // reset's own request reaches the port's ring node.
+  task automatic copies_cleared_by_core_reset_with_port_stopped(int port);
+    realtime released;
+    feed_ports('1, 200.0, 4.0, 60, 300, 30);
+    drain();
+    repeat (12) @(posedge ring_clk);
+    port_clock_stopped[port] = 1'b1;
+    wait (port_clk[port] === 1'b0);
+
+    random_ring_phase();
+    assert_resets(1'b1, '0, 1'b0);
+    decisions_base = decisions;
+    drops_base = drops;
+    rebase_port_counts('1);
+    read_copy(port + 1, PORT_PACKET_COUNT, 1'b1, $realtime, $realtime, 1'b0);
+    read_copy(port + 1, PORT_STALL_COUNT, 1'b1, $realtime, $realtime);
+
+    port_clock_stopped[port] = 1'b0;
+    #(RESET_LENGTH);
+    release_resets(1'b1, '0, 1'b0);
+    released = $realtime;
+    wait_ports_ready();
+    read_copy(port + 1, PORT_PACKET_COUNT, 1'b0, released, released);
+    read_copy(port + 1, PORT_STALL_COUNT, 1'b0, released, released);
+    check_copy_reads();
+  endtask
+
+  // The same for the core, whose reset clears the top's counters and status. Hop 0 is one
+  // ring cycle nearer, so its first read goes out one cycle later.
+  task automatic copies_cleared_with_core_stopped();
+    realtime released;
+    feed_ports('1, 200.0, 4.0, 60, 300, 30);
+    drain();
+    repeat (12) @(posedge ring_clk);
+    core_clock_stopped = 1'b1;
+    wait (core_clk === 1'b0);
+
+    random_ring_phase();
+    assert_resets(1'b1, '0, 1'b0);
+    decisions_base = decisions;
+    drops_base = drops;
+    rebase_port_counts('1);
+    @(posedge ring_clk);
+    #1;
+    read_top_copies(1'b1, $realtime, $realtime, 1'b1);
+
+    core_clock_stopped = 1'b0;
+    #(RESET_LENGTH);
+    release_resets(1'b1, '0, 1'b0);
+    released = $realtime;
+    wait_ports_ready();
+    read_top_copies(1'b0, released, released, 1'b0, TOP_AGED_COUNT);
+    check_copy_reads();
+  endtask
+
+  // SATURATING COUNTERS
+  // STALL_COUNT, DROP_COUNT, LATE_COUNT and AGED_COUNT hold at 0xFFFF. The saturation test takes
+  // each of them there by traffic alone: bulk traffic brings a count close to 0xFFFF, and single
+  // events then bring it to the value that a case starts from.
+  localparam longint COUNT_LIMIT = 64'hFFFF;
+  localparam int     DROP_RECORD = PORTS;
+  localparam int     LATE_RECORD = PORTS + 1;
+  localparam int     STEP_BATCH = 200;
+  localparam int     AGING_BATCH = 3072;
+  localparam int     BURST_LEAD = 64;             // events of a burst before the count reaches 0xFFFE
+  // Far more than the merge can lag behind a port's time of day, so that every descriptor of a
+  // lagging port is late, and far less than the window.
+  localparam logic [47:0] LATE_LAG = 48'd2000;
+
+  longint         late_decisions = 0;
+  longint         late_base = 0;
+  bit [PORTS-1:0] lagging_ports = '0;             // disabled, with a time of day behind the others
+  longint         aged_ways = 0;                  // cleared since the core reset, from the model
+  realtime        limit_time [PORTS + 2][2];
+  packet_t        aging_set [$];
+  logic [63:0]    aging_signatures [$];
+
+  function automatic logic [15:0] saturated(longint count);
+    return count >= COUNT_LIMIT ? 16'hFFFF : 16'(count);
+  endfunction
+
+  // When the events came that took a count from 0xFFFE to 0xFFFF and past it.
+  function automatic void note_count(int record, longint count);
+    if (count == COUNT_LIMIT) limit_time[record][0] = $realtime;
+    if (count == COUNT_LIMIT + 1) limit_time[record][1] = $realtime;
+  endfunction
+
+  // Drops and late descriptors are timed by their decisions. With dec_ready high and no backlog in
+  // the decision queue, decisions in consecutive cycles come from lookups in consecutive cycles.
+  function automatic void check_in_a_row(int record, string name, realtime period);
+    if (limit_time[record][0] < 0.0 || limit_time[record][1] < 0.0)
+      fail($sformatf("%s: the bench saw no two events from 0xFFFE", name));
+    else if (limit_time[record][1] - limit_time[record][0] > 1.5 * period)
+      fail($sformatf("%s: the two events from 0xFFFE came %0.3f ns apart, not in consecutive cycles",
+                     name, limit_time[record][1] - limit_time[record][0]));
+  endfunction
+
+  // Signature of a single-beat packet under the default MASK_CTRL.
+  function automatic logic [63:0] packet_signature(packet_t packet);
+    logic [1023:0] beat;
+    beat = mask_beat(make_beat(packet, 0), 0, packet.l3_offset, packet.l4_offset, packet.kind, 4'hF,
+                     1'b1, BEAT_BYTES - packet.length);
+    return crc_beat('1, beat) ^ 64'(16'(packet.length));
+  endfunction
+
+  function automatic packet_t fresh_packet();
+    return shape_packet({$urandom, $urandom}, 64);
+  endfunction
+
+  // Long enough for every entry to reach the window and for a sweep of the ager.
+  task automatic wait_aged();
+    #(64.0 * (model_window + 2) + 1500.0);
+  endtask
+
+  // A core reset with every port idle. A port that starts or stops lagging has its time of day
+  // moved while its port side is in reset, so that no watermark sees time go back.
+  task automatic saturation_core_reset(bit [PORTS-1:0] lagging);
+    drain();
+    assert_resets(1'b1, '0, 1'b0);
+    for (int port = 0; port < PORTS; port++)
+      if (lagging[port] != lagging_ports[port])
+        set_live_time(port, lagging[port] ? live_time(0) - LATE_LAG : live_time(0), 1);
+    lagging_ports = lagging;
+    #(RESET_LENGTH);
+    release_resets(1'b1, '0, 1'b0);
+    wait_ports_ready();
+    decisions_base = decisions;
+    drops_base = drops;
+    late_base = late_decisions;
+    aged_ways = 0;
+    rebase_port_counts('1);
+    foreach (limit_time[record]) limit_time[record] = '{-1.0, -1.0};
+  endtask
+
+  // Every counter against the bench's own count, which is 0 just after a core reset. AGED_COUNT is
+  // known only once every entry has aged.
+  task automatic check_counts(bit aged_known);
+    logic [15:0] expected [4 + 2 * PORTS];
+    #300;
+    expected[0] = 16'(decisions - decisions_base);
+    expected[1] = saturated(drops - drops_base);
+    expected[2] = saturated(late_decisions - late_base);
+    expected[3] = saturated(aged_ways);
+    for (int port = 0; port < PORTS; port++) begin
+      expected[4 + 2 * port] = 16'(packets_sent[port] - packets_base[port]);
+      expected[5 + 2 * port] = saturated(stall_cycles[port] - stalls_base[port]);
+    end
+    for (int index = 0; index < 4 + 2 * PORTS; index++)
+      if (index != 3 || aged_known)
+        ring_check(index < 4 ? 0 : (index - 4) / 2 + 1,
+                   index < 4 ? TOP_LOOKUP_COUNT + 11'(index) : PORT_PACKET_COUNT + 11'(index % 2),
+                   expected[index]);
+  endtask
+
+  // Packets of new content dealt to the ports in turn, each a lookup that forwards.
+  task automatic send_fresh(longint count, bit [PORTS-1:0] ports);
+    int port;
+    port = 0;
+    for (longint index = 0; index < count; index++) begin
+      while (!ports[port]) port = (port + 1) % PORTS;
+      port_queue[port].push_back(fresh_packet());
+      port = (port + 1) % PORTS;
+    end
+    drain();
+  endtask
+
+  // New contents on port 0, then their copies dealt to copy_ports. Each copy drops, unless a full
+  // bucket has evicted its entry meanwhile.
+  task automatic send_copied(longint count, bit [PORTS-1:0] copy_ports);
+    longint unsigned contents [$];
+    int port;
+    for (int round = 0; round < 2; round++) begin
+      port = 0;
+      for (longint index = 0; index < count; index++) begin
+        if (round == 0) begin
+          contents.push_back({$urandom, $urandom});
+        end else begin
+          while (!copy_ports[port]) port = (port + 1) % PORTS;
+        end
+        port_queue[port].push_back(shape_packet(contents[index], 64));
+        if (round == 1) port = (port + 1) % PORTS;
+      end
+      drain();
+    end
+  endtask
+
+  task automatic feed_and_drain(bit [PORTS-1:0] ports, int copy_percent);
+    feed_ports(ports, 1000.0, 0.0, 60, 64, copy_percent);
+    drain();
+  endtask
+
+  // Every port offers packets back to back while dec_ready stays low. Once the queues are full
+  // each port stalls in every cycle, so its count passes 0xFFFE with stalls in a row. Port 0's own
+  // reset then clears its saturated count.
+  task automatic saturate_stall_counts();
+    longint fewest;
+    ready_mode = READY_LOW;
+    do begin
+      feed_ports('1, 5000.0, 0.0, 60, 64, 0);
+      fewest = COUNT_LIMIT * 2;
+      for (int port = 0; port < PORTS; port++)
+        if (stall_cycles[port] - stalls_base[port] < fewest)
+          fewest = stall_cycles[port] - stalls_base[port];
+    end while (fewest < COUNT_LIMIT + 1000);
+    for (int port = 0; port < PORTS; port++) begin
+      ring_check(port + 1, PORT_STALL_COUNT, 16'hFFFF);
+      check_in_a_row(port, $sformatf("port %0d STALL_COUNT", port), port_period[port]);
+    end
+    ready_mode = READY_HIGH;
+    drain();
+    check_counts(1'b0);
+    $display("saturation: STALL_COUNT 0xFFFF on every port by traffic, at least %0d stalled cycles each",
+             fewest);
+
+    // port reset while saturated
+    pulse_resets(1'b0, 4'b0001, 1'b0);
+    wait_ports_ready();
+    rebase_port_counts(4'b0001);
+    check_counts(1'b0);
+    $display("saturation: STALL_COUNT of port 0 cleared from 0xFFFF by its port reset");
+  endtask
+
+  // Copies on every port take LOOKUP_COUNT to 0xFFFF, and one lookup more wraps it to 0. The
+  // copies go on until DROP_COUNT is close to 0xFFFE, and single drops bring it to BURST_LEAD below.
+  // Once the table has aged, a burst of copies on ports 1 and 2 drops on through 0xFFFE. The two
+  // ports offer more than one descriptor per core cycle, so the merge issues in every cycle.
+  task automatic saturate_drop_count();
+    // LOOKUP_COUNT through 0xFFFF
+    while (decisions - decisions_base < COUNT_LIMIT - 4000) feed_and_drain('1, 90);
+    for (int step = 0; step < 2; step++) begin
+      send_fresh(step == 0 ? longint'(16'(16'hFFFF - 16'(decisions - decisions_base))) : 1, '1);
+      check_counts(1'b0);
+    end
+    $display("saturation: LOOKUP_COUNT wraps from 0xFFFF to 0x0000 after %0d lookups",
+             decisions - decisions_base);
+
+    // DROP_COUNT to BURST_LEAD below 0xFFFE
+    while (drops - drops_base < COUNT_LIMIT - 1 - BURST_LEAD - 4000) feed_and_drain('1, 90);
+    while (drops - drops_base < COUNT_LIMIT - 1 - BURST_LEAD) begin
+      longint missing;
+      missing = COUNT_LIMIT - 1 - BURST_LEAD - (drops - drops_base);
+      send_copied(missing < STEP_BATCH ? missing : STEP_BATCH, 4'b0010);
+    end
+    check_counts(1'b0);
+
+    // burst through 0xFFFE, then further drops
+    wait_aged();
+    send_copied(4 * BURST_LEAD, 4'b0110);
+    check_in_a_row(DROP_RECORD, "DROP_COUNT", 2.0 * core_half_period);
+    check_counts(1'b0);
+    repeat (2) feed_and_drain('1, 90);
+    check_counts(1'b0);
+    $display("saturation: DROP_COUNT 0xFFFF by traffic after %0d drops, two in a row from 0xFFFE",
+             drops - drops_base);
+  endtask
+
+  // Ports 2 and 3 are disabled and their time of day runs LATE_LAG behind the others, so every
+  // one of their descriptors is late. Port 3 alone brings LATE_COUNT to BURST_LEAD below 0xFFFE,
+  // and a burst on both, more than one descriptor per core cycle, goes on through 0xFFFE. Port 3's
+  // packets also take its PACKET_COUNT past 0xFFFF.
+  task automatic saturate_late_count();
+    while (late_decisions - late_base < COUNT_LIMIT - 1 - BURST_LEAD - 4000)
+      feed_and_drain(4'b1000, 0);
+    for (int step = 0; step < 2; step++) begin
+      if (step == 0) send_fresh(COUNT_LIMIT - 1 - BURST_LEAD - (late_decisions - late_base), 4'b1000);
+      else send_fresh(4 * BURST_LEAD, 4'b1100);
+      check_counts(1'b0);
+    end
+    check_in_a_row(LATE_RECORD, "LATE_COUNT", 2.0 * core_half_period);
+
+    // further late descriptors
+    feed_and_drain(4'b1000, 0);
+    check_counts(1'b0);
+    $display("saturation: LATE_COUNT 0xFFFF by traffic after %0d late descriptors, two in a row from 0xFFFE",
+             late_decisions - late_base);
+    $display("saturation: PACKET_COUNT of port 3 wraps past 0xFFFF, %0d packets in all",
+             packets_sent[3] - packets_base[3]);
+  endtask
+
+  // AGING SETS
+  // A set of new signatures is looked up and then left to age. Its entries are all younger than
+  // the window until its last lookup, so the model's table holds exactly the ways that the ager
+  // later clears, and the count grows by the ways that the set occupies.
+  task automatic pick_random_set(int count);
+    aging_set.delete();
+    repeat (count) aging_set.push_back(fresh_packet());
+  endtask
+
+  // No bucket gets more than four, so each packet of the set takes a way.
+  task automatic pick_spread_set(int count);
+    int taken [1024];
+    foreach (taken[bucket]) taken[bucket] = 0;
+    aging_set.delete();
+    while (aging_set.size() < count) begin
+      packet_t packet;
+      int bucket;
+      packet = fresh_packet();
+      bucket = int'(packet_signature(packet) & 64'h3FF);
+      if (taken[bucket] < 4) begin
+        taken[bucket]++;
+        aging_set.push_back(packet);
+      end
+    end
+  endtask
+
+  // Four signatures of one bucket, which the ager clears in a single visit, or one in each of two
+  // neighbouring buckets, which it visits in consecutive cycles.
+  task automatic pick_bucket_set(bit neighbours);
+    logic [63:0] signature;
+    int first;
+    aging_set.delete();
+    aging_signatures.delete();
+    while (aging_set.size() < (neighbours ? 2 : 4)) begin
+      packet_t packet;
+      packet = fresh_packet();
+      signature = packet_signature(packet);
+      if (aging_set.size() == 0) first = int'(signature & 64'h3FF);
+      if (first < 1023 && int'(signature & 64'h3FF) == first + (neighbours ? aging_set.size() : 0)) begin
+        aging_set.push_back(packet);
+        aging_signatures.push_back(signature);
+      end
+    end
+  endtask
+
+  function automatic longint model_units(logic [63:0] signature);
+    int bucket;
+    bucket = int'(signature[9:0]);
+    for (int way = 0; way < 4; way++)
+      if (table_mask[bucket][way] != 0 && table_tag[bucket][way] == signature[53:10])
+        return table_units[bucket][way];
+    return -1;
+  endfunction
+
+  // A bucket set goes out on port 0 early in one 64 ns unit, so that its entries share their
+  // first-seen time and reach the window together.
+  task automatic age_set(bit one_unit);
+    realtime start;
+    if (one_unit) while (live_time(0) % 64 > 8) #1;
+    start = $realtime;
+    foreach (aging_set[index]) port_queue[one_unit ? 0 : index % PORTS].push_back(aging_set[index]);
+    drain();
+    if ($realtime - start > 64.0 * (model_window - 8))
+      fail($sformatf("aging set of %0d took %0.1f ns, too close to the window", aging_set.size(),
+                     $realtime - start));
+    if (one_unit)
+      foreach (aging_signatures[index])
+        if (model_units(aging_signatures[index]) != model_units(aging_signatures[0]))
+          fail("aging set: the entries of a bucket set differ in first-seen time");
+    wait_aged();
+    aged_ways += occupied_ways();
+    table_clear();
+    check_counts(1'b1);
+  endtask
+
+  // Sets of new signatures take AGED_COUNT to start. A bucket set then clears four ways at once, or
+  // one way in each of two cycles in a row, and one more set follows.
+  task automatic saturate_aged_count(logic [15:0] start, bit neighbours);
+    int phase;
+    string clearing;
+    string start_text;
+    phase = 0;
+    while (phase < 3) begin
+      case (phase)
+        0: begin
+          if (aged_ways + AGING_BATCH < longint'(start)) pick_random_set(AGING_BATCH);
+          else pick_spread_set(int'(longint'(start) - aged_ways));
+        end
+        1: pick_bucket_set(neighbours);
+        default: pick_random_set(AGING_BATCH);
+      endcase
+      age_set(phase == 1);
+      if (phase == 0 && aged_ways > longint'(start))
+        fail($sformatf("aging sets: %0d ways aged, past the start of %0d", aged_ways, start));
+      if (phase > 0 || aged_ways == longint'(start)) phase++;
+    end
+    if (neighbours) clearing = "one way cleared in each of two cycles in a row";
+    else clearing = "four ways cleared at once";
+    start_text = $sformatf("%h", start);
+    $display("saturation: AGED_COUNT 0xFFFF by traffic from 0x%s with %s, %0d ways aged in all",
+             start_text.toupper(), clearing, aged_ways);
   endtask
 
   // TESTS
@@ -1364,11 +2044,11 @@ module dedup_tb;
 
     // counters
     #300;
-    ring_check(0, TOP_LOOKUP_COUNT, 16'(decisions));
-    ring_check(0, TOP_DROP_COUNT, 16'(drops));
+    ring_check(0, TOP_LOOKUP_COUNT, 16'(decisions - decisions_base));
+    ring_check(0, TOP_DROP_COUNT, saturated(drops - drops_base));
     for (int port = 0; port < PORTS; port++) begin
-      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port]));
-      ring_check(port + 1, PORT_STALL_COUNT, 16'(stall_cycles[port]));
+      ring_check(port + 1, PORT_PACKET_COUNT, 16'(packets_sent[port] - packets_base[port]));
+      ring_check(port + 1, PORT_STALL_COUNT, saturated(stall_cycles[port] - stalls_base[port]));
     end
     check_idle_status();
 
@@ -1399,6 +2079,52 @@ module dedup_tb;
     check_port_counters();
   endtask
 
+  // Each port's clock stops in turn, then core_clk, at three handshake phases each. Last, each
+  // domain's own reset arrives while its clock is stopped.
+  task automatic test_ring_reset_counters();
+    record_counts = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int port = 0; port < PORTS; port++) copies_with_port_stopped(port, 2 * round);
+      copies_in_traffic(1'b0);
+    end
+    for (int round = 0; round < 3; round++) begin
+      copies_with_core_stopped(2 * round);
+      copies_in_traffic(1'b1);
+    end
+    for (int port = 0; port < PORTS; port++) copies_cleared_with_port_stopped(port);
+    copies_cleared_with_core_stopped();
+    copies_cleared_by_core_reset_with_port_stopped(0);
+    record_counts = 1'b0;
+    $display("counter copies: %0d reads with the clock stopped, %0d with it running",
+             copy_reads_stopped, copy_reads_running);
+  endtask
+
+  // Each saturating counter is taken to 0xFFFF by traffic, held there by further events and
+  // cleared by a core reset. +saturate=NAME runs one part alone (stall, drop, late or aged).
+  task automatic test_saturation();
+    string parts [6] = '{"stall", "drop", "late", "aged", "aged", "aged"};
+    string counters [6] = '{"STALL_COUNT", "DROP_COUNT", "LATE_COUNT", "AGED_COUNT", "AGED_COUNT",
+                            "AGED_COUNT"};
+    string selected;
+    selected = "";
+    void'($value$plusargs("saturate=%s", selected));
+    for (int part = 0; part < 6; part++) begin
+      if (selected != "" && selected != parts[part]) continue;
+      ring_write(0, TOP_PORT_ENABLE, part == 2 ? 16'h0003 : 16'h000F);
+      saturation_core_reset(part == 2 ? 4'b1100 : 4'b0000);
+      case (part)
+        0: saturate_stall_counts();
+        1: saturate_drop_count();
+        2: saturate_late_count();
+        default: saturate_aged_count(part == 3 ? 16'hFFFB : part == 4 ? 16'hFFFC : 16'hFFFE, part == 5);
+      endcase
+      saturation_core_reset('0);
+      check_counts(1'b1);
+      $display("saturation: %s cleared from 0xFFFF by the core reset", counters[part]);
+    end
+    ring_write(0, TOP_PORT_ENABLE, 16'h000F);
+  endtask
+
   // MAIN
   initial begin
     crc_setup();
@@ -1406,6 +2132,7 @@ module dedup_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("case=%s", case_name)) test_name = {"case ", case_name};
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (test_name == "saturation") watchdog_ns = 3000000.0;   // about a millisecond of traffic
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($value$plusargs("trace_bucket=%d", trace_bucket));
     trace_ring = $test$plusargs("trace_ring");
@@ -1423,8 +2150,13 @@ module dedup_tb;
         "core_reset": test_core_reset();
         "resets": test_resets();
         "stalls": test_stalls();
-        "ring": test_ring();
+        "ring": begin
+          test_ring_reset_counters();
+          test_ring();
+        end
         "random": test_random();
+        "ring_reset_counters": test_ring_reset_counters();
+        "saturation": test_saturation();
       endcase
 
     drain();

@@ -8,12 +8,16 @@ module dedup_xcheck_tb;
   logic ring_clk = 1'b0;
   logic [3:0] port_clk = 4'b0;
 
+  // +unclocked_port=N keeps that port's clock low from time 0, through its reset and after it.
+  int unclocked_port = -1;
+  initial void'($value$plusargs("unclocked_port=%d", unclocked_port));
+
   always #0.33895 core_clk = ~core_clk;
   always #2.5 ring_clk = ~ring_clk;
-  always #0.555 port_clk[0] = ~port_clk[0];
-  always #0.5551 port_clk[1] = ~port_clk[1];
-  always #0.5549 port_clk[2] = ~port_clk[2];
-  always #0.5552 port_clk[3] = ~port_clk[3];
+  always #0.555 if (unclocked_port != 0) port_clk[0] = ~port_clk[0];
+  always #0.5551 if (unclocked_port != 1) port_clk[1] = ~port_clk[1];
+  always #0.5549 if (unclocked_port != 2) port_clk[2] = ~port_clk[2];
+  always #0.5552 if (unclocked_port != 3) port_clk[3] = ~port_clk[3];
 
   // RESETS
   logic core_rst_n = 1'b0;
@@ -82,10 +86,12 @@ module dedup_xcheck_tb;
   logic checking = 1'b0;
   int unknown_count = 0;
   int decisions = 0;
+  logic [3:0] clocked_ports = 4'hf;
 
+  // The in_ready of a port without a clock comes from a register that never loads, and no MAC samples it.
   always @(posedge core_clk) begin
     if (checking) begin
-      if ($isunknown({in_ready, dec_valid})) begin
+      if ($isunknown({in_ready & clocked_ports, dec_valid})) begin
         unknown_count++;
         $display("XCHECK unknown control output at %0t ns: in_ready=%b dec_valid=%b", $realtime, in_ready, dec_valid);
       end
@@ -104,7 +110,57 @@ module dedup_xcheck_tb;
       unknown_count++;
       $display("XCHECK unknown ring_out_valid at %0t ns", $realtime);
     end
+    if (checking && ring_out_valid === 1'b1 && $isunknown(ring_out_data)) begin
+      unknown_count++;
+      $display("XCHECK unknown ring_out_data %h at %0.1f ns", ring_out_data, $realtime);
+    end
   end
+
+  // RING READS
+  logic [15:0] ring_answer [$];
+  int ring_failures = 0;
+
+  always @(posedge ring_clk) if (ring_out_valid === 1'b1) ring_answer.push_back(ring_out_data);
+
+  task automatic ring_read(input int hop, input logic [10:0] address, output logic [15:0] value);
+    int waited;
+    ring_answer.delete();
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {2'b10, 3'(hop), address};
+    @(posedge ring_clk);
+    ring_in_data <= 16'h0000;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= 16'hxxxx;
+    waited = 0;
+    while (ring_answer.size() < 2 && waited < 50) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    value = 'x;
+    if (ring_answer.size() < 2 || ring_answer[0] !== {2'b11, 3'd0, address}) begin
+      ring_failures++;
+      $display("XCHECK no answer to the read of hop %0d address %h", hop, address);
+    end else begin
+      value = ring_answer[1];
+    end
+  endtask
+
+  // Counters of every port, then the top's counters and status. Ports in zero_ports must read 0.
+  task automatic read_counters(input logic [3:0] zero_ports);
+    logic [15:0] value;
+    for (int port = 0; port < 4; port++) begin
+      for (int address = 2; address <= 3; address++) begin
+        ring_read(port + 1, 11'(address), value);
+        if (zero_ports[port] && value !== 16'h0000) begin
+          ring_failures++;
+          $display("XCHECK port %0d reads %h at address %h, expected 0", port, value, 11'(address));
+        end
+      end
+    end
+    for (int address = 3; address <= 7; address++) ring_read(0, 11'(address), value);
+  endtask
 
   // ONE PACKET PER PORT
   task automatic send_packet(input int port, input logic [7:0] fill);
@@ -137,28 +193,33 @@ module dedup_xcheck_tb;
     in_sop = 'x;
     in_eop = 'x;
 
+    if (unclocked_port >= 0) clocked_ports[unclocked_port] = 1'b0;
+
     #60;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     port_rst_n = 4'hf;
     #20;
     checking = 1'b1;
+    read_counters(4'hf);
 
     #200;
     fork
-      send_packet(0, 8'h11);
-      send_packet(1, 8'h11);
-      send_packet(2, 8'h22);
-      send_packet(3, 8'h33);
+      if (clocked_ports[0]) send_packet(0, 8'h11);
+      if (clocked_ports[1]) send_packet(1, 8'h11);
+      if (clocked_ports[2]) send_packet(2, 8'h22);
+      if (clocked_ports[3]) send_packet(3, 8'h33);
     join
     #300;
+    read_counters(~clocked_ports);
 
-    if (unknown_count != 0 || decisions != 4) begin
-      $display("XCHECK FAIL: %0d unknown values, %0d of 4 decisions", unknown_count, decisions);
+    if (unknown_count != 0 || ring_failures != 0 || decisions != $countones(clocked_ports)) begin
+      $display("XCHECK FAIL: %0d unknown values, %0d failed ring reads, %0d of %0d decisions", unknown_count,
+               ring_failures, decisions, $countones(clocked_ports));
       $error("control outputs unknown after reset");
     end
     else begin
-      $display("XCHECK PASS: no control output unknown after reset, 4 decisions known");
+      $display("XCHECK PASS: no control output unknown after reset, %0d decisions known", decisions);
     end
     $finish;
   end
