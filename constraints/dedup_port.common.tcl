@@ -18,10 +18,10 @@ set_clock_uncertainty -setup 30 [get_clocks port_clk]
 set_clock_uncertainty -setup 120 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Scan enable is held only in shift, where every flop takes its scan input and clock gates are open.
-if {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# SCAN ENABLE
+# scan_en is free in shift, which times it from its port to the SE pin of every scan flop and clock gate against
+# the test clocks, with the shift budget below, and so the switch between shift and capture. Both data inputs of
+# every scan flop are timed there too. func holds it at 0 in its own file.
 
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
@@ -107,7 +107,7 @@ if {$sdc_mode eq "func"} {
     # to 200 ps, so every port here takes 2.2 ns outside, on the clock of its own domain.
     set shift_share [expr {0.2 * $core_period + 200}]
     set port_side [concat $stream_inputs [get_ports port_rst_n]]
-    set core_side [concat [get_ports {desc_credit core_rst_n}] [get_ports {scan_in[*]}]]
+    set core_side [concat [get_ports {desc_credit core_rst_n}] [get_ports {scan_en scan_in[*]}]]
     set ring_side [concat $ring_inputs [get_ports ring_rst_n]]
 
     set_input_delay {*}$port_reference -max $shift_share $port_side

@@ -2,8 +2,8 @@ set sdc_mode func
 source [file join [file dirname [info script]] dedup_port.common.tcl]
 
 # SCAN ENABLE
-# scan_en is held low in functional operation and toggles only in the shift mode, which times it at 10 ns. Held
-# here, its fanout to every scan flop and clock gate is not timed as a core-clock input in this mode.
+# scan_en is held low in functional operation and switches only while the test clocks run. Held here, it starts
+# no path in this mode; the shift mode times it from its port to every SE pin with the shift budget.
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT_CLK AND CORE_CLK

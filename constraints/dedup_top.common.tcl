@@ -21,10 +21,10 @@ set_clock_uncertainty -setup 30 [get_clocks {port0_clk port1_clk port2_clk port3
 set_clock_uncertainty -setup 120 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Scan enable is held only in shift, where every flop takes its scan input and clock gates are open.
-if {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# SCAN ENABLE
+# scan_en is free in shift, which times it from its port to the SE pin of every scan flop and clock gate against
+# the test clocks, with the shift budget below, and so the switch between shift and capture. Both data inputs of
+# every scan flop are timed there too. func holds it at 0 in its own file.
 
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
@@ -116,7 +116,7 @@ if {$sdc_mode eq "func"} {
         set_output_delay {*}$reference -min 0 [get_ports port${port}_in_ready]
     }
 
-    set core_side [get_ports {core_rst_n dec_ready scan_in[*]}]
+    set core_side [get_ports {core_rst_n dec_ready scan_en scan_in[*]}]
     set_input_delay {*}$core_reference -max $shift_share $core_side
     set_input_delay {*}$core_reference -min 0 $core_side
     set_output_delay {*}$core_reference -max $shift_share [concat $decision_outputs [get_ports {scan_out[*]}]]

@@ -75,7 +75,7 @@ if {"shift_hold" in $repairs} {
 # PORT TREES
 # A level that lists ports in eco_slew_ports repairs slew on their buffer trees alone, every other net being left
 # untouched: in the compact top the routed scan_en tree reached 418 ps at a bank's flops against the cells' 320 ps,
-# while a slew repair of the whole top had cost 45 ps of setup. The port's case is lifted meanwhile, as above.
+# while a slew repair of the whole top had cost 45 ps of setup. In func the port's case is lifted meanwhile, as above.
 if {[info exists eco_slew_ports]} {
     set tree_nets {}
     set pending {}
@@ -106,9 +106,13 @@ if {[info exists eco_slew_ports]} {
     }
     set_dont_touch $untouched
     set held [get_ports $eco_slew_ports]
-    unset_case_analysis $held
+    if {$eco_mode eq "func"} {
+        unset_case_analysis $held
+    }
     repair_design
-    set_case_analysis [expr {$eco_mode eq "shift" ? 1 : 0}] $held
+    if {$eco_mode eq "func"} {
+        set_case_analysis 0 $held
+    }
     unset_dont_touch $untouched
     puts "eco: slew repaired on [dict size $tree_nets] nets of the trees of $eco_slew_ports"
 }
