@@ -88,8 +88,8 @@ reason = "DLLx1 lockup latches where a scan chain changes clock domain; transpar
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_descriptor_queue.u_pointer_sync.acknowledge_q", "u_descriptor_queue.u_pointer_sync.request_q", "u_registers.u_config_sync.acknowledge_q", "u_registers.u_config_sync.held_q", "u_registers.u_config_sync.request_q"]
-reason = "toggle handshakes of the descriptor queue and the ring configuration, each bit through dedup_sync"
+from = ["u_descriptor_queue.u_pointer_sync.acknowledge_q", "u_descriptor_queue.u_pointer_sync.request_q", "u_registers.u_config_sync.acknowledge_q", "u_registers.u_config_sync.request_q"]
+reason = "toggles and acknowledges of the descriptor queue's and the ring configuration's handshakes, each through dedup_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,5 +119,5 @@ reason = "a synchronised reset taken into another domain's synchroniser, so eith
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.u_config_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.held_q"]
-reason = "held words of the toggle handshakes, taken only when the synchronised toggle says they are stable"
+from = ["u_registers.u_config_sync.held_q", "u_registers.u_config_sync.return_held_q", "u_descriptor_queue.u_pointer_sync.held_q", "u_descriptor_queue.u_pointer_sync.return_held_q"]
+reason = "held words of the toggle handshakes, which pass no synchroniser: the 4-bit configuration word and the pointer and watermark word are loaded with their toggle and unchanged until its acknowledge returns, and copied whole into the destination register only in the cycle that the synchronised toggle shows a new word; their return words are taken in that cycle and copied to the source side only when the synchronised acknowledge arrives"

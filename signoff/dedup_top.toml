@@ -66,10 +66,10 @@ reason = "a synchronised reset taken into the other domain's synchroniser, so ei
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.u_crossing.acknowledge_q", "u_registers.u_crossing.held_q", "u_registers.u_crossing.request_q"]
-reason = "toggle handshake of the ring configuration and counters, each bit through dedup_sync"
+from = ["u_registers.u_crossing.acknowledge_q", "u_registers.u_crossing.request_q"]
+reason = "toggle and acknowledge of the ring configuration's and counters' handshake, each through dedup_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.u_crossing.return_held_q"]
-reason = "held word of counters and status, taken only when the synchronised acknowledge says it is stable"
+from = ["u_registers.u_crossing.held_q", "u_registers.u_crossing.return_held_q"]
+reason = "held words of the ring crossing's toggle handshake, which pass no synchroniser: the 34-bit configuration word is loaded with its toggle and unchanged until its acknowledge returns, and copied whole into the core side only in the cycle that the synchronised toggle shows a new word; the counter and status word is taken in that cycle and copied to the ring side only when the synchronised acknowledge arrives"
