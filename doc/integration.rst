@@ -158,11 +158,11 @@ until the watchdog takes that port out of the merge, after 256 core cycles
 (173.5 ns) by default, and its later packets are then late. The same
 happens when a port clock stops. In addition:
 
-* A port whose MAC clock stops for more than 1 ms must be reset. Its queued
-  packets come out late by the length of the stop, and one more than about
-  2.1 ms (2^15 table units) late can make a later copy read as young, so
-  that the copy is dropped. Nothing inside the block bounds the lateness,
-  and the 1 ms limit leaves about half of that range as margin.
+* A port whose MAC clock stops, or whose time of day lags the others, for
+  longer than the lateness limit (the specification's Port absence and the
+  watchdog section) must be reset. Its queued packets come out late by the
+  length of the stop, and within the limit they are decided by their own
+  times. Nothing inside the block bounds the lateness.
 
 * The four MACs' times of day must agree to well within the skew window
   (``WINDOW``, 4.1 us by default), including the difference in the mirror

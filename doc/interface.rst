@@ -386,7 +386,8 @@ Top registers (hop 0)
      - ``AGED_COUNT``
      - ro
      - 0
-     - ways cleared by the ager
+     - ways cleared by the ager: aged to ``WINDOW`` against the oldest time
+       that a present port can still deliver, or aliased
    * - 0x007
      - ``TOP_STATUS``
      - ro
@@ -529,10 +530,12 @@ Where requests meet
      - Order is kept, since times are compared modulo 2^48.
    * - A descriptor older than ``now`` (late)
      - Merged at once, counted in ``LATE_COUNT``, looked up with a negative
-       age counted as zero. A late copy within the window is dropped. A
-       descriptor more than about 2^15 units (2.1 ms) late leaves an entry
-       that can make a later copy read as young and be dropped. The
-       integration rule on stopped port clocks keeps lateness below that.
+       age counted as zero. A late copy within the window is dropped, up to
+       the lateness limit of the specification's Port absence and the
+       watchdog section. A descriptor later than that may be forwarded
+       although its copy lies within the window, or leave an entry that a
+       later copy reads as young. The integration rule on stopped port
+       clocks keeps lateness within the limit.
    * - ``now`` steps forward by more than 1,024 units
      - Lookups stop for 2,048 core cycles. After a step of 2^15 units or
        more the table is also cleared, so copies across the step are

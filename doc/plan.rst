@@ -220,20 +220,25 @@ of a port carrying it stays still for about 160 core cycles. With
 must be raised to 512.
 
 A descriptor released while older than ``now`` (below) is late. It is looked
-up at once like any other and counted in ``LATE_COUNT``. Lateness is judged
-when the lookup takes the descriptor, against a value of ``now`` that can be
-up to two cycles old.
+up at once like any other, by its own time, and counted in ``LATE_COUNT``.
+Lateness is judged as the merge issues the descriptor, against a value of
+``now`` that can be up to two cycles old.
 
 Nothing in the design bounds how late a descriptor can be. A port whose
 clock stops keeps its packets until the clock runs again, and they are then
-late by the length of the stop. We state this as a limit of the design:
+late by the length of the stop. A port out of the merge, or one whose time
+lags or steps back, also delivers late. The ager therefore ages the table
+against the oldest time that a port not in reset can still deliver, and
+that reference trails ``now`` by at most 31,744 - ``WINDOW`` units (see the
+ager below). This is the lateness limit of the design:
 
-* A port whose MAC clock stops for more than 1 ms must be reset.
-
-The reason is the 16-bit first-seen time (see the ager below). A descriptor
-more than about 2^15 units (2.1 ms) late makes an entry whose age a later
-copy reads as negative, and so as young, before the ager reaches it. The
-1 ms limit plus one ager sweep leaves about half of that range as margin.
+* A descriptor released at most 31,744 - ``WINDOW`` units older than ``now``
+  is decided by its own age. That is 31,680 units (2.03 ms) at the default
+  ``WINDOW`` and 15,361 units (983 us) at the largest.
+* A port whose MAC clock stops, or whose time of day lags the others, for
+  longer must be reset. A later descriptor can find that the ager has
+  cleared a way inside its window, and one more than 2^15 units late makes
+  an entry whose age a later copy reads as negative, and so as young.
 
 Port partition
 ==============
@@ -640,8 +645,9 @@ at the end.
 The ager visits the buckets in order. A visit runs in the pipeline slot of
 the lookup then in L1, and only when that slot is empty or on another bank,
 so its read and write never meet a lookup's read or write on one bank. It
-writes zero to every valid way whose age relative to ``now`` is at least
-``WINDOW`` or negative (an aliased entry). A visit is cancelled when a
+writes zero to every valid way whose age against the ager's reference is at
+least ``WINDOW``, and to every way that reads as newer than ``now`` (an
+aliased entry). ``AGED_COUNT`` counts both kinds. A visit is cancelled when a
 lookup of the same bucket is in L2 to L5 as the visit issues, or in L1 to
 L4 as it writes. These are exactly the lookups whose write falls after the
 visit's read and whose read falls at or before the visit's write. The
@@ -649,11 +655,28 @@ cancelled bucket is issued again, so buckets are still visited in order. A
 lookup therefore never meets a half-aged bucket, and the ager never writes
 over an update.
 
+The reference is the oldest time that a port not in reset can still
+deliver, absent ports included: over the present ports, the head of each
+merge queue, or its watermark while the queue is empty, taken with the
+merge's order bits. A present port with neither head nor watermark could
+deliver anything. The reference then takes the largest lag, as it does
+when the oldest time trails ``now`` by more than 31,744 - ``WINDOW`` units.
+With every port on one time of day it trails ``now`` only by a watermark's
+delay, so ways are cleared at ``WINDOW`` as before. The reference reaches
+the ager two cycles after the merge's registers, and a reference that old
+is only older: every descriptor still to be looked up was then a head, in a
+queue behind one, or covered by its port's watermark, and a popped
+descriptor reaches L1 before any visit that aged with the newer reference
+can write.
+
 Lookups always win the bank, so traffic that keeps hitting the ager's bank
 could starve it. The ager therefore counts the cycles that its current visit
 has waited, for a busy bank or a cancel. At 64 it raises ``ager_hold``,
-which stops the merge from issuing until the visit's read has issued and
-can no longer be cancelled. A visit thus waits at most about 80 cycles.
+which stops the merge from popping until the visit's read has issued and
+can no longer be cancelled. The descriptor popped in the cycle before the
+hold rises still issues in the hold's first cycle, so no popped descriptor
+waits, and a visit counts as held only from the hold's second cycle. A visit
+thus waits at most about 80 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -677,13 +700,13 @@ can no longer be cancelled. A visit thus waits at most about 80 cycles.
 The bounds are:
 
 * ``WINDOW`` has 14 bits, so it is at most 16,383 units (1.05 ms).
-* An entry is cleared at most ``WINDOW`` plus one sweep after it expires,
-  about 17,300 units at worst, far below 2^15 units (2.10 ms). Every age
-  that a lookup or the ager reads lies inside the signed range, although
-  the 16-bit field wraps every 4.19 ms.
-* The one case that the ager cannot cover is a descriptor that is itself
-  more than about 2^15 units late. That is the lateness limit stated under
-  port absence.
+* The reference trails ``now`` by at most 31,744 - ``WINDOW`` units, so an
+  entry is cleared at most one sweep after its age against ``now`` reaches
+  31,744 units, about 32,600 units at worst, below 2^15 units (2.10 ms).
+  Every age that the ager or a lookup within the lateness limit reads lies
+  inside the signed range, although the 16-bit field wraps every 4.19 ms.
+* The one case that the ager cannot cover is a descriptor later than the
+  lateness limit stated under port absence.
 
 False matches
 -------------
@@ -2079,12 +2102,13 @@ fewer.
 
 The models found:
 
-* Nothing bounds how late a descriptor can be. One released more than about
-  2^15 units (2.1 ms) late makes an entry that later reads as young. We
-  state this as a limit (a port whose clock stops for more than 1 ms must be
-  reset).
+* Nothing bounds how late a descriptor can be, and an ager that ages against
+  ``now`` clears ways that a late copy still matches. The model's ager ages
+  against a reference one unit behind ``now``, the most that its lookups are
+  late, and its check fails with the ager aging against ``now``. The
+  design's lateness limit is stated under port absence.
 * A lookup that cancels an ager visit also cancels its first retry. In the
-  model ``ager_hold`` lasted at most 13 cycles.
+  model ``ager_hold`` lasted at most 14 cycles.
 * Two visits of one bucket must be at least 5 cycles apart. This holds in
   the full table, but not in a reduced one.
 * Two lookups of one bucket 4 cycles apart are the case that the forwarding

@@ -15,6 +15,7 @@ module dedup_lookup (
   // CONFIGURATION AND TIME
   input  logic [13:0] window,
   input  logic [15:0] now_units,
+  input  logic [15:0] reference_units,
 
   // RESULT
   output logic        table_ready,
@@ -30,7 +31,7 @@ module dedup_lookup (
   output logic [2:0]  aged_event,
 
   // AGER GUARD
-  output logic        ager_hold            // issue_valid must stay low while set
+  output logic        ager_hold            // the merge pops nothing while set
 );
 
   localparam int LOOKUP_LATENCY = 5;
@@ -48,6 +49,7 @@ module dedup_lookup (
   logic [13:0]  window_q;
   logic         window_open_q;
   logic [15:0]  now_q;
+  logic [15:0]  reference_q;
 
   logic         clear_write;
   logic [6:0]   clear_row;
@@ -110,6 +112,7 @@ module dedup_lookup (
     window_q <= window;
     window_open_q <= |window;
     now_q <= now_units;
+    reference_q <= reference_units;
   end
 
   // STAGE VALIDS
@@ -310,6 +313,7 @@ module dedup_lookup (
     .reset         (reset),
     .enable        (table_ready),
     .now_units     (now_q),
+    .reference_units (reference_q),
     .window        (window_q),
     .stage_valid   (stage_valid_q[5:1]),
     .stage_index   (stage_index_q[5:1]),

@@ -4,6 +4,7 @@ module dedup_lookup_ager (
   input  logic        reset,
   input  logic        enable,
   input  logic [15:0] now_units,
+  input  logic [15:0] reference_units,  // oldest time that a present port can still deliver
   input  logic [13:0] window,
 
   // LOOKUP BUCKETS IN L1 TO L5
@@ -30,6 +31,7 @@ module dedup_lookup_ager (
   logic [67:0] visit_bucket_q;
   logic [3:0]  visit_occupied_q;
   logic [15:0] visit_age_q [4];
+  logic [3:0]  visit_ahead_q;
   logic        bank_busy;
   logic        early_match;
   logic        late_match;
@@ -39,6 +41,7 @@ module dedup_lookup_ager (
   logic [5:0]  wait_count_q;
   logic        visit_done;
   logic        hold_release;
+  logic        hold_q;
 
   // A visit runs in the same pipeline slot as the lookup then in L1, on
   // another bank, so that lookup's L2 read and L6 write never meet it.
@@ -84,7 +87,7 @@ module dedup_lookup_ager (
   always_ff @(posedge clk) begin
     visit_index_q[2] <= pointer_q;
     visit_early_q[2] <= early_match;
-    visit_held_q[2] <= hold;
+    visit_held_q[2] <= hold & hold_q;
     for (int stage = 3; stage <= 5; stage++) begin
       visit_index_q[stage] <= visit_index_q[stage-1];
       visit_early_q[stage] <= visit_early_q[stage-1];
@@ -93,8 +96,9 @@ module dedup_lookup_ager (
   end
 
   // STALE WAYS
-  // A negative age is at least 2^15 when read unsigned, above any window, so
-  // one unsigned compare clears both kinds.
+  // A way is aged against the reference, which may trail now, so a way newer
+  // than the reference is kept. A way that reads as newer than now is an
+  // aliased entry and is cleared.
   always_ff @(posedge clk) begin
     if (visit_valid_q[3]) begin
       visit_bucket_q <= read_bucket;
@@ -105,14 +109,17 @@ module dedup_lookup_ager (
     if (visit_valid_q[4]) begin
       for (int way = 0; way < 4; way++) begin
         visit_occupied_q[way] <= visit_bucket_q[17*way+16];
-        visit_age_q[way] <= now_units - visit_bucket_q[17*way +: 16];
+        visit_age_q[way] <= reference_units - visit_bucket_q[17*way +: 16];
+        visit_ahead_q[way] <= now_units[15] ^ visit_bucket_q[17*way+15]
+                              ^ (now_units[14:0] < visit_bucket_q[17*way +: 15]);
       end
     end
   end
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      stale[way] = visit_occupied_q[way] & (visit_age_q[way] >= {2'b00, window});
+      stale[way] = visit_occupied_q[way]
+                   & (visit_ahead_q[way] | (~visit_age_q[way][15] & (visit_age_q[way][14:0] >= {1'b0, window})));
     end
   end
 
@@ -130,11 +137,12 @@ module dedup_lookup_ager (
   end
 
   // STARVATION GUARD
-  // Hold rises after 64 cycles without a finished visit and stops new
-  // lookups until the pipeline drains. A visit issued under hold with no
-  // early match can no longer be cancelled, since every lookup that its late
-  // check covers was held back, so hold is already low in the cycle of that
-  // visit's write.
+  // Hold rises after 64 cycles without a finished visit and stops the merge
+  // from popping until the pipeline drains. The descriptor popped in the
+  // cycle before the hold still issues in its first cycle, so a visit counts
+  // as held only from the second. A held visit with no early match can no
+  // longer be cancelled, since every lookup that its late check covers was
+  // held back, so hold is already low in the cycle of that visit's write.
   assign visit_done = visit_valid_q[5] & ~cancel;
   assign hold_release = visit_valid_q[4] & visit_held_q[4] & ~visit_early_q[4] & ~cancel;
 
@@ -144,6 +152,10 @@ module dedup_lookup_ager (
     end else if (wait_count_q != 6'd63) begin
       wait_count_q <= wait_count_q + 6'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_q <= hold;
   end
 
   always_ff @(posedge clk) begin

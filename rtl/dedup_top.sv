@@ -138,6 +138,9 @@ module dedup_top (
   logic             now_valid;
   logic [41:0]      jump_threshold;
   logic [15:0]      now_units;
+  logic [15:0]      reference_units;
+  logic [1:0]       oldest_kind;
+  logic [41:0]      oldest_units;
   logic             jump_hold;
   logic             table_flush;
   logic             lookup_reset;
@@ -267,7 +270,6 @@ module dedup_top (
     .stay_time       (stay_time),
     .next_time       (next_time),
     .pop             (pop),
-    .issue_hold      (ager_hold),
     .issue_valid     (issue_valid),
     .issue_port      (issue_port),
     .issue_signature (issue_signature),
@@ -275,7 +277,9 @@ module dedup_top (
     .issue_handle    (issue_handle),
     .jump_request    (jump_request),
     .frontier_valid  (frontier_valid),
-    .frontier_time   (frontier_time)
+    .frontier_time   (frontier_time),
+    .oldest_kind     (oldest_kind),
+    .oldest_units    (oldest_units)
   );
 
   // FRONTIER
@@ -287,9 +291,13 @@ module dedup_top (
     .jump_request    (jump_request),
     .issue_valid     (issue_valid),
     .issue_timestamp (issue_timestamp),
+    .oldest_kind     (oldest_kind),
+    .oldest_units    (oldest_units),
+    .window          (window),
     .now_valid       (now_valid),
     .jump_threshold  (jump_threshold),
     .now_units       (now_units),
+    .reference_units (reference_units),
     .hold            (jump_hold),
     .table_flush     (table_flush),
     .late_event      (late_event)
@@ -308,6 +316,7 @@ module dedup_top (
     .issue_timestamp  (issue_timestamp),
     .window           (window),
     .now_units        (now_units),
+    .reference_units  (reference_units),
     .table_ready      (table_ready),
     .result_valid     (result_valid),
     .result_port      (result_port),

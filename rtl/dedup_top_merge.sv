@@ -20,7 +20,6 @@ module dedup_top_merge (
   output logic [3:0]       pop,
 
   // ISSUE REGISTER
-  input  logic             issue_hold,        // the lookup takes no issue while set
   output logic             issue_valid,
   output logic [1:0]       issue_port,
   output logic [63:0]      issue_signature,
@@ -30,8 +29,16 @@ module dedup_top_merge (
 
   // FRONTIER CANDIDATE
   output logic             frontier_valid,
-  output logic [47:0]      frontier_time
+  output logic [47:0]      frontier_time,
+
+  // OLDEST BOUND OF THE PRESENT PORTS
+  output logic [1:0]       oldest_kind,       // none present, a bound, or a present port without one
+  output logic [41:0]      oldest_units       // timestamp[47:6]
 );
+
+  localparam logic [1:0] OLDEST_NONE    = 2'd0;
+  localparam logic [1:0] OLDEST_BOUND   = 2'd1;
+  localparam logic [1:0] OLDEST_UNKNOWN = 2'd2;
 
   // Equal times and a difference of exactly 2^47 both go to the lower port,
   // which keeps the order antisymmetric. Bit 47 of the difference comes
@@ -70,6 +77,9 @@ module dedup_top_merge (
   logic            frontier_found;
   logic            absent_wmark;
   logic [1:0]      scan_port;
+  logic [3:0]      bounded;
+  logic [3:0]      oldest_select;
+  logic [47:0]     pick_oldest;
 
   // PAIRWISE ORDER FOR THE NEXT CYCLE
   // Every pair is compared for the three outcomes that one pop can leave
@@ -167,14 +177,14 @@ module dedup_top_merge (
       issue_pending <= 1'b0;
       jump_request <= 1'b0;
     end else begin
-      issue_pending <= (|pop) | (issue_pending & issue_hold);
+      issue_pending <= |pop;
       jump_request <= jump;
     end
   end
 
-  // A descriptor popped in the cycle that the lookup raises its hold waits
-  // here. Enable is low meanwhile, so it is never overwritten.
-  assign issue_valid = issue_pending & ~issue_hold;
+  // The lookup takes every issue, also in the first cycle of the ager's
+  // hold, so a popped descriptor never waits here.
+  assign issue_valid = issue_pending;
 
   always_ff @(posedge clk) begin
     if ((|pop) | jump) begin
@@ -232,6 +242,48 @@ module dedup_top_merge (
     end else begin
       frontier_time <= wmark_time[scan_port];
     end
+  end
+
+  // OLDEST BOUND
+  // The oldest time that a port not in reset can still deliver, absent
+  // ports included: its head, or its watermark while its queue is empty.
+  // The ager ages the table against it.
+  generate
+    for (p = 0; p < 4; p++) begin : g_oldest
+      logic [3:0] not_newer;
+      assign bounded[p] = present[p] & (nonempty[p] | wmark_valid[p]);
+      for (q = 0; q < 4; q++) begin : g_other
+        if (p == q) begin : g_self
+          assign not_newer[q] = 1'b1;
+        end else begin : g_check
+          assign not_newer[q] = ~bounded[q] | goes_first[p][q];
+        end
+      end
+      assign oldest_select[p] = bounded[p] & (&not_newer);
+    end
+  endgenerate
+
+  always_comb begin
+    pick_oldest = 48'd0;
+    for (int port = 0; port < 4; port++) begin
+      pick_oldest = pick_oldest | (bound_time[port] & {48{oldest_select[port]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest_kind <= OLDEST_NONE;
+    end else if (|(present & ~bounded)) begin
+      oldest_kind <= OLDEST_UNKNOWN;
+    end else if (|bounded) begin
+      oldest_kind <= OLDEST_BOUND;
+    end else begin
+      oldest_kind <= OLDEST_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_units <= pick_oldest[47:6];
   end
 
 endmodule

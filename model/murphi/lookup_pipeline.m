@@ -7,8 +7,9 @@ const
   Tags: 2;
   TimeRange: 8;                -- first-seen field of 3 bits
   Window: 1;
+  Lag: 1;                      -- reference of the ager behind now, the most a lookup is late
   HoldThreshold: 2;            -- ager wait before the issue side is held
-  HeldLimit: 13;               -- cycles with the issue side held
+  HeldLimit: 14;               -- cycles with the ager hold raised
   LookupBudget: 3;
 
   -- 1 forwards three updates in L4 instead of four
@@ -93,6 +94,7 @@ var
   ager_write: AgerWrite;       -- write flops at the bank, written at the next edge
   wait_count: 0..HoldThreshold;
   hold: boolean;
+  hold_prev: boolean;          -- hold one cycle earlier, when this cycle's issue was popped
 
   -- checker state
   reference: array [Bucket] of array [Way] of ReferenceEntry;
@@ -256,6 +258,7 @@ begin
   ager_write.valid := false;
   wait_count := 0;
   hold := false;
+  hold_prev := false;
 
   undefine reference;
   for b: Bucket do
@@ -290,7 +293,7 @@ end;
 ruleset issue: 0..Signatures; port: PortId; late: boolean; step: boolean do
 rule "cycle"
   table_ready
-  & (issue = 0 | (!hold & lookups_left > 0))
+  & (issue = 0 | (!hold_prev & lookups_left > 0))
   & !(issue = 0 & (port != 0 | late))
   & (!step | NowStep())
 ==>
@@ -360,8 +363,8 @@ begin
       next_write.ways[w] := visit[5].stale[w];
       if visit[5].stale[w] then
         alias r: reference[visit[5].index][w] do
-          if r.mask != 0 & r.age < Window then
-            error "ager cleared an entry that is still inside the window";
+          if r.mask != 0 & r.age < Window + Lag then
+            error "ager cleared an entry that a late lookup still sees inside the window";
           end;
           undefine r;
           r.mask := 0;
@@ -514,7 +517,8 @@ begin
         if visit[4].index >= Buckets then
           -- an empty bucket
         elsif visit[4].read[w].entry.mask != 0 then
-          next_visit[5].stale[w] := (TimeRange - visit[4].read[w].entry.time) % TimeRange >= Window;
+          next_visit[5].stale[w] := (TimeRange - visit[4].read[w].entry.time) % TimeRange >= TimeRange / 2
+                                    | (TimeRange - visit[4].read[w].entry.time) % TimeRange >= Window + Lag;
         end;
       end;
     end;
@@ -522,7 +526,7 @@ begin
       next_visit[2].valid := true;
       next_visit[2].index := pointer;
       next_visit[2].early := early_match;
-      next_visit[2].held := hold;
+      next_visit[2].held := hold & hold_prev;
       next_visit[2].fresh := true;
       undefine next_visit[2].read;
       undefine next_visit[2].stale;
@@ -533,6 +537,7 @@ begin
   end;
 
   -- STARVATION GUARD
+  hold_prev := hold;
   if visit_done then
     wait_count := 0;
   elsif wait_count < HoldThreshold then
