@@ -492,12 +492,28 @@ module dedup_tb;
   bit             trace_decisions = 1'b0;
   bit             checker_enabled = 1'b0;
 
+  typedef struct {
+    int          port;
+    logic [15:0] handle;
+    logic [63:0] signature;
+    logic [47:0] timestamp;
+    logic        drop;
+    logic        expected_drop;
+    longint      entry_units;      // first-seen time of the matching way before the lookup, or -1
+    logic [47:0] time_of_day;      // port 0's time of day at the decision
+  } decision_record_t;
+
+  // With tally_decisions set every decision is logged, and a wrong drop bit is left to the test.
+  bit               tally_decisions = 1'b0;
+  decision_record_t decision_log [$];
+
   task automatic check_decision();
     expected_t item;
     logic expected_drop;
     bit ambiguous;
     int port;
     logic [3:0] bucket_before [4];
+    longint entry_units;
     port = int'(dec_port);
 
     if (lost[port].size() > 0) begin
@@ -536,13 +552,17 @@ module dedup_tb;
                table_mask[trace_bucket][2], table_units[trace_bucket][2], table_mask[trace_bucket][3], table_units[trace_bucket][3]);
     bucket_before = '{table_mask[int'(item.signature[9:0])][0], table_mask[int'(item.signature[9:0])][1],
                       table_mask[int'(item.signature[9:0])][2], table_mask[int'(item.signature[9:0])][3]};
+    entry_units = model_units(item.signature);
     table_lookup(port, item.signature, item.timestamp, dec_drop, expected_drop, ambiguous);
+    if (tally_decisions)
+      decision_log.push_back('{port, dec_handle, dec_signature, item.timestamp, dec_drop, expected_drop,
+                               entry_units, live_time(0)});
     if (expected_drop != dec_drop)
       for (int way = 0; way < 4; way++)
         $display("  bucket %h way %0d: mask %b (before %b) units %h tag %h", item.signature[9:0], way,
                  table_mask[int'(item.signature[9:0])][way], bucket_before[way],
                  table_units[int'(item.signature[9:0])][way], table_tag[int'(item.signature[9:0])][way]);
-    if (expected_drop != dec_drop)
+    if (expected_drop != dec_drop && !tally_decisions)
       fail($sformatf("port %0d handle %h time %h signature %h: drop %b, expected %b", port,
                      dec_handle, item.timestamp, dec_signature, dec_drop, expected_drop));
 
@@ -1449,12 +1469,12 @@ module dedup_tb;
 
   // A core reset with every port idle. A port that starts or stops lagging has its time of day
   // moved while its port side is in reset, so that no watermark sees time go back.
-  task automatic saturation_core_reset(bit [PORTS-1:0] lagging);
+  task automatic saturation_core_reset(bit [PORTS-1:0] lagging, logic [47:0] lag = LATE_LAG);
     drain();
     assert_resets(1'b1, '0, 1'b0);
     for (int port = 0; port < PORTS; port++)
       if (lagging[port] != lagging_ports[port])
-        set_live_time(port, lagging[port] ? live_time(0) - LATE_LAG : live_time(0), 1);
+        set_live_time(port, lagging[port] ? live_time(0) - lag : live_time(0), 1);
     lagging_ports = lagging;
     #(RESET_LENGTH);
     release_resets(1'b1, '0, 1'b0);
@@ -2125,6 +2145,362 @@ module dedup_tb;
     ring_write(0, TOP_PORT_ENABLE, 16'h000F);
   endtask
 
+  // LATE COPIES
+  // WINDOW of 400 units against a lag of port 2 of 1,200 ns (under 5% of the window). Each copy
+  // is placed in the middle of the unit 6 below the window, clear of the band of either decision.
+  localparam int          LAG_WINDOW = 400;
+  localparam logic [47:0] COPY_LAG = 48'd1200;
+  localparam int          LAG_AGE = LAG_WINDOW - 6;
+  localparam int          LAG_PACKETS = 4;
+  localparam int          STOP_LENGTH = 512;        // bytes, so the clock stops between beats
+
+  // IPv4 without L4 or VLAN headers, so that a copy differs only in TTL and header checksum.
+  function automatic packet_t plain_ipv4_packet(int length);
+    packet_t packet;
+    do packet = shape_packet({$urandom, $urandom}, length);
+    while (packet.kind != KIND_IPV4 || packet.l3_offset != 14);
+    return packet;
+  endfunction
+
+  // Signature of a packet of any length under the default MASK_CTRL.
+  function automatic logic [63:0] packet_signature_long(packet_t packet);
+    logic [63:0] state;
+    int beats;
+    beats = beat_count(packet.length);
+    state = '1;
+    for (int beat = 0; beat < beats; beat++)
+      state = crc_beat(state, mask_beat(make_beat(packet, beat), beat, packet.l3_offset, packet.l4_offset,
+                                        packet.kind, 4'hF, beat == beats - 1,
+                                        beats * BEAT_BYTES - packet.length));
+    return state ^ 64'(16'(packet.length));
+  endfunction
+
+  function automatic packet_t copy_of(packet_t packet);
+    packet.variant = {$urandom, $urandom};
+    return packet;
+  endfunction
+
+  function automatic int find_decision(int port, logic [63:0] signature);
+    foreach (decision_log[index])
+      if (decision_log[index].port == port && decision_log[index].signature == signature)
+        return index;
+    return -1;
+  endfunction
+
+  // Decisions in the log that differ from the bench, other than the listed copies.
+  function automatic int other_mismatches(int ports [$], logic [63:0] signatures [$]);
+    int count;
+    count = 0;
+    foreach (decision_log[index]) begin
+      bit listed;
+      listed = 1'b0;
+      foreach (ports[copy])
+        if (decision_log[index].port == ports[copy] && decision_log[index].signature == signatures[copy])
+          listed = 1'b1;
+      if (!listed && decision_log[index].drop != decision_log[index].expected_drop) begin
+        $display("late_copies: port %0d handle %h signature %h: drop %b, expected %b",
+                 decision_log[index].port, decision_log[index].handle, decision_log[index].signature,
+                 decision_log[index].drop, decision_log[index].expected_drop);
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Port 2 is out of the merge and its time of day runs COPY_LAG behind, so each copy is released
+  // late. By then the ager has seen its original pass the window against now.
+  task automatic late_copies_lagging(output string summary);
+    packet_t     originals [LAG_PACKETS];
+    logic [63:0] signatures [$];
+    int          copy_ports [$];
+    longint      units [LAG_PACKETS];
+    realtime     start;
+    int          forwarded;
+    int          others;
+
+    ring_write(0, TOP_WINDOW, 16'(LAG_WINDOW));
+    ring_write(0, TOP_PORT_ENABLE, 16'h000B);
+    settle_configuration();
+    saturation_core_reset(4'b0100, COPY_LAG);
+    decision_log.delete();
+
+    // originals on port 1, one every 500 ns
+    start = $realtime + 500.0;
+    for (int index = 0; index < LAG_PACKETS; index++) begin
+      originals[index] = plain_ipv4_packet(64);
+      originals[index].start_ns = start + 500.0 * index;
+      signatures.push_back(packet_signature(originals[index]));
+      copy_ports.push_back(2);
+      port_queue[1].push_back(originals[index]);
+    end
+    drain();
+    for (int index = 0; index < LAG_PACKETS; index++) begin
+      units[index] = model_units(signatures[index]);
+      if (units[index] < 0) fail($sformatf("late_copies: packet %0d has no entry in the bench's table", index));
+    end
+
+    // copies on port 2 at the middle of the unit LAG_AGE after their originals
+    for (int index = 0; index < LAG_PACKETS; index++) begin
+      packet_t copy;
+      logic [47:0] target;
+      target = 48'((units[index] + LAG_AGE) << UNIT_SHIFT) + 48'd32;
+      copy = copy_of(originals[index]);
+      copy.start_ns = time_origin[2] + real'(longint'(target - time_base[2]));
+      port_queue[2].push_back(copy);
+    end
+    drain(64.0 * LAG_AGE + 10000.0);
+
+    forwarded = 0;
+    for (int index = 0; index < LAG_PACKETS; index++) begin
+      int original;
+      int copy;
+      decision_record_t record;
+      original = find_decision(1, signatures[index]);
+      copy = find_decision(2, signatures[index]);
+      if (original < 0 || copy < 0) fail($sformatf("late_copies: no decision for packet %0d", index));
+      record = decision_log[copy];
+      $display("late_copies: packet %0d on port 1 handle %h at unit %0d, copy on port 2 handle %h at unit %0d (age %0d) decided at unit %0d of port 0: %0s, expected drop",
+               index, decision_log[original].handle, units[index], record.handle,
+               record.timestamp >> UNIT_SHIFT, unit_age(record.timestamp, units[index]),
+               record.time_of_day >> UNIT_SHIFT, record.drop ? "drop" : "forward");
+      if (record.expected_drop !== 1'b1)
+        fail($sformatf("late_copies: the bench's own decision for the copy of packet %0d is not a drop", index));
+      if (!record.drop) forwarded++;
+    end
+    others = other_mismatches(copy_ports, signatures);
+    check_counts(1'b0);
+
+    summary = "";
+    if (forwarded > 0)
+      summary = $sformatf("%0d of %0d copies on port 2, age %0d with WINDOW %0d and a lag of %0d ns, forwarded, expected drop",
+                          forwarded, LAG_PACKETS, LAG_AGE, LAG_WINDOW, COPY_LAG);
+    if (others > 0)
+      summary = {summary, summary == "" ? "" : "; ",
+                 $sformatf("%0d other decisions differ from the bench", others)};
+
+    saturation_core_reset('0);
+    ring_write(0, TOP_PORT_ENABLE, 16'h000F);
+    ring_write(0, TOP_WINDOW, 16'h0040);
+    settle_configuration();
+  endtask
+
+  // Port p's clock stops in the middle of a copy of what port q sent at the same time. The
+  // watchdog takes p out of the merge, and once the clock runs again the copy comes at age 0,
+  // late by the stop. The first stop is shorter than the window and serves as a control.
+  task automatic late_copies_stopped(output string summary);
+    int          stopped_ports [5] = '{2, 0, 3, 1, 2};
+    int          sending_ports [5] = '{1, 1, 0, 2, 3};
+    realtime     stops [5] = '{2000.0, 6000.0, 7000.0, 8000.0, 9000.0};
+    logic [63:0] signatures [$];
+    int          copy_ports [$];
+    int          forwarded;
+    int          others;
+    string       lengths;
+
+    ring_write(0, TOP_WATCHDOG, 16'h0100);
+    settle_configuration();
+    saturation_core_reset('0);
+    decision_log.delete();
+    check_order = 1'b0;
+
+    forwarded = 0;
+    lengths = "";
+    foreach (stops[trial]) begin
+      packet_t original;
+      packet_t copy;
+      int copy_port;
+      int original_port;
+      int index;
+      decision_record_t record;
+      copy_port = stopped_ports[trial];
+      original_port = sending_ports[trial];
+      original = plain_ipv4_packet(STOP_LENGTH);
+      copy = copy_of(original);
+      signatures.push_back(packet_signature_long(original));
+      copy_ports.push_back(copy_port);
+
+      while (live_time(0) % 64 < 8 || live_time(0) % 64 > 16) #1;
+      original.start_ns = $realtime;
+      copy.start_ns = $realtime;
+      port_queue[original_port].push_back(original);
+      port_queue[copy_port].push_back(copy);
+      wait (driver_active[copy_port] && driver_beat[copy_port] >= 2);
+      port_clock_stopped[copy_port] = 1'b1;
+      #(stops[trial]);
+      port_clock_stopped[copy_port] = 1'b0;
+      drain();
+
+      index = find_decision(copy_port, signatures[trial]);
+      if (index < 0 || find_decision(original_port, signatures[trial]) < 0)
+        fail($sformatf("late_copies: no decision for the copies of trial %0d", trial));
+      record = decision_log[index];
+      $display("late_copies: port %0d clock stopped %0.0f ns in a copy of port %0d's packet, handle %h at unit %0d (age %0d) decided at unit %0d of port 0: %0s, expected drop",
+               copy_port, stops[trial], original_port, record.handle, record.timestamp >> UNIT_SHIFT,
+               record.entry_units < 0 ? -1 : unit_age(record.timestamp, record.entry_units),
+               record.time_of_day >> UNIT_SHIFT, record.drop ? "drop" : "forward");
+      if (record.expected_drop !== 1'b1)
+        fail($sformatf("late_copies: the bench's own decision for the copy of trial %0d is not a drop", trial));
+      if (!record.drop) begin
+        forwarded++;
+        lengths = {lengths, lengths == "" ? "" : ", ", $sformatf("%0.1f", stops[trial] / 1000.0)};
+      end
+    end
+    others = other_mismatches(copy_ports, signatures);
+    check_order = 1'b1;
+    order_known = 1'b0;
+
+    summary = "";
+    if (forwarded > 0)
+      summary = $sformatf("%0d of %0d copies at age 0 after a port clock stop forwarded (stops of %s us, WINDOW 64), expected drop",
+                          forwarded, $size(stops), lengths);
+    if (others > 0)
+      summary = {summary, summary == "" ? "" : "; ",
+                 $sformatf("%0d other decisions differ from the bench", others)};
+  endtask
+
+  task automatic test_late_copies();
+    string lagging;
+    string stopped;
+    tally_decisions = 1'b1;
+    late_copies_lagging(lagging);
+    late_copies_stopped(stopped);
+    tally_decisions = 1'b0;
+    if (lagging != "" || stopped != "")
+      fail($sformatf("late_copies: %s%s%s", lagging, lagging != "" && stopped != "" ? "; " : "", stopped));
+  endtask
+
+  // HOLD LATENCY
+  // Copies of a few tags in three buckets of one bank keep the ager's bank busy, so its hold
+  // rises again and again while every port is saturated.
+  localparam int DECISION_LATENCY = 8;
+  localparam int HOLD_TAGS = 10;
+  localparam int HOLD_PACKETS = 6000;
+
+  packet_t     hold_pool [$];
+  bit          measure_latency = 1'b0;
+  longint      latency_cycle = 0;
+  logic [15:0] merged_handle [PORTS][$];
+  longint      merged_cycle [PORTS][$];
+  longint      latency_decisions = 0;
+  longint      latency_over = 0;
+  longint      latency_longest = 0;
+  longint      latency_first = -1;
+  longint      latency_last = -1;
+  string       latency_worst = "";
+
+  // Pops and decisions are both sampled at the core edge, so the latency counts whole cycles
+  // from the pop to the transfer.
+  always @(posedge core_clk) begin
+    latency_cycle++;
+    if (measure_latency) begin
+      for (int port = 0; port < PORTS; port++)
+        if (dut.pop[port] === 1'b1) begin
+          merged_handle[port].push_back(dut.head_handle[port]);
+          merged_cycle[port].push_back(latency_cycle);
+        end
+      if (dec_valid === 1'b1 && dec_ready) begin
+        int port;
+        longint latency;
+        port = int'(dec_port);
+        if (merged_handle[port].size() == 0)
+          fail($sformatf("hold_latency: decision port %0d handle %h without a merge", port, dec_handle));
+        if (merged_handle[port][0] != dec_handle)
+          fail($sformatf("hold_latency: decision port %0d handle %h, merged handle %h", port, dec_handle,
+                         merged_handle[port][0]));
+        void'(merged_handle[port].pop_front());
+        latency = latency_cycle - merged_cycle[port].pop_front();
+        latency_decisions++;
+        if (latency_first < 0) latency_first = latency_cycle;
+        latency_last = latency_cycle;
+        if (latency > DECISION_LATENCY) begin
+          latency_over++;
+          if (latency_over <= 5)
+            $display("hold_latency: port %0d handle %h merged at cycle %0d, decided %0d core cycles later",
+                     port, dec_handle, latency_cycle - latency, latency);
+        end
+        if (latency > latency_longest) begin
+          latency_longest = latency;
+          latency_worst = $sformatf("port %0d handle %h", port, dec_handle);
+        end
+      end
+    end
+  end
+
+  task automatic pick_hold_pool();
+    int buckets [3];
+    int taken [3] = '{0, 0, 0};
+    hold_pool.delete();
+    while (hold_pool.size() < HOLD_TAGS) begin
+      packet_t packet;
+      int bucket;
+      packet = shape_packet({$urandom, $urandom}, random_length(60, 64));
+      bucket = int'(packet_signature(packet) & 64'h3FF);
+      if (hold_pool.size() == 0) buckets = '{bucket, bucket ^ 'h001, bucket ^ 'h012};
+      foreach (buckets[slot])
+        if (bucket == buckets[slot] && taken[slot] < 4) begin
+          taken[slot]++;
+          hold_pool.push_back(packet);
+        end
+    end
+    $display("hold_latency: %0d tags in buckets %h, %h and %h of bank %0d", HOLD_TAGS, buckets[0],
+             buckets[1], buckets[2], buckets[0] >> 7);
+  endtask
+
+  task automatic feed_hold_pool(int port, int count);
+    for (int index = 0; index < count; index++) begin
+      while (port_queue[port].size() >= 4) #1;
+      port_queue[port].push_back(copy_of(hold_pool[$urandom % hold_pool.size()]));
+    end
+  endtask
+
+  task automatic test_hold_latency();
+    logic [15:0] late;
+    longint decisions_before;
+    longint stalls_before [PORTS];
+    longint idle;
+    string problems;
+
+    saturation_core_reset('0);
+    pick_hold_pool();
+    for (int port = 0; port < PORTS; port++) stalls_before[port] = stall_cycles[port];
+    for (int port = 0; port < PORTS; port++) begin
+      merged_handle[port].delete();
+      merged_cycle[port].delete();
+    end
+    measure_latency = 1'b1;
+    decisions_before = decisions;
+    fork
+      feed_hold_pool(0, HOLD_PACKETS / PORTS);
+      feed_hold_pool(1, HOLD_PACKETS / PORTS);
+      feed_hold_pool(2, HOLD_PACKETS / PORTS);
+      feed_hold_pool(3, HOLD_PACKETS / PORTS);
+    join
+    drain();
+    measure_latency = 1'b0;
+    if (latency_decisions != HOLD_PACKETS || decisions - decisions_before != HOLD_PACKETS)
+      fail($sformatf("hold_latency: %0d decisions timed and %0d checked, expected %0d", latency_decisions,
+                     decisions - decisions_before, HOLD_PACKETS));
+    for (int port = 0; port < PORTS; port++)
+      if (stall_cycles[port] == stalls_before[port])
+        fail($sformatf("hold_latency: port %0d never stalled, so the merge was not saturated", port));
+    idle = latency_last - latency_first + 1 - latency_decisions;
+    $display("FIGURE hold_latency_longest_cycles %0d", latency_longest);
+    $display("FIGURE hold_latency_idle_cycles %0d", idle);
+
+    #300;
+    ring_read(0, TOP_LATE_COUNT, late);
+    $display("hold_latency: %0d decisions, %0d more than %0d core cycles after their merge, longest %0d (%s), %0d cycles without a decision, LATE_COUNT %0d",
+             latency_decisions, latency_over, DECISION_LATENCY, latency_longest, latency_worst, idle, late);
+    problems = "";
+    if (latency_over > 0)
+      problems = $sformatf("%0d of %0d decisions came more than %0d core cycles after their merge, longest %0d (%s)",
+                           latency_over, latency_decisions, DECISION_LATENCY, latency_longest, latency_worst);
+    if (late !== 16'h0000)
+      problems = {problems, problems == "" ? "" : "; ", $sformatf("LATE_COUNT reads %0d at rest, expected 0", late)};
+    if (problems != "") fail({"hold_latency: ", problems});
+    check_counts(1'b0);
+  endtask
+
   // MAIN
   initial begin
     crc_setup();
@@ -2133,6 +2509,7 @@ module dedup_tb;
     if ($value$plusargs("case=%s", case_name)) test_name = {"case ", case_name};
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (test_name == "saturation") watchdog_ns = 3000000.0;   // about a millisecond of traffic
+    if (test_name == "late_copies") watchdog_ns = 200000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($value$plusargs("trace_bucket=%d", trace_bucket));
     trace_ring = $test$plusargs("trace_ring");
@@ -2157,6 +2534,8 @@ module dedup_tb;
         "random": test_random();
         "ring_reset_counters": test_ring_reset_counters();
         "saturation": test_saturation();
+        "late_copies": test_late_copies();
+        "hold_latency": test_hold_latency();
       endcase
 
     drain();
