@@ -74,9 +74,8 @@ Clocks
      - register ring, on the west edge
 
 The six clocks are asynchronous to each other, and every crossing inside is
-synchronised. All clocks must run while any reset is asserted. In scan
-shift every clock pin, including the four port clocks, takes the tester's
-100 MHz clock.
+synchronised. In scan shift every clock pin, including the four port
+clocks, takes the tester's 100 MHz clock.
 
 The trees were measured at SS on the final layouts of release 1.2 in run
 r16 (``make clock-report COMPACT=1``), from the clock pin to the register
@@ -131,8 +130,9 @@ Resets
 Five active-low raw resets are provided: ``core_rst_n``, ``port0_rst_n`` to
 ``port3_rst_n`` and ``ring_rst_n``. Each may be asserted and released at any
 time and in any order, since each is synchronised inside, and each must be
-held low for at least 40 ns with all clocks running. At power-on we expect
-all five to be asserted together.
+held low for at least 40 ns. The specification's Resets section gives the
+clocks that must run meanwhile. At power-on we expect all five to be
+asserted together.
 
 * A port reset restarts that port alone. The other ports keep running.
 * A core reset restarts everything but the register ring, and then clears
@@ -151,12 +151,15 @@ Live time of day
 every port cycle, also while ``portN_in_valid`` is low. A valid/ready
 stream does not promise this by itself, so it is a requirement on the MAC
 and the parser. The merge releases a packet only when every other port's
-watermark has passed it, and an idle port's watermark is its current time.
+watermark has passed it, and an idle port's watermark follows its current
+time with the delay that the specification bounds (Core side).
 
 A timestamp that is held while the port is idle stops the other three ports
-until the watchdog takes that port out of the merge, after 256 core cycles
-(173.5 ns) by default, and its later packets are then late. The same
-happens when a port clock stops. In addition:
+until the watchdog takes that port out of the merge, ``WATCHDOG`` + 1 core
+cycles after its merge queue has emptied and its watermark has stopped (the
+specification's Port absence and the watchdog section), and its later
+packets are then late. The same happens when a port clock stops. In
+addition:
 
 * A port whose MAC clock stops, or whose time of day lags the others, for
   longer than the lateness limit (the specification's Port absence and the
@@ -197,7 +200,7 @@ Queue manager
 
 Decisions are matched to packets by ``dec_port`` and ``dec_handle``. The
 handle is each port's packet count, starting at 0 after a reset of that
-port or of the core. At most about 160 packets of one port are inside the
+port or of the core. At most 160 packets of one port are inside the
 block at once (the partition queue, the merge queue, the lookup and the
 decision queue), far below the 65,536 handles before a wrap.
 
@@ -253,8 +256,8 @@ Hash lanes
 
 The partition is hardened with ``HASH_LANES`` set inside it, 8 by default.
 A different value needs a new hardening of the partition. With 4 lanes the
-ports are rated 400GbE and a 9,216-byte frame keeps a watermark still for
-185 ns, so ``WATCHDOG`` must then be set to 512.
+ports are rated 400GbE, and ``WATCHDOG`` must then be raised to 512 (the
+specification's Port absence and the watchdog section).
 
 Scan
 ====

@@ -175,11 +175,9 @@ core reset withdraws it.
   exception.
 * With ``dec_ready`` high a decision follows its merge in at most 8 core
   cycles.
-* A copy whose age lies within 3 units (192 ns) below ``WINDOW`` may be
-  dropped or forwarded, and either is correct. The lookup measures the age
-  against the packet's time, but the ager clears entries by their age
-  against ``now``, which can be slightly ahead of that packet. Ages further
-  from the window edge give the decision of the age rule.
+* A copy whose age is ``WINDOW`` - 3 to ``WINDOW`` - 1 units may be dropped
+  or forwarded, and either is correct. Ages further from the window edge
+  give the decision of the age rule.
 
 Partition ports
 ===============
@@ -279,6 +277,8 @@ The descriptor link follows these rules:
   ``desc_credit`` pulse. The top must take every descriptor.
 * ``wmark_time`` never moves backwards in the modular sense and never
   passes the timestamp of a descriptor not yet sent.
+* While the port is idle, ``wmark_time`` follows ``in_timestamp`` with the
+  delay that the specification bounds (Core side).
 * ``port_present`` is low while the partition's core side is in reset and
   for 16 core cycles after. While it is low the top drops the port's
   descriptors and does not return its credits.
@@ -366,7 +366,9 @@ Top registers (hop 0)
      - ``WATCHDOG``
      - rw
      - 0x0100
-     - watchdog limit in core cycles, 0 disables
+     - watchdog limit in core cycles, bits [15:0], 0 disables. It must
+       exceed the time for which a working port's watermark stands still
+       (the specification's Port absence and the watchdog section).
    * - 0x003
      - ``LOOKUP_COUNT``
      - ro
@@ -474,20 +476,23 @@ No port takes a transfer while the logic behind it is in reset.
      - ``portN_in_ready`` falls within 4 port cycles of the assertion and
        stays low. Decisions of port N's packets that were already merged
        still come out. Port N's counters read 0 from 3 ring cycles
-       after the assertion.
+       after the assertion, and its ``PORT_STATUS`` from 4, counted from
+       the start of the port clock or ``core_clk`` if either is stopped.
      - A beat offered in the first cycle is not taken. ``in_ready`` rises
        once the core side is out of reset and the port has its
        configuration. Handles start at 0.
    * - ``core_rst_n``
      - Every ``in_ready`` falls within 4 port cycles. ``dec_valid`` is low,
        also if a decision was waiting. The ring still works. Every counter
-       reads 0 from 3 ring cycles after the assertion.
+       and ``TOP_STATUS`` read 0 from 3 ring cycles after the assertion, and
+       every ``PORT_STATUS`` from 4, counted as for a port reset.
      - ``dec_valid`` stays low through the table clear, at least 128 core
        cycles. The first lookup after the clear finds an empty table.
        Handles of every port start at 0.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` is low and ring words are ignored. The ring
-       nodes keep their copies of the counters and status.
+     - From 3 ring cycles after the assertion ``ring_out_valid`` is low
+       and ring words are ignored. The ring nodes keep their copies of the
+       counters and status.
      - Words are ignored for up to 3 ring cycles after ``ring_rst_n``
        rises, while the synchronised reset falls. Traffic runs throughout
        with the reset configuration. A counter read returns the copy from
@@ -518,7 +523,7 @@ Where requests meet
        no longer be cancelled. This hold (``ager_hold``) is internal, not a
        port. It is seen only as a short gap in the decisions, and it does
        not occur with random signatures.
-   * - A copy within 3 units below the window edge
+   * - A copy whose age is ``WINDOW`` - 3 to ``WINDOW`` - 1 units
      - Either decision, as stated under Decisions.
    * - Equal timestamps on two ports
      - The lower port's descriptor is merged first, in every phase of the
@@ -573,5 +578,5 @@ Where requests meet
        update and never used.
    * - Ring access to a domain in reset
      - A write is held by the ring node and reaches the domain after the
-       reset. A read of a counter or status returns either its last value
-       or its reset value, and which one is free.
+       reset. A read of a counter or status gives what Behaviour at reset
+       states.

@@ -70,8 +70,12 @@ Each domain has its own active-low raw reset: ``core_rst_n``,
 ``portN_rst_n`` (``port_rst_n`` in the partition) and ``ring_rst_n``. Every
 raw reset is synchronised by two flops into each domain that uses it, and the
 result is a synchronous reset. No register has an asynchronous reset, so
-every register can be an SDFH scan flop, which has no reset pin. All clocks
-must run while any reset is asserted.
+every register can be an SDFH scan flop, which has no reset pin. Every
+clock must run for the last 40 ns of a port or core reset, and ``ring_clk``
+for the last 40 ns of a ring reset. A port clock or ``core_clk`` may be
+stopped before those 40 ns and through a ring reset, and the ring nodes'
+counter copies then behave as the interface description states (Register
+ring).
 
 A reset of either side of a crossing clears both sides of that crossing.
 Each raw reset is therefore also synchronised into the domains that share a
@@ -143,11 +147,11 @@ valid flag is low.
 Minimum length
 --------------
 
-Every reset must be asserted for at least 40 ns with all clocks running.
-That is 36 port cycles, 59 core cycles or 8 ring cycles. We take the
-longest chain of events that must finish while the reset is asserted. A
-synchroniser sees an edge within three cycles of its own clock (two flops
-and up to one cycle of phase).
+Every reset must be asserted for at least 40 ns, with the clocks running
+over its last 40 ns as stated above. That is 36 port cycles, 59 core cycles
+or 8 ring cycles. We take the longest chain of events that must finish
+while the reset is asserted. A synchroniser sees an edge within three
+cycles of its own clock (two flops and up to one cycle of phase).
 
 .. list-table::
    :header-rows: 1
@@ -204,18 +208,29 @@ always return. So nothing is discarded without a reset.
 
 The watchdog of port p counts core cycles while p's merge queue is empty and
 its watermark does not change. It clears when the watermark moves or the
-queue holds a descriptor. It expires when the count reaches ``WATCHDOG``
-(default 256 cycles, 173.5 ns, and 0 disables it), and the expiry ends when
-the watermark next moves or the port is reset. A port whose MAC clock
-stops, or whose time of day is held, therefore stops holding the other
-three within 256 cycles.
+queue holds a descriptor. It expires in the cycle after the count reaches
+``WATCHDOG`` (default 256 cycles, 173.5 ns), and the expiry ends when the
+watermark next moves or the port is reset. A port whose MAC clock stops, or
+whose time of day is held, therefore stops holding the other three
+``WATCHDOG`` + 1 core cycles after its merge queue has emptied and its
+watermark has stopped. A ``WATCHDOG`` of 0 disables the watchdog. Writing 0
+stops the count but does not end an expiry.
 
 Backpressure from ``dec_ready`` cannot trip the watchdog. It stops pops, so
 the queues of busy ports fill and their counts stay at zero.
 
+``WATCHDOG`` must exceed the longest time for which a working port's
+watermark stands still, which is its longest packet and one step of its
+time of day. A lower value takes a working port out of the merge, and its
+later packets are then late, so one of them can be merged after a
+descriptor of a higher port with an equal time, against the merge order.
+With ``WATCHDOG`` at 64 (43 ns), for example, an idle port whose time of day
+steps every 64 ns drops out between two steps.
+
 The default is set by the longest packet. A 9,216-byte frame takes 92.4 ns
 at 800GbE, and the hash and the handshake add about 15 ns, so the watermark
-of a port carrying it stays still for about 160 core cycles. With
+of a port carrying it stays still for about 160 core cycles, and the
+default leaves about 65 ns for the step of the time of day. With
 ``HASH_LANES`` at 4 the same frame takes 185 ns at 400GbE and ``WATCHDOG``
 must be raised to 512.
 
@@ -395,6 +410,14 @@ been sent:
 * when the next unsent descriptor is in the prefetch, it is that
   descriptor's timestamp,
 * otherwise it holds.
+
+An idle port's ``wmark_time`` trails its ``in_timestamp`` by at most 9.2 ns
+plus one step of its time of day, and the merge sees it three core cycles
+later (11.2 ns), through the link stages and the merge queue's register.
+The handshake's held word carries the time of the port cycle before it is
+loaded, the next word is loaded at most 3 core and 3 port cycles later, it
+reaches the core side in 3 more core cycles and ``wmark_time`` registers it
+in one more: 4 x 1.110 + 7 x 0.6779 = 9.19 ns.
 
 ``wmark_valid`` rises once a watermark is known after reset. No descriptor
 is sent while the partition's own ``port_present`` is low, because the top
@@ -675,8 +698,12 @@ has waited, for a busy bank or a cancel. At 64 it raises ``ager_hold``,
 which stops the merge from popping until the visit's read has issued and
 can no longer be cancelled. The descriptor popped in the cycle before the
 hold rises still issues in the hold's first cycle, so no popped descriptor
-waits, and a visit counts as held only from the hold's second cycle. A visit
-thus waits at most about 80 cycles.
+waits, and a visit counts as held only from the hold's second cycle. The
+hold lasts at most 14 cycles (the lookup model's figure, see Models) and
+ends in the cycle before the held visit finishes. It rises only after 64
+cycles without a finished visit, so a visit finishes at most 79 cycles
+after the one before it, and a hold of n cycles is followed by at least 65
+cycles without one.
 
 .. list-table::
    :header-rows: 1
@@ -690,12 +717,13 @@ thus waits at most about 80 cycles.
    * - random signatures at full load (measured)
      - about 1,300 cycles
      - none, the hold never rises
-   * - flood of one signature at full load (measured)
+   * - flood of one signature at full load (measured before release 1.5)
      - about 2,900 cycles
      - about 4.8%, at most about 17% over a short stretch
    * - worst case (bound)
-     - about 80,000 cycles (54 us, under 900 units)
-     -
+     - 80,896 cycles (54.8 us, 857 units)
+     - at most 14 cycles in 79 (18%) over a long stretch, more over a short
+       one (28 in 93 cycles with two holds)
 
 The bounds are:
 
@@ -735,8 +763,7 @@ From a pop it takes 6 cycles to the lookup result (one in the merge's issue
 register and ``LOOKUP_LATENCY``), and one more into the head register when
 the queue is empty. With ``dec_ready`` high 7 descriptors are outstanding,
 so the merge issues in every cycle, and ``dec_valid`` follows the pop within
-8 core cycles. A descriptor popped in the cycle in which ``ager_hold``
-rises waits in the issue register until the hold ends.
+8 core cycles.
 
 Throughput
 ==========
@@ -1926,8 +1953,8 @@ tests the partitions where they stand. Its runs are:
      - lookups of one bucket back to back, eviction by age, and copies 1 to
        16 cycles apart
 
-The bench accepts either decision in the band of 3 units below the window
-edge (see the interface description). It runs the top only with the
+The bench accepts either decision in the band below the window edge that
+the interface description allows (Decisions). It runs the top only with the
 default ``HASH_LANES`` of 8, because the top may not override it. The core
 reset is tried at 6 offsets and each port reset at one, not in every cycle
 of every crossing.
