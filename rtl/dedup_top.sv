@@ -138,9 +138,9 @@ module dedup_top (
   logic             now_valid;
   logic [41:0]      jump_threshold;
   logic [15:0]      now_units;
-  logic [15:0]      reference_units;
-  logic [1:0]       oldest_kind;
-  logic [41:0]      oldest_units;
+  logic [41:0]      now_time_units;
+  logic [14:0]      oldest_lag;
+  logic [15:0]      oldest_now;
   logic             jump_hold;
   logic             table_flush;
   logic             lookup_reset;
@@ -258,6 +258,7 @@ module dedup_top (
     .reset           (core_reset),
     .enable          (merge_enable),
     .now_valid       (now_valid),
+    .now_time_units  (now_time_units),
     .jump_threshold  (jump_threshold),
     .nonempty        (nonempty),
     .present         (stage2_present),
@@ -278,8 +279,8 @@ module dedup_top (
     .jump_request    (jump_request),
     .frontier_valid  (frontier_valid),
     .frontier_time   (frontier_time),
-    .oldest_kind     (oldest_kind),
-    .oldest_units    (oldest_units)
+    .oldest_lag      (oldest_lag),
+    .oldest_now      (oldest_now)
   );
 
   // FRONTIER
@@ -291,13 +292,10 @@ module dedup_top (
     .jump_request    (jump_request),
     .issue_valid     (issue_valid),
     .issue_timestamp (issue_timestamp),
-    .oldest_kind     (oldest_kind),
-    .oldest_units    (oldest_units),
-    .window          (window),
     .now_valid       (now_valid),
     .jump_threshold  (jump_threshold),
     .now_units       (now_units),
-    .reference_units (reference_units),
+    .now_time_units  (now_time_units),
     .hold            (jump_hold),
     .table_flush     (table_flush),
     .late_event      (late_event)
@@ -316,7 +314,8 @@ module dedup_top (
     .issue_timestamp  (issue_timestamp),
     .window           (window),
     .now_units        (now_units),
-    .reference_units  (reference_units),
+    .oldest_lag       (oldest_lag),
+    .oldest_now       (oldest_now),
     .table_ready      (table_ready),
     .result_valid     (result_valid),
     .result_port      (result_port),

@@ -1,4 +1,4 @@
-// Merge frontier (now), the ager's reference, the hold after a jump of now, and late detection.
+// Merge frontier (now), the hold after a jump of now, and late detection.
 module dedup_top_frontier (
   input  logic        clk,
   input  logic        reset,
@@ -12,15 +12,10 @@ module dedup_top_frontier (
   input  logic        issue_valid,
   input  logic [47:0] issue_timestamp,
 
-  // OLDEST BOUND OF THE PRESENT PORTS
-  input  logic [1:0]  oldest_kind,
-  input  logic [41:0] oldest_units,
-  input  logic [13:0] window,
-
   output logic        now_valid,
   output logic [41:0] jump_threshold,
   output logic [15:0] now_units,
-  output logic [15:0] reference_units,   // the ager ages the table against this
+  output logic [41:0] now_time_units,    // now_time[47:6]
   output logic        hold,              // from the cycle that now steps
   output logic        table_flush,       // restarts the table clear after a wrap of the entry time
   output logic        late_event
@@ -29,9 +24,6 @@ module dedup_top_frontier (
   localparam logic [41:0] JUMP_UNITS = 42'd1024;
   localparam logic [41:0] WRAP_UNITS = 42'd32768;
   localparam logic [10:0] HOLD_CYCLES = 11'd2047;
-  localparam logic [14:0] AGE_LIMIT = 15'd31744;   // 2^15 less 1024 units
-  localparam logic [1:0]  OLDEST_BOUND = 2'd1;
-  localparam logic [1:0]  OLDEST_UNKNOWN = 2'd2;
 
   logic [47:0] now_time;
   logic [47:0] now_next;
@@ -48,10 +40,6 @@ module dedup_top_frontier (
   logic        jump;
   logic        lag_sign;
   logic        older;
-  logic [41:0] oldest_lag;
-  logic [15:0] lag_now_q;
-  logic [14:0] lag_q;
-  logic [14:0] lag_bound_q;
 
   // NOW MOVES FORWARD ONLY
   // Bit 47 of the modular difference comes from a 47-bit compare.
@@ -73,6 +61,7 @@ module dedup_top_frontier (
   end
 
   assign now_units = now_time[21:6];
+  assign now_time_units = now_time[47:6];
 
   // JUMP HOLD
   // A jump of more than 1024 units holds the merge for one full ager sweep
@@ -150,36 +139,6 @@ module dedup_top_frontier (
     end else begin
       late_event <= issue_valid & now_valid & older;
     end
-  end
-
-  // AGER REFERENCE
-  // The ager ages the table against the oldest time that a present port can
-  // still deliver, so a late descriptor finds every way that its own age
-  // keeps inside the window. The reference trails now by at most
-  // AGE_LIMIT - WINDOW units, so no way lives past AGE_LIMIT plus one sweep
-  // and every age stays inside the signed 16-bit range. A present port
-  // without a head or a watermark could deliver anything, so it takes the
-  // full lag. A reference one or two cycles old is only older.
-  assign oldest_lag = now_time[47:6] - oldest_units;
-
-  always_ff @(posedge clk) begin
-    lag_now_q <= now_units;
-    lag_bound_q <= AGE_LIMIT - {1'b0, window};
-    if (reset | ~now_valid) begin
-      lag_q <= 15'd0;
-    end else if (oldest_kind == OLDEST_UNKNOWN) begin
-      lag_q <= 15'h7FFF;
-    end else if (oldest_kind != OLDEST_BOUND | oldest_lag[41]) begin
-      lag_q <= 15'd0;
-    end else if (|oldest_lag[40:15]) begin
-      lag_q <= 15'h7FFF;
-    end else begin
-      lag_q <= oldest_lag[14:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    reference_units <= lag_now_q - {1'b0, (lag_q < lag_bound_q) ? lag_q : lag_bound_q};
   end
 
 endmodule

@@ -4,6 +4,7 @@ module dedup_top_merge (
   input  logic             reset,
   input  logic             enable,            // configured, table ready, no hold, room downstream
   input  logic             now_valid,
+  input  logic [41:0]      now_time_units,    // now in units
   input  logic [41:0]      jump_threshold,    // now in units plus 1024
 
   // PORT QUEUES
@@ -31,14 +32,10 @@ module dedup_top_merge (
   output logic             frontier_valid,
   output logic [47:0]      frontier_time,
 
-  // OLDEST BOUND OF THE PRESENT PORTS
-  output logic [1:0]       oldest_kind,       // none present, a bound, or a present port without one
-  output logic [41:0]      oldest_units       // timestamp[47:6]
+  // LAG OF THE OLDEST BOUND OF THE PRESENT PORTS
+  output logic [14:0]      oldest_lag,        // units behind now, saturating
+  output logic [15:0]      oldest_now         // now_units of the same cycle
 );
-
-  localparam logic [1:0] OLDEST_NONE    = 2'd0;
-  localparam logic [1:0] OLDEST_BOUND   = 2'd1;
-  localparam logic [1:0] OLDEST_UNKNOWN = 2'd2;
 
   // Equal times and a difference of exactly 2^47 both go to the lower port,
   // which keeps the order antisymmetric. Bit 47 of the difference comes
@@ -79,7 +76,8 @@ module dedup_top_merge (
   logic [1:0]      scan_port;
   logic [3:0]      bounded;
   logic [3:0]      oldest_select;
-  logic [47:0]     pick_oldest;
+  logic [41:0]     pick_oldest;
+  logic [41:0]     oldest_distance;
 
   // PAIRWISE ORDER FOR THE NEXT CYCLE
   // Every pair is compared for the three outcomes that one pop can leave
@@ -247,7 +245,9 @@ module dedup_top_merge (
   // OLDEST BOUND
   // The oldest time that a port not in reset can still deliver, absent
   // ports included: its head, or its watermark while its queue is empty.
-  // The ager ages the table against it.
+  // Its lag behind now is registered with now's own units, so the ager's
+  // reference is formed from one snapshot. A present port with neither
+  // could deliver anything and takes the full lag.
   generate
     for (p = 0; p < 4; p++) begin : g_oldest
       logic [3:0] not_newer;
@@ -264,26 +264,27 @@ module dedup_top_merge (
   endgenerate
 
   always_comb begin
-    pick_oldest = 48'd0;
+    pick_oldest = 42'd0;
     for (int port = 0; port < 4; port++) begin
-      pick_oldest = pick_oldest | (bound_time[port] & {48{oldest_select[port]}});
+      pick_oldest = pick_oldest | (bound_time[port][47:6] & {42{oldest_select[port]}});
     end
   end
 
+  assign oldest_distance = now_time_units - pick_oldest;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      oldest_kind <= OLDEST_NONE;
+    oldest_now <= now_time_units[15:0];
+    if (reset | ~now_valid) begin
+      oldest_lag <= 15'd0;
     end else if (|(present & ~bounded)) begin
-      oldest_kind <= OLDEST_UNKNOWN;
-    end else if (|bounded) begin
-      oldest_kind <= OLDEST_BOUND;
+      oldest_lag <= 15'h7FFF;
+    end else if (~(|bounded) | oldest_distance[41]) begin
+      oldest_lag <= 15'd0;
+    end else if (|oldest_distance[40:15]) begin
+      oldest_lag <= 15'h7FFF;
     end else begin
-      oldest_kind <= OLDEST_NONE;
+      oldest_lag <= oldest_distance[14:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    oldest_units <= pick_oldest[47:6];
   end
 
 endmodule
