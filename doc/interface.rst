@@ -519,10 +519,11 @@ Where requests meet
    * - Lookup and ager on one bank, other buckets
      - The lookup takes the bank and the ager waits for a free cycle.
    * - Ager visit kept waiting for 64 cycles
-     - The top stops issuing lookups for a few cycles, until the visit can
+     - The merge stops popping for at most 14 cycles, until the visit can
        no longer be cancelled. This hold (``ager_hold``) is internal, not a
-       port. It is seen only as a short gap in the decisions, and it does
-       not occur with random signatures.
+       port. Every descriptor already popped still takes its lookup, so the
+       hold is seen only as a short gap in the decisions, and it does not
+       occur with random signatures.
    * - A copy whose age is ``WINDOW`` - 3 to ``WINDOW`` - 1 units
      - Either decision, as stated under Decisions.
    * - Equal timestamps on two ports

@@ -685,9 +685,11 @@ merge's order bits. A present port with neither head nor watermark could
 deliver anything. The reference then takes the largest lag, as it does
 when the oldest time trails ``now`` by more than 31,744 - ``WINDOW`` units.
 With every port on one time of day it trails ``now`` only by a watermark's
-delay, so ways are cleared at ``WINDOW`` as before. The reference reaches
-the ager two cycles after the merge's registers, and a reference that old
-is only older: every descriptor still to be looked up was then a head, in a
+delay, so ways are cleared at ``WINDOW`` as before. The merge registers the
+oldest bound's lag behind ``now`` (15 bits, saturating) with ``now``'s units
+of the same cycle, and the lookup forms the reference from them one cycle
+later. A reference that old is only older: every descriptor still to be
+looked up was then a head, in a
 queue behind one, or covered by its port's watermark, and a popped
 descriptor reaches L1 before any visit that aged with the newer reference
 can write.
@@ -2089,7 +2091,7 @@ Models
 
 Two Murphi models (``make model``) check the descriptor path and the lookup
 pipeline at the smallest size at which requests collide. Each run takes
-well under the five-minute limit, about 220 s in all on two threads.
+well under the five-minute limit, about 260 s in all on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -2107,7 +2109,7 @@ well under the five-minute limit, about 220 s in all on two threads.
    * - ``lookup_pipeline.m``
      - ``dedup_lookup`` cycle by cycle with 2 buckets on 2 banks, 2 ways,
        3-bit first-seen times, an ager sweeping 5 indices
-     - 2.78 million states, 71 s
+     - 4.60 million states, 132 s
 
 The port model checks queue ownership, that every descriptor is released
 once and in handle order, merge order with ties to the lower port, the
