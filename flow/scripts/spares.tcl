@@ -373,10 +373,13 @@ proc reachable {master row_y orient x} {
             }
         }
     }
-    # Places where an earlier round of the tie routing left a violation.
+    # Places where an earlier round of the tie routing left a violation, barred to the master that lay there.
     global blocked_places
     foreach place $blocked_places {
-        lassign $place block_y block_x0 block_x1
+        lassign $place block_y block_x0 block_x1 block_master
+        if {$block_master ne "" && $block_master ne [$master getName]} {
+            continue
+        }
         if {$block_y == $row_y && $block_x0 < $x + [$master getWidth] && $block_x1 > $x} {
             return 0
         }
@@ -826,7 +829,7 @@ if {$phase eq "place"} {
     if {[file exists $build_dir/spares_blocked.txt]} {
         set listing [open $build_dir/spares_blocked.txt]
         foreach line [split [read $listing] \n] {
-            if {[llength $line] == 3} {
+            if {[llength $line] == 4} {
                 lappend blocked_places $line
             }
         }
@@ -987,8 +990,9 @@ if {$phase eq "route"} {
     set violations [drc_count $drc_report]
     puts "spares: $violations violations left by the tie routing"
 
-    # The spare cells under a violation have their places barred, a micron either side, and the stage places
-    # the islands again.
+    # The place of each spare cell under a violation is barred to its master, and the stage places the islands
+    # again. Barring every master a micron either side moved a whole island in a full corner of the partition
+    # until a register fell out of its reach.
     if {$violations > 0} {
         set listing [open $drc_report]
         set text [read $listing]
@@ -1003,7 +1007,7 @@ if {$phase eq "route"} {
                 }
                 set box [$inst getBBox]
                 if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-                    puts $barred [list [$box yMin] [expr {[$box xMin] - [dbu 1.0]}] [expr {[$box xMax] + [dbu 1.0]}]]
+                    puts $barred [list [$box yMin] [$box xMin] [$box xMax] [[$inst getMaster] getName]]
                     puts "spares: [$inst getName] at [um [$box xMin]] [um [$box yMin]] lies under a violation"
                 }
             }
