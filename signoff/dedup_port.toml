@@ -1,7 +1,10 @@
 include = "signoff/dedup_port.limits.toml"
+name = "dedup_port"
 design = "designs/dedup_port.json"
 patience = 2
 
+# Release 1.5: the partition laid out again from the RTL of the tree, with islands of spare cells added to its
+# routed database by the spares stage.
 [files]
 synth = "build/dedup_port/1_synth.v"
 def = "build/dedup_port/6_final.def"
@@ -103,6 +106,13 @@ from = ["ring_rst_n"]
 to = ["u_reset_control.u_ring_reset_sync.stage1_q"]
 modes = ["func"]
 reason = "raw ring reset into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+to = ["u_registers.u_config_sync.g_kept_return.u_destination_request_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core and port resets into the ring side's synchroniser, which clears the ring node's copy of the counters while the port clock may be stopped"
 
 [[crossing]]
 scheme = "reset"

@@ -1,7 +1,10 @@
 include = "signoff/dedup_top.limits.toml"
+name = "dedup_top"
 design = "designs/dedup_top.json"
 patience = 3
 
+# Release 1.5: the compact top laid out again from the RTL of the tree on the partition's views, with islands of
+# spare cells added to its routed database by the spares stage.
 [files]
 synth = "build/dedup_top/1_synth.v"
 def = "build/dedup_top/6_final.def"
@@ -53,6 +56,13 @@ reason = "raw resets into the partitions' reset pins; inside, each feeds only it
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_registers.u_crossing.g_kept_return.u_destination_request_sync.stage1_q"]
+modes = ["func"]
+reason = "raw core reset into the ring side's synchroniser, which clears the ring node's copy of the core counters while core_clk may be stopped"
+
+[[crossing]]
+scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 to = ["u_core_reset_sync.stage1_q", "u_ring_reset_sync.stage1_q"]
 modes = ["func"]
@@ -73,3 +83,9 @@ reason = "toggle and acknowledge of the ring configuration's and counters' hands
 scheme = "qualified"
 from = ["u_registers.u_crossing.held_q", "u_registers.u_crossing.return_held_q"]
 reason = "held words of the ring crossing's toggle handshake, which pass no synchroniser: the 34-bit configuration word is loaded with its toggle and unchanged until its acknowledge returns, and copied whole into the core side only in the cycle that the synchronised toggle shows a new word; the counter and status word is taken in that cycle and copied to the ring side only when the synchronised acknowledge arrives"
+
+# AREA
+# The broker carries eight of these blocks, so the compact outline must give back a fifth of 1.1's 126,128 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 100000

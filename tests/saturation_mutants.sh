@@ -7,13 +7,13 @@ if [ -z "${BENCH_BUILD:-}" ]; then
 fi
 
 # INPUTS
-SOURCE=${METAL_SOURCE:-build/metal/source}
+SOURCE=${MUTANT_SOURCE:-build/mutants/source}
 CASES=${MUTANT_CASES:-tests/cases/saturation_mutants}
-SCRATCH=${MUTANT_SCRATCH:-build/metal/mutants}
+SCRATCH=${MUTANT_SCRATCH:-build/mutants/runs}
 JOBS=${MUTANT_JOBS:-3}
 
 if [ ! -d "$SOURCE/rtl" ] || [ ! -d "$SOURCE/tb" ]; then
-    echo "MUTANTS FAIL: no patched sources in $SOURCE (make metal-source)"
+    echo "MUTANTS FAIL: no sources in $SOURCE (make saturation-mutants stages them)"
     exit 1
 fi
 shopt -s nullglob

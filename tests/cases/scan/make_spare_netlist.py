@@ -41,6 +41,7 @@ SPARE_FLOPS = 3
 TIE_NET = "spare_tie_i03_lo0"
 
 
+# A final netlist of the spares stage holds these groups already, under the same names, and gets none added.
 def add_spares(text, top):
     start = text.find(f"module {top} ")
     if start < 0:
@@ -50,7 +51,11 @@ def add_spares(text, top):
     end = text.find("endmodule", start)
     if end < 0:
         sys.exit(f"make_spare_netlist: module {top} has no end")
-    return text[:end] + SPARES + text[end:]
+    if re.search(r"\bspare_i03_sdff1\b", text[start:end]):
+        if not re.search(r"\b" + TIE_NET + r"\b", text[start:end]):
+            sys.exit(f"make_spare_netlist: {top} has spare_i03_sdff1 but no net {TIE_NET}")
+        return text, False
+    return text[:end] + SPARES + text[end:], True
 
 
 def trace(arguments):
@@ -104,8 +109,11 @@ def main():
         parser.error("the top needs --port-netlist for unchain")
 
     with open(arguments.netlist) as source:
-        text = add_spares(source.read(), arguments.top)
-    print(f"{arguments.top}: {SPARE_FLOPS} spare flops added")
+        text, added = add_spares(source.read(), arguments.top)
+    if added:
+        print(f"{arguments.top}: {SPARE_FLOPS} spare flops added")
+    else:
+        print(f"{arguments.top}: spare cells of the netlist kept, none added")
 
     # FAULT
     if arguments.fault == "unchain":
