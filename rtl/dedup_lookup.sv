@@ -15,7 +15,8 @@ module dedup_lookup (
   // CONFIGURATION AND TIME
   input  logic [13:0] window,
   input  logic [15:0] now_units,
-  input  logic [15:0] reference_units,     // oldest time that a present port can still deliver
+  input  logic [14:0] oldest_lag,          // units that the oldest deliverable time trails now
+  input  logic [15:0] oldest_now,          // now_units of that cycle
 
   // RESULT
   output logic        table_ready,
@@ -35,6 +36,7 @@ module dedup_lookup (
 );
 
   localparam int LOOKUP_LATENCY = 5;
+  localparam logic [14:0] AGE_LIMIT = 15'd31744;   // 2^15 less 1024 units
 
   // Stage n holds the lookup in Ln. Index is signature[9:0] (bank [9:7],
   // row [6:0]) and the tag is signature[53:10].
@@ -49,6 +51,8 @@ module dedup_lookup (
   logic [13:0]  window_q;
   logic         window_open_q;
   logic [15:0]  now_q;
+  logic [15:0]  reference_q;
+  logic [14:0]  lag_limit;
 
   logic         clear_write;
   logic [6:0]   clear_row;
@@ -106,11 +110,21 @@ module dedup_lookup (
     .table_ready (table_ready)
   );
 
+  // AGER REFERENCE
+  // The ager ages the table against the oldest time that a present port can
+  // still deliver, so a late descriptor finds every way that its own age
+  // keeps inside the window. The reference trails now by at most
+  // AGE_LIMIT - WINDOW units, so no way lives past AGE_LIMIT plus one sweep
+  // and every age stays inside the signed 16-bit range. A reference a few
+  // cycles old is only older.
+  assign lag_limit = AGE_LIMIT - {1'b0, window_q};
+
   // CONFIGURATION FLOPS
   always_ff @(posedge clk) begin
     window_q <= window;
     window_open_q <= |window;
     now_q <= now_units;
+    reference_q <= oldest_now - {1'b0, (oldest_lag < lag_limit) ? oldest_lag : lag_limit};
   end
 
   // STAGE VALIDS
@@ -311,7 +325,7 @@ module dedup_lookup (
     .reset         (reset),
     .enable        (table_ready),
     .now_units     (now_q),
-    .reference_units (reference_units),
+    .reference_units (reference_q),
     .window        (window_q),
     .stage_valid   (stage_valid_q[5:1]),
     .stage_index   (stage_index_q[5:1]),

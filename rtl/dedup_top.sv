@@ -139,7 +139,8 @@ module dedup_top (
   logic [41:0]      jump_threshold;
   logic [15:0]      now_units;
   logic [41:0]      now_time_units;
-  logic [15:0]      reference_units;
+  logic [14:0]      oldest_lag;
+  logic [15:0]      oldest_now;
   logic             jump_hold;
   logic             table_flush;
   logic             lookup_reset;
@@ -258,7 +259,6 @@ module dedup_top (
     .enable          (merge_enable),
     .now_valid       (now_valid),
     .now_time_units  (now_time_units),
-    .window          (window),
     .jump_threshold  (jump_threshold),
     .nonempty        (nonempty),
     .present         (stage2_present),
@@ -279,7 +279,8 @@ module dedup_top (
     .jump_request    (jump_request),
     .frontier_valid  (frontier_valid),
     .frontier_time   (frontier_time),
-    .reference_units (reference_units)
+    .oldest_lag      (oldest_lag),
+    .oldest_now      (oldest_now)
   );
 
   // FRONTIER
@@ -313,7 +314,8 @@ module dedup_top (
     .issue_timestamp  (issue_timestamp),
     .window           (window),
     .now_units        (now_units),
-    .reference_units  (reference_units),
+    .oldest_lag       (oldest_lag),
+    .oldest_now       (oldest_now),
     .table_ready      (table_ready),
     .result_valid     (result_valid),
     .result_port      (result_port),

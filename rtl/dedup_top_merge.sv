@@ -5,7 +5,6 @@ module dedup_top_merge (
   input  logic             enable,            // configured, table ready, no hold, room downstream
   input  logic             now_valid,
   input  logic [41:0]      now_time_units,    // now in units
-  input  logic [13:0]      window,
   input  logic [41:0]      jump_threshold,    // now in units plus 1024
 
   // PORT QUEUES
@@ -33,11 +32,10 @@ module dedup_top_merge (
   output logic             frontier_valid,
   output logic [47:0]      frontier_time,
 
-  // AGER REFERENCE
-  output logic [15:0]      reference_units    // the ager ages the table against this
+  // LAG OF THE OLDEST BOUND OF THE PRESENT PORTS
+  output logic [14:0]      oldest_lag,        // units behind now, saturating
+  output logic [15:0]      oldest_now         // now_units of the same cycle
 );
-
-  localparam logic [14:0] AGE_LIMIT = 15'd31744;   // 2^15 less 1024 units
 
   // Equal times and a difference of exactly 2^47 both go to the lower port,
   // which keeps the order antisymmetric. Bit 47 of the difference comes
@@ -80,11 +78,6 @@ module dedup_top_merge (
   logic [3:0]      oldest_select;
   logic [41:0]     pick_oldest;
   logic [41:0]     oldest_distance;
-  logic [5:0]      oldest_order;     // a copy of order for the oldest bound alone
-  logic [3:0][3:0] oldest_first;
-  logic [14:0]     oldest_lag;
-  logic [15:0]     oldest_now;
-  logic [14:0]     lag_limit;
 
   // PAIRWISE ORDER FOR THE NEXT CYCLE
   // Every pair is compared for the three outcomes that one pop can leave
@@ -105,14 +98,11 @@ module dedup_top_merge (
           assign hold_pop = lower_first(stay_time[p], next_time[q]);
           assign order_next[PAIR] = (pop[p] & pop_hold) | (pop[q] & hold_pop) | (~pop[p] & ~pop[q] & hold_hold);
           assign goes_first[p][q] = order[PAIR];
-          assign oldest_first[p][q] = oldest_order[PAIR];
         end else if (p > q) begin : g_mirror
           localparam int PAIR = q * (7 - q) / 2 + p - q - 1;
           assign goes_first[p][q] = ~order[PAIR];
-          assign oldest_first[p][q] = ~oldest_order[PAIR];
         end else begin : g_self
           assign goes_first[p][q] = 1'b1;
-          assign oldest_first[p][q] = 1'b1;
         end
       end
     end
@@ -120,7 +110,6 @@ module dedup_top_merge (
 
   always_ff @(posedge clk) begin
     order <= order_next;
-    oldest_order <= order_next;
   end
 
   // DISTANCE FROM NOW
@@ -253,16 +242,12 @@ module dedup_top_merge (
     end
   end
 
-  // OLDEST BOUND AND AGER REFERENCE
+  // OLDEST BOUND
   // The oldest time that a port not in reset can still deliver, absent
   // ports included: its head, or its watermark while its queue is empty.
-  // Its lag behind now is registered with now's own units, so the reference
-  // is formed from one snapshot, and it takes a copy of the order bits to
-  // leave the merge's own loop unloaded. A present port with neither could
-  // deliver anything and takes the full lag. The reference trails now by at
-  // most AGE_LIMIT - WINDOW units, so no way lives past AGE_LIMIT plus one
-  // sweep and every age stays inside the signed 16-bit range. A reference a
-  // few cycles old is only older.
+  // Its lag behind now is registered with now's own units, so the ager's
+  // reference is formed from one snapshot. A present port with neither
+  // could deliver anything and takes the full lag.
   generate
     for (p = 0; p < 4; p++) begin : g_oldest
       logic [3:0] not_newer;
@@ -271,7 +256,7 @@ module dedup_top_merge (
         if (p == q) begin : g_self
           assign not_newer[q] = 1'b1;
         end else begin : g_check
-          assign not_newer[q] = ~bounded[q] | oldest_first[p][q];
+          assign not_newer[q] = ~bounded[q] | goes_first[p][q];
         end
       end
       assign oldest_select[p] = bounded[p] & (&not_newer);
@@ -300,12 +285,6 @@ module dedup_top_merge (
     end else begin
       oldest_lag <= oldest_distance[14:0];
     end
-  end
-
-  assign lag_limit = AGE_LIMIT - {1'b0, window};
-
-  always_ff @(posedge clk) begin
-    reference_units <= oldest_now - {1'b0, (oldest_lag < lag_limit) ? oldest_lag : lag_limit};
   end
 
 endmodule
