@@ -33,12 +33,14 @@ export FLOW_VARIANT LOOKUP_CENTRE
 endif
 
 # STAGE FILES
-STAGES = floorplan place cts grt route eco spares final
+# The top takes a setup pass of the ECO stage in func (setup_eco) ahead of the stage's shift pass.
+STAGES = floorplan place cts grt route $(if $(filter dedup_top,$(LEVEL)),setup_eco) eco spares final
 STAGE_OUTPUT_floorplan = 2_floorplan.odb
 STAGE_OUTPUT_place = 3_place.odb
 STAGE_OUTPUT_cts = 4_cts.odb
 STAGE_OUTPUT_grt = 5_1_grt.odb
 STAGE_OUTPUT_route = 5_2_route.odb
+STAGE_OUTPUT_setup_eco = 5_2_setup.odb
 STAGE_OUTPUT_eco = 5_3_eco.odb
 STAGE_OUTPUT_spares = 5_4_spares.odb
 STAGE_OUTPUT_final = 6_final.odb
@@ -47,14 +49,15 @@ STAGE_INPUT_place = 2_floorplan.odb
 STAGE_INPUT_cts = 3_place.odb
 STAGE_INPUT_grt = 4_cts.odb
 STAGE_INPUT_route = 5_1_grt.odb
-STAGE_INPUT_eco = 5_2_route.odb
+STAGE_INPUT_setup_eco = 5_2_route.odb
+STAGE_INPUT_eco = $(if $(filter dedup_top,$(LEVEL)),5_2_setup.odb,5_2_route.odb)
 STAGE_INPUT_spares = 5_3_eco.odb
 STAGE_INPUT_final = 5_4_spares.odb
 
 RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL).*))
 # The ECO scripts of older releases stay entries, so that they count as no stage's helper.
-FLOW_ENTRIES = $(STAGES) views image check_floorplan eco_function spares metal_eco
+FLOW_ENTRIES = $(STAGES) setup_eco views image check_floorplan eco_function spares metal_eco
 FLOW_HELPERS = $(filter-out $(FLOW_ENTRIES:%=flow/scripts/%.tcl),$(sort $(wildcard flow/scripts/*.tcl)))
 FLOW_CONFIG = flow/config/$(LEVEL).tcl $(if $(FLOW_VARIANT),flow/config/$(LEVEL)_$(FLOW_VARIANT).tcl)
 LAYOUT_WORDS = $(strip $(PNR_RUN) $(CTS_OPTIONS) $(if $(FLOW_VARIANT),$(FLOW_VARIANT) $(LOOKUP_CENTRE)))
@@ -90,7 +93,7 @@ synth: $(BUILD_DIR)/1_synth.v
 # LAYOUT STAGES
 define layout_stage
 $(STAMPS)/$(1).sha: $(BUILD_DIR)/$(STAGE_INPUT_$(1))
-$(STAMPS)/$(1).sha: private STAMP_FILES = $(BUILD_DIR)/$(STAGE_INPUT_$(1)) flow/scripts/$(1).tcl $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
+$(STAMPS)/$(1).sha: private STAMP_FILES = $(BUILD_DIR)/$(STAGE_INPUT_$(1)) flow/scripts/$(1).tcl $(if $(filter setup_eco,$(1)),flow/scripts/eco.tcl) $(FLOW_HELPERS) $(FLOW_CONFIG) $(CONSTRAINTS)
 $(STAMPS)/$(1).sha: private STAMP_WORDS = $(LAYOUT_WORDS)
 
 $(BUILD_DIR)/$(STAGE_OUTPUT_$(1)): $(STAMPS)/$(1).sha

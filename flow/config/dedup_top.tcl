@@ -114,7 +114,10 @@ set setup_margin 15                  ;# routed setup read up to 45 ps below the 
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
 # ECO
-set eco_repairs {shift_hold}           ;# the ring handshake's held words in shift; routed func setup is met before
-                                      ;# the ECO since the tree of local drivers (+31 ps), and a slew repair here
-                                      ;# buffered 406 long wires and cost 45 ps of setup
+# The routed top of release 1.5 missed func setup by 13.0 ps on the lookup's L4 loop, so the setup_eco stage
+# repairs setup in func first and this stage starts from its result.
+set eco_start 5_2_setup
+set eco_setup_margin 10               ;# on extracted wires sign-off read within a few ps
+set eco_repairs {shift_hold}           ;# the ring handshake's held words in shift; a slew repair here buffered 406
+                                      ;# long wires and cost 45 ps of setup
 set eco_hold_margin 10

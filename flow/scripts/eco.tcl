@@ -1,7 +1,16 @@
 source [file join [file dirname [info script]] common.tcl]
 set start [clock seconds]
 
-load_stage 5_2_route
+# A pass of the stage of its own (setup_eco) names its repairs, start and result in eco_pass. A level whose
+# routed database first takes that pass starts the stage from its result.
+if {[info exists eco_pass]} {
+    set eco_input [dict get $eco_pass input]
+    set eco_output [dict get $eco_pass output]
+} else {
+    set eco_input [expr {[info exists eco_start] ? $eco_start : "5_2_route"}]
+    set eco_output 5_3_eco
+}
+load_stage $eco_input
 set ::clock_tree_built 1
 
 # CONSTRAINTS
@@ -11,6 +20,9 @@ set ::clock_tree_built 1
 #   latches) still miss hold after routing; they are repaired here with the shift constraints.
 # - func: the last setup misses of the routed database are repaired on its extracted wires.
 set repairs [expr {[info exists eco_repairs] ? $eco_repairs : {slew shift_hold}}]
+if {[info exists eco_pass]} {
+    set repairs [dict get $eco_pass repairs]
+}
 set eco_mode [expr {"setup" in $repairs ? "func" : "shift"}]
 if {"setup" in $repairs && "shift_hold" in $repairs} {
     error "eco: setup (func) and shift_hold (shift) need sessions of their own"
@@ -28,7 +40,7 @@ if {$eco_mode eq "func"} {
 set_wire_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-extract_wire_parasitics $build_dir/5_3_eco.before.spef
+extract_wire_parasitics $build_dir/$eco_output.before.spef
 puts [format "eco: %s-mode worst setup %.1f ps, worst hold %.1f ps before repair" $eco_mode \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -154,7 +166,7 @@ global_route -end_incremental
 
 # ROUTE
 # The router reroutes only what the repair touched.
-set drc_report $report_dir/5_3_eco.drc.rpt
+set drc_report $report_dir/$eco_output.drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
 set violations 0
@@ -162,9 +174,9 @@ if {[file exists $drc_report]} {
     set violations [regexp -all {violation type:} [read [open $drc_report]]]
 }
 puts "eco: $violations violations left"
-save_stage 5_3_eco
+save_stage $eco_output
 
-extract_wire_parasitics $build_dir/5_3_eco.spef
+extract_wire_parasitics $build_dir/$eco_output.spef
 puts [format "eco: %s-mode worst setup %.1f ps, worst hold %.1f ps after repair" $eco_mode \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 stage_time eco $start
