@@ -8,8 +8,7 @@ module dedup_tb;
   localparam realtime RING_HALF_PERIOD = 2.5;
   localparam realtime RESET_LENGTH = 40.0;
   localparam int CASE_WORDS = 1 << 18;
-  // Hits this close below the window may be missed because the ager compares with the merge
-  // frontier, which can be slightly ahead of the packet, so either decision is accepted.
+  // The interface allows either decision for a copy aged WINDOW - 3 to WINDOW - 1 units.
   localparam int WINDOW_MARGIN = 3;
   // The watermark reaches the watchdog through a handshake whose phase varies by a few cycles.
   localparam int WATCHDOG_TOLERANCE = 12;
@@ -2381,6 +2380,7 @@ module dedup_tb;
   longint      latency_cycle = 0;
   logic [15:0] merged_handle [PORTS][$];
   longint      merged_cycle [PORTS][$];
+  longint      merged_pops = 0;
   longint      latency_decisions = 0;
   longint      latency_over = 0;
   longint      latency_longest = 0;
@@ -2388,39 +2388,47 @@ module dedup_tb;
   longint      latency_last = -1;
   string       latency_worst = "";
 
-  // Pops and decisions are both sampled at the core edge, so the latency counts whole cycles
-  // from the pop to the transfer.
+  // The merge's pops reach the package through the probe in tb/dedup_merge_probe.sv. Pops and
+  // decisions are both sampled at the core edge, so the latency counts whole cycles from the pop
+  // to the transfer.
   always @(posedge core_clk) begin
     latency_cycle++;
     if (measure_latency) begin
       for (int port = 0; port < PORTS; port++)
-        if (dut.pop[port] === 1'b1) begin
-          merged_handle[port].push_back(dut.head_handle[port]);
+        if (merge_pop[port] === 1'b1) begin
+          merged_handle[port].push_back(merge_head_handle[port]);
           merged_cycle[port].push_back(latency_cycle);
+          merged_pops++;
         end
       if (dec_valid === 1'b1 && dec_ready) begin
         int port;
         longint latency;
         port = int'(dec_port);
-        if (merged_handle[port].size() == 0)
-          fail($sformatf("hold_latency: decision port %0d handle %h without a merge", port, dec_handle));
-        if (merged_handle[port][0] != dec_handle)
-          fail($sformatf("hold_latency: decision port %0d handle %h, merged handle %h", port, dec_handle,
-                         merged_handle[port][0]));
-        void'(merged_handle[port].pop_front());
-        latency = latency_cycle - merged_cycle[port].pop_front();
-        latency_decisions++;
-        if (latency_first < 0) latency_first = latency_cycle;
-        latency_last = latency_cycle;
-        if (latency > DECISION_LATENCY) begin
-          latency_over++;
-          if (latency_over <= 5)
-            $display("hold_latency: port %0d handle %h merged at cycle %0d, decided %0d core cycles later",
-                     port, dec_handle, latency_cycle - latency, latency);
-        end
-        if (latency > latency_longest) begin
-          latency_longest = latency;
-          latency_worst = $sformatf("port %0d handle %h", port, dec_handle);
+        if (merged_handle[port].size() == 0) begin
+          if (merged_pops == 0)
+            fail($sformatf("hold_latency: decision port %0d handle %h before any pop from the merge probe, so tb/dedup_merge_probe.sv is not compiled in",
+                           port, dec_handle));
+          else
+            fail($sformatf("hold_latency: decision port %0d handle %h without a merge", port, dec_handle));
+        end else begin
+          if (merged_handle[port][0] != dec_handle)
+            fail($sformatf("hold_latency: decision port %0d handle %h, merged handle %h", port, dec_handle,
+                           merged_handle[port][0]));
+          void'(merged_handle[port].pop_front());
+          latency = latency_cycle - merged_cycle[port].pop_front();
+          latency_decisions++;
+          if (latency_first < 0) latency_first = latency_cycle;
+          latency_last = latency_cycle;
+          if (latency > DECISION_LATENCY) begin
+            latency_over++;
+            if (latency_over <= 5)
+              $display("hold_latency: port %0d handle %h merged at cycle %0d, decided %0d core cycles later",
+                       port, dec_handle, latency_cycle - latency, latency);
+          end
+          if (latency > latency_longest) begin
+            latency_longest = latency;
+            latency_worst = $sformatf("port %0d handle %h", port, dec_handle);
+          end
         end
       end
     end
@@ -2467,6 +2475,7 @@ module dedup_tb;
       merged_handle[port].delete();
       merged_cycle[port].delete();
     end
+    merged_pops = 0;
     measure_latency = 1'b1;
     decisions_before = decisions;
     fork
@@ -2536,6 +2545,7 @@ module dedup_tb;
         "saturation": test_saturation();
         "late_copies": test_late_copies();
         "hold_latency": test_hold_latency();
+        default: fail($sformatf("no test named %s", test_name));
       endcase
 
     drain();

@@ -61,6 +61,10 @@ package dedup_tb_pkg;
     logic [63:0] signature;
   } case_decision_t;
 
+  // MERGE PROBE
+  logic [3:0]       merge_pop;                  // written only by the probe bound into dedup_top
+  logic [3:0][15:0] merge_head_handle;
+
   // CRC
   logic [63:0] crc_table [256];
 
