@@ -198,7 +198,9 @@ Review of the compact top
 =========================
 
 The plan of the compact top (``doc/plan.rst``, Compact top) was read once
-against the budgets, the limits and the mode changes, with nothing run.
+against the budgets, the limits and the mode changes, with nothing run. The
+commands under Covered by are those of release 1.2's own commits, which last
+ran at commit ``9e2a74d``.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +269,8 @@ Review of the spare cells
 
 The plan of the spare cells (``doc/plan.rst``, Spare cells) was read once
 against the requirements, ordinary operation, mode changes, tie-offs and the
-budgets, with nothing run.
+budgets, with nothing run. The commands under Covered by are those of release
+1.3's own commits, which last ran at commit ``9e2a74d``.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +340,8 @@ Review of the metal-only ECO
 The plan of the metal-only ECO (``doc/plan.rst``, Metal-only ECO) was read
 once against the requirements, ordinary operation, limits, resets, mode
 changes and the budgets, with the released RTL and spare scripts read for
-facts and nothing run.
+facts and nothing run. The commands under Covered by are those of release
+1.4's own commits, which last ran at commit ``9e2a74d``.
 
 .. list-table::
    :header-rows: 1

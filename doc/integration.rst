@@ -78,8 +78,9 @@ synchronised. In scan shift every clock pin, including the four port
 clocks, takes the tester's 100 MHz clock.
 
 The trees were measured at SS on the final layouts of release 1.2 in run
-r16 (``make clock-report COMPACT=1``), from the clock pin to the register
-clock pins. The targets are a skew of 60 ps per domain and level and an insertion
+r16 by the own clock report, from the clock pin to the register clock pins.
+``make clock-report LEVEL=...`` gives it for a level's final layout in
+``build/``. The targets are a skew of 60 ps per domain and level and an insertion
 of 380 ps for the port clocks and 650 ps for ``core_clk``.
 
 .. list-table::
@@ -122,7 +123,8 @@ The compact top holds ``core_clk`` and ``ring_clk`` at each partition's pins
 within 10 ps of their 1.1 arrival, counted from the partition's port clock,
 since the partition's shift padding was sized for them: run r16 reads
 ``core_clk`` from -5.1 to +2.1 ps and ``ring_clk`` from -46.5 to -10.5 ps
-against run r13 at SS, TT and FF (``make partition-clocks COMPACT=1``).
+against run r13 at SS, TT and FF (``make partition-clocks COMPACT=1``, a
+target of release 1.2's commits that last ran at commit ``9e2a74d``).
 
 Resets
 ======
@@ -423,6 +425,9 @@ A metal-only change takes a spare into use as follows.
 Metal-only ECO of release 1.4
 -----------------------------
 
+The commands in this section are those of release 1.4's own commits, which
+last ran at commit ``9e2a74d``.
+
 Release 1.4 takes spare cells into use at both levels to make the event
 counters saturate (``doc/plan.rst``, Metal-only ECO). Every cell of release
 1.3, spare and fill included, keeps its master and place, so the base masks
@@ -461,11 +466,12 @@ spares that each one used are given there with their islands.
 
 Island i01 at the top, which serves ``u_registers``, has no NOR3, NAND3,
 NAND2, NOR2, inverter, OAI21, AOI21 or AOI22 left, and the partition's i14
-no NAND3 or NOR3. ``make spare-report LEVEL=... METAL=1`` gives the spares
+no NAND3 or NOR3. ``make spare-report LEVEL=... METAL=1`` gave the spares
 left by island and function and the farthest register from an island with
 one left: at the partition 31.1 um for NAND3 and NOR3 (30 um for the others
 as before), and at the top 53.7 to 81.4 um for the functions that i01 gave
-up. A further change near those registers draws on islands farther away.
+up. A further change of release 1.4's layouts near those registers draws on
+islands farther away.
 A spare in use is working logic from now on: the hold table and the hand-off
 table count it in the cell area. Two of the partition's and five of the
 top's tie nets had no load left and were removed, so their tie cells' outputs
@@ -487,20 +493,23 @@ the four partitions and 64 mW for the table.
 Hand-off views
 ==============
 
+``make handoff``, which the release run (``make signoff``) calls, writes the
+views of each level into ``build/handoff/LEVEL/`` from the final layouts in
+``build/dedup_port`` and ``build/dedup_top``, with a ``manifest.txt`` that
+names the run and commits and holds the sum of every file. It never starts a
+layout stage. The views of ``dedup_top`` are those that the broker places
+eight times. Those of ``dedup_port`` are the ones that the top's layout and
+sign-off read, byte for byte the same as the flow's own.
+
 The views of release 1.4 are those of the metal partition and the metal
-compact top. The release run writes them with ``make handoff METAL=1`` into
-``build/metal/handoff/LEVEL/``. The top's views carry the change with its
-setup miss (Open items), so the partition's are the ones to hand off. Release
-1.3's views come from ``make handoff SPARES=1`` into
+compact top, which that release's run wrote with ``make handoff METAL=1``
+into ``build/metal/handoff/LEVEL/``. Release 1.4's top views carry the change
+with its setup miss (Open items), so its partition's were the ones to hand
+off. Release 1.3's views came from ``make handoff SPARES=1`` into
 ``build/spares/handoff/LEVEL/`` (release 1.2's with ``make handoff
 COMPACT=1`` into ``build/compact/handoff/LEVEL/``, release 1.1's with ``make
-handoff ECO=1`` into ``build/eco/handoff/LEVEL/``). ``make handoff`` writes the views of each
-level into ``build/handoff/LEVEL/`` from the final layouts in ``build/``, with a
-``manifest.txt`` that names the run and commits and holds the sum of every
-file. It never starts a layout stage. The views of ``dedup_top`` are those
-that the broker places eight times. Those of ``dedup_port`` are the ones
-that the top's layout and sign-off read, byte for byte the same as the
-flow's own.
+handoff ECO=1`` into ``build/eco/handoff/LEVEL/``). These are commands of the
+releases' own commits, which last ran at commit ``9e2a74d``.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +630,8 @@ Open items
   simulator takes an unknown condition as false and so never loads an
   unknown word into the copy. It guards against unknowns in the patched
   RTL, and it does not tell the two releases apart. The ECO's testbench run
-  does (``make eco-test-on-frozen``).
+  does (``make eco-test-on-frozen``, a target of release 1.1's commits that
+  last ran at commit ``9e2a74d``).
 * In the counter test, the cases with a stopped clock cannot see the
   skipped first word after a ring reset. Only the reads in mid-traffic do,
   and a scratch copy of the RTL without the skip failed them on 9 of 10
@@ -643,6 +653,7 @@ Open items
   top's shift setup 2.9 ps on paths that cross no changed net (run r21).
 * The top's GDS holds each leaf cell that it shares with the partition
   twice, once from the cell library and once from the partition's GDS, with
-  the same shapes. The mask comparison flattens both and is not affected.
+  the same shapes. Release 1.4's mask comparison flattens both and was not
+  affected.
 * Every figure that rests on the SRAM's typical-only view (timing at the
   macros, power and IR drop) is an estimate.

@@ -921,6 +921,9 @@ The frozen floorplan:
 Counter ECO
 ===========
 
+The commands in this section are those of release 1.1's own commits, which
+last ran at commit ``9e2a74d``.
+
 Release 1.0 returned 0 for a counter read after a ring reset while the
 counting domain's clock was stopped, and for the top's earliest read after a
 ring reset even with every clock running, although a ring reset never
@@ -1103,6 +1106,9 @@ hold buffers give 221, and we allow 230 removed.
 Spare cells
 ===========
 
+The commands in this section are those of release 1.3's own commits, which
+last ran at commit ``9e2a74d``.
+
 Release 1.3 adds spare cells to both levels of release 1.2, so that the next
 change of function can be made in the metal and via layers alone. Everything
 else of release 1.2 stays: the function (the frozen RTL with the counter
@@ -1247,6 +1253,9 @@ SLVT share and leakage with and without spares.
 
 Metal-only ECO
 ==============
+
+The commands in this section are those of release 1.4's own commits, which
+last ran at commit ``9e2a74d``.
 
 Release 1.4 makes the event counters that software watches for trouble
 saturate, as a change in the metal and via layers of release 1.3 alone.
@@ -1434,6 +1443,9 @@ estimate.
 Compact top
 -----------
 
+The commands in this section are those of release 1.2's own commits, which
+last ran at commit ``9e2a74d``.
+
 Release 1.2 lays the top out again, from synthesis, in a smaller outline: the
 broker carries eight of these blocks, and about a fifth of the 1.1 top's core
 outside the partitions was filled. The function is that of release 1.1 (the
@@ -1597,9 +1609,10 @@ drivers and a tree down to them, with four additions that its outline needs
   more over their routed arrival, and the port clocks 31 ps over, so a limit
   on the offset from the port clock had let ``u_port0``'s ``core_clk`` come
   11.5 ps late after routing.
-  ``make partition-clocks`` compares every pin and corner with run r13's
-  routed table (``runs/r13_partition_clocks.txt``) on the routed layout, and
-  right after the tree (``STAGE=4_cts``, placement estimates) with the
+  Release 1.2's ``make partition-clocks``, a target that last ran at commit
+  ``9e2a74d``, compared every pin and corner with run r13's routed table
+  (``runs/r13_partition_clocks.txt``) on the routed layout, and right after
+  the tree (``STAGE=4_cts``, placement estimates) with the
   estimates of 1.1's own tree at the same stage
   (``runs/r13_partition_clocks_4_cts.txt``), since estimates set against
   routed figures read up to 13 ps late where routing then read 12 ps early. Flat
@@ -1720,10 +1733,12 @@ between its pins and the partition's.
        farthest partition (u_port0 and u_port1 chains end west, u_port2 and
        u_port3 east)
 
-In ``func`` the constraints hold ``scan_en`` at 0 by case analysis, because
-it only toggles in ``shift``, which times it. The scan ports of the
-partition still carry 20% of the core period + 200 ps in ``func``, and every
-port of the partition 2.2 ns in ``shift``.
+In ``func`` the constraints hold ``scan_en`` at 0 by case analysis. In
+``shift`` it is free and is timed from its port to the SE pin of every scan
+flop and clock gate against the test clocks, with the shift budget of every
+port (20% of the 10 ns period at the top, 200 ps more at the partition), so
+the switch between shift and capture is timed. The other scan ports of the
+partition still carry 20% of the core period + 200 ps in ``func``.
 
 The sign-off command's helper for the mean clock arrival has one known
 limit here. At the top it leaves the hardened partitions' registers out, so
