@@ -104,27 +104,27 @@ reason = "port_present is read by the ring node through dedup_sync as a status b
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset_control.u_ring_reset_sync.stage1_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "raw ring reset into its two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "port_rst_n"]
 to = ["u_registers.u_config_sync.g_kept_return.u_destination_request_sync.stage1_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "raw core and port resets into the ring side's synchroniser, which clears the ring node's copy of the counters while the port clock may be stopped"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "port_rst_n"]
 to = ["u_reset_control.u_port_reset_sync.stage1_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "raw core and port resets into the port side's synchronisers, which request the port side's reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_control.port_reset_q", "u_reset_control.u_core_reset_sync.stage2_q", "u_reset_control.u_ring_reset_sync.stage2_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "a synchronised reset taken into another domain's synchroniser, so either side of a crossing clears both"
 
 [[crossing]]

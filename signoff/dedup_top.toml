@@ -51,27 +51,27 @@ reason = "DLLx1 lockup latches where a scan chain changes clock domain; transpar
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "port*_rst_n"]
 to = ["u_port*.core_rst_n", "u_port*.ring_rst_n", "u_port*.port_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "raw resets into the partitions' reset pins; inside, each feeds only its synchronisers, as the partition's own crossings check shows"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_registers.u_crossing.g_kept_return.u_destination_request_sync.stage1_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "raw core reset into the ring side's synchroniser, which clears the ring node's copy of the core counters while core_clk may be stopped"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 to = ["u_core_reset_sync.stage1_q", "u_ring_reset_sync.stage1_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "raw core and ring resets into the top's two-flop synchronisers"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2_q", "u_ring_reset_sync.stage2_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "a synchronised reset taken into the other domain's synchroniser, so either side of the ring crossing clears both"
 
 [[crossing]]
