@@ -72,9 +72,6 @@ set lockup_master DLLx1_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1_q*}
 set scan_port_clock core_clk          ;# clock of the scan ports in the functional mode
 set scan_chain_port_ends 1            ;# chains start and end at the flops nearest their scan pins
-# The ends are port registers, which sign-off holds within 33.9 ps of the mean core arrival. The bank clusters'
-# registers are clocked with their macros, up to 58 ps after that mean, so no chain ends on one.
-set scan_end_exclude {u_lookup.g_bank*}
 
 # PLACEMENT
 set place_density 0.70

@@ -187,25 +187,15 @@ proc port_center {bterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The keyed flop of the given list that stands nearest to a point, left out of the list by the caller. A level
-# may bar flops from the chain ends by name (scan_end_exclude).
+# The keyed flop of the given list that stands nearest to a point, left out of the list by the caller.
 proc nearest_flop {flops point first_stage_pattern} {
     lassign $point px py
     set best -1
     set best_distance 0
     set index 0
-    set barred [expr {[info exists ::scan_end_exclude] ? $::scan_end_exclude : {}}]
     foreach flop $flops {
         set inst [lindex $flop 4]
-        set name [$inst getName]
-        set excluded 0
-        foreach pattern $barred {
-            if {[string match $pattern $name]} {
-                set excluded 1
-                break
-            }
-        }
-        if {!$excluded && ![string match $first_stage_pattern $name]} {
+        if {![string match $first_stage_pattern [$inst getName]]} {
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $px) + abs($y - $py)}]
             if {$best < 0 || $distance < $best_distance} {
