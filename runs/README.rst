@@ -239,3 +239,13 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - changed nets routed clean
      - 0
      - 5,138 / 8,702
+   * - `r22 <r22_release.rst>`__
+     - both
+     - release 1.5, one new layout with the mended RTL; partition SIGNOFF PASS, top SIGNOFF FAIL on the port
+       skew of core_clk (58.1 ps against 33.9 ps) with the two 'tool:' rows open
+     - +46.8 / +4.0 (sign-off)
+     - 0
+     - +15.1 / -138.8 (sign-off, stream inputs); flat +11.7
+     - 0
+     - 0
+     - 5,130 / 9,266 (cell area, sign-off)
