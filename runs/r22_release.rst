@@ -1,5 +1,5 @@
 r22: release 1.5, late copies and the issue register mended, one new layout
-=========================================================================
+===========================================================================
 
 This run is release 1.5: ``make signoff SIGNOFF_RUN="signoff run -j 7 --record"`` at the Makefile's 8 threads,
 from a clean clone of commit ``7c77e99`` with ``build/`` linked to an empty folder. It laid out both levels from
