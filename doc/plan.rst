@@ -244,8 +244,8 @@ clock stops keeps its packets until the clock runs again, and they are then
 late by the length of the stop. A port out of the merge, or one whose time
 lags or steps back, also delivers late. The ager therefore ages the table
 against the oldest time that a port not in reset can still deliver, and
-that reference trails ``now`` by at most 31,744 - ``WINDOW`` units (see the
-ager below). This is the lateness limit of the design:
+that reference trails ``now`` by no more than the limit below (see the ager
+below). This is the lateness limit of the design:
 
 * A descriptor released at most 31,744 - ``WINDOW`` units older than ``now``
   is decided by its own age. That is 31,680 units (2.03 ms) at the default
@@ -683,7 +683,7 @@ deliver, absent ports included: over the present ports, the head of each
 merge queue, or its watermark while the queue is empty, taken with the
 merge's order bits. A present port with neither head nor watermark could
 deliver anything. The reference then takes the largest lag, as it does
-when the oldest time trails ``now`` by more than 31,744 - ``WINDOW`` units.
+when the oldest time trails ``now`` by more than the lateness limit.
 With every port on one time of day it trails ``now`` only by a watermark's
 delay, so ways are cleared at ``WINDOW`` as before. The merge registers the
 oldest bound's lag behind ``now`` (15 bits, saturating) with ``now``'s units
@@ -730,7 +730,7 @@ cycles without one.
 The bounds are:
 
 * ``WINDOW`` has 14 bits, so it is at most 16,383 units (1.05 ms).
-* The reference trails ``now`` by at most 31,744 - ``WINDOW`` units, so an
+* The reference trails ``now`` by at most the lateness limit, so an
   entry is cleared at most one sweep after its age against ``now`` reaches
   31,744 units, about 32,600 units at worst, below 2^15 units (2.10 ms).
   Every age that the ager or a lookup within the lateness limit reads lies
