@@ -471,7 +471,7 @@ spare-fault-copy:
 # The hand-off targets read the final layouts as they stand and never start a layout stage, because a hand-off of
 # a finished run must not rebuild it when a stamp differs. LAYOUT_RUN and LAYOUT_COMMIT name the run that made the
 # layouts in build/.
-LAYOUT_RUN ?= r22
+LAYOUT_RUN ?= r23
 LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
 HANDOFF_DIR = $(LAYOUT_ROOT)/handoff
 HANDOFF_TABLE ?= doc/hold_handoff.rst

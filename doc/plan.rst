@@ -1540,10 +1540,19 @@ build the tree only down to those drivers:
   beyond 30 um). Each far part gets a copy of its gate at its centre, and
   the gate and its copies take their clock from the tree net of the nearest
   other gate, so they stay at the depth of their neighbours.
+* A port register behind a clock gate gets a copy of its gate of its own,
+  placed at the centre of the gate's port registers, and the copy counts as
+  a port leaf. In run r22 the scan chains began and ended on registers of
+  banks 0 and 1, whose gates came 53 to 58 ps after the mean at sign-off.
 * A port leaf whose registers come more than 15 ps from the mean arrival
-  moves to the tree net within 40 um whose clock loads are clocked nearest
-  the time that it needs, and goes back if that leaves it farther from the
-  mean.
+  moves to the tree net within 40 um (80 um in the compact top) whose clock
+  loads are clocked nearest the time that it needs, and goes back if that
+  leaves it farther from the mean. The port leaves move after every other
+  driver, since those moves load the nets that they hang on, and a leaf
+  still beyond 15 ps moves again, up to three rounds: a leaf that joins a
+  net from afar comes later than the net's own loads, and the gates' copies
+  came 28 to 36 ps after the mean after one move. The macros' own branches
+  are no such net.
 * Any other local driver whose registers come more than 20 ps from the mean
   moves in the same way. The tree builder hangs up to 22 gates on one leaf
   net spread over 20 um, whose far gates come about 30 ps after its near

@@ -100,6 +100,7 @@ set cts_leaf_span 10.0                 ;# um
 set cts_gate_reach 30.0                 ;# um from a gate to its farthest register
 set cts_port_register_limit 15         ;# ps from the mean arrival, of 33.9 that sign-off allows
 set cts_port_leaf_reach 40.0           ;# um to the tree net that a port leaf may move to
+set cts_port_leaf_rounds 3              ;# a leaf still beyond the limit moves again
 set cts_group_limit 20                 ;# ps from the mean arrival beyond which a local driver moves
 
 # ROUTING

@@ -399,6 +399,48 @@ foreach clock_port $leaf_clocks {
     }
     puts "cts: $clock_port $far_gates clock gates with registers beyond $cts_gate_reach um, $copies copies"
 }
+# GATED PORT REGISTERS
+# A port register behind a clock gate is clocked with the gate's other registers, and a bank cluster's gates come
+# up to 58 ps after the mean arrival (run r22: the scan chains' ends in banks 0 and 1). Each gate's port registers
+# get a copy of the gate of their own, placed at their centre and clocked at first from the gate's own tree net,
+# and the copy joins the port leaves, which the next step moves to the tree net that brings them nearest the mean.
+set port_gate_copies 0
+foreach clock_port $leaf_clocks {
+    set port_names [port_register_names]
+    foreach gate [local_drivers [[$block findBTerm $clock_port] getNet]] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set ports {}
+        foreach iterm [clock_registers $gated_net] {
+            if {[dict exists $port_names [[$iterm getInst] getName]]} {
+                lappend ports $iterm
+            }
+        }
+        if {[llength $ports] == 0} {
+            continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_port"]
+        set copy_net [odb::dbNet_create $block "[$gated_net getName]_port"]
+        $copy_net setSigType CLOCK
+        foreach pin {ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $ports {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lassign [centre_of $ports] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend port_leaves $copy
+        incr port_gate_copies
+    }
+    puts "cts: $clock_port $port_gate_copies clock gates copied for their port registers"
+}
 global_connect
 
 # PORT LEAVES
@@ -425,8 +467,13 @@ proc mean_register_arrival {clock_port} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
+# A port leaf is a leaf buffer or a gate's copy: its clock input and output by its kind.
+proc leaf_input {leaf} {
+    return [expr {[string match ICG* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
+}
 proc leaf_offset {leaf mean} {
-    set arrivals [lmap iterm [clock_registers [[$leaf findITerm Y] getNet]] {late_arrival $iterm}]
+    set output [expr {[string match ICG* [[$leaf getMaster] getName]] ? [$leaf findITerm GCLK] : [$leaf findITerm Y]}]
+    set arrivals [lmap iterm [clock_registers [$output getNet]] {late_arrival $iterm}]
     return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]
 }
 
@@ -460,60 +507,6 @@ proc tree_nets {root_net} {
     return $nets
 }
 
-foreach clock_port $leaf_clocks {
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
-    set nets [tree_nets [[$block findBTerm $clock_port] getNet]]
-    set reach [expr {$cts_port_leaf_reach * $dbu}]
-    set moved {}
-    foreach leaf $port_leaves {
-        set offset [leaf_offset $leaf $mean]
-        if {abs($offset) <= $cts_port_register_limit} {
-            continue
-        }
-        set input [$leaf findITerm A]
-        set wanted [expr {[late_arrival $input] - $offset}]
-        lassign [$leaf getLocation] x y
-        set best ""
-        foreach entry $nets {
-            lassign $entry net driver arrival
-            lassign [$driver getLocation] driver_x driver_y
-            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $net eq [$input getNet]} {
-                continue
-            }
-            if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
-                set best [list $net $arrival]
-            }
-        }
-        if {$best eq "" || abs([lindex $best 1] - $wanted) >= abs($offset)} {
-            continue
-        }
-        lappend moved [list $leaf [$input getNet] $offset]
-        $input disconnect
-        $input connect [lindex $best 0]
-    }
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
-    set kept 0
-    foreach entry $moved {
-        lassign $entry leaf old_net old_offset
-        if {abs([leaf_offset $leaf $mean]) > abs($old_offset)} {
-            set input [$leaf findITerm A]
-            $input disconnect
-            $input connect $old_net
-        } else {
-            incr kept
-        }
-    }
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
-    set worst 0
-    foreach leaf $port_leaves {
-        set worst [expr {max($worst, abs([leaf_offset $leaf $mean]))}]
-    }
-    puts [format "cts: %s port leaves: %d of %d moved, worst %.1f ps from the mean arrival of %.1f ps" \
-        $clock_port $kept [llength $moved] $worst $mean]
-}
 # LATE AND EARLY GROUPS
 # A leaf net of the tree that feeds many clock gates spread over 20 um brings its far gates up to 30 ps after its
 # near ones, and a gate's copy that serves one register comes early. A local driver whose registers come more than
@@ -840,6 +833,77 @@ if {[info exists cts_partition_clock_limits]} {
     puts "cts: partition clock pins: $late late, [llength $moved] moved and $kept kept"
 }
 
+# PORT LEAVES, MOVED
+# The port leaves move last, since the groups' and the banks' moves above load the tree nets that they hang on. A
+# net's arrival is read at its buffers, and a leaf that joins it from afar comes later than that: moved once, to the
+# net read 7 ps from the time they needed, the gates' copies of the scan chains' ends still came 28 to 36 ps after
+# the mean. So a leaf still beyond the limit moves again, for up to cts_port_leaf_rounds rounds.
+set port_leaf_rounds [expr {[info exists cts_port_leaf_rounds] ? $cts_port_leaf_rounds : 1}]
+foreach clock_port $leaf_clocks {
+    set total_moved 0
+    set total_kept 0
+    for {set round 1} {$round <= $port_leaf_rounds} {incr round} {
+        estimate_parasitics -placement
+        set mean [mean_register_arrival $clock_port]
+        set nets [tree_nets [[$block findBTerm $clock_port] getNet]]
+        set reach [expr {$cts_port_leaf_reach * $dbu}]
+        set moved {}
+        foreach leaf $port_leaves {
+            set offset [leaf_offset $leaf $mean]
+            if {abs($offset) <= $cts_port_register_limit} {
+                continue
+            }
+            set input [leaf_input $leaf]
+            set wanted [expr {[late_arrival $input] - $offset}]
+            lassign [$leaf getLocation] x y
+            set best ""
+            foreach entry $nets {
+                lassign $entry net driver arrival
+                lassign [$driver getLocation] driver_x driver_y
+                # The macros' branches (macro_clock_*, macro_bank_clock_*) are set for the macros, not for leaves.
+                if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $net eq [$input getNet] ||
+                        [string match macro_* [$net getName]]} {
+                    continue
+                }
+                if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+                    set best [list $net $arrival]
+                }
+            }
+            if {$best eq "" || abs([lindex $best 1] - $wanted) >= abs($offset)} {
+                continue
+            }
+            lappend moved [list $leaf [$input getNet] $offset]
+            $input disconnect
+            $input connect [lindex $best 0]
+        }
+        if {[llength $moved] == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        set mean [mean_register_arrival $clock_port]
+        set kept 0
+        foreach entry $moved {
+            lassign $entry leaf old_net old_offset
+            if {abs([leaf_offset $leaf $mean]) > abs($old_offset)} {
+                set input [leaf_input $leaf]
+                $input disconnect
+                $input connect $old_net
+            } else {
+                incr kept
+            }
+        }
+        incr total_moved [llength $moved]
+        incr total_kept $kept
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set worst 0
+    foreach leaf $port_leaves {
+        set worst [expr {max($worst, abs([leaf_offset $leaf $mean]))}]
+    }
+    puts [format "cts: %s port leaves: %d of %d moves kept, worst %.1f ps from the mean arrival of %.1f ps" \
+        $clock_port $total_kept $total_moved $worst $mean]
+}
 if {[llength $leaf_clocks] > 0} {
     detailed_placement
 }
