@@ -495,14 +495,18 @@ the own checks on the layouts.
        target. The tree builder leaves registers behind clock gates up to
        about 75 ps late.
      - minor
-     - Open. Tighter bounds and stronger tree buffers did not bring it
-       under 60 ps.
+     - Open (85.6 ps in run r23, with the registers of banks 0 to 2 up to
+       64 ps after the mean). Tighter bounds and stronger tree buffers did
+       not bring it under 60 ps, nor did moving late gates in more rounds.
      - ``make clock-report LEVEL=dedup_top`` (listed in ``signoff/pending``)
    * - L9
      - The top's decision output registers are clocked up to 46.5 ps after
        the mean of its port registers at SS, against 33.9 ps (5% of the
-       period).
+       period). In run r22 the scan chains' ends, registers behind bank 0's
+       and bank 1's clock gates, came up to 58.1 ps after it.
      - minor
-     - Open. Leaving them ungated did not help (39.8 ps with the gate);
-       the decision band needs an earlier branch of the tree.
-     - sign-off's clocks check (listed in ``signoff/pending``)
+     - Fixed in the clock tree: port registers take their clock from local
+       drivers of their own, a leaf buffer or a copy of their gate, which
+       move to the tree net that brings them nearest the mean (run r23:
+       19.0 ps at SS).
+     - sign-off's clocks check

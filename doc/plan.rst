@@ -1552,7 +1552,9 @@ build the tree only down to those drivers:
   still beyond 15 ps moves again, up to three rounds: a leaf that joins a
   net from afar comes later than the net's own loads, and the gates' copies
   came 28 to 36 ps after the mean after one move. The macros' own branches
-  are no such net.
+  are no such net. In run r23 the top's 116 port registers come at most
+  19.0 ps from their mean at SS (sign-off), those on the gates' copies at
+  most 15.4 ps before it.
 * Any other local driver whose registers come more than 20 ps from the mean
   moves in the same way. The tree builder hangs up to 22 gates on one leaf
   net spread over 20 um, whose far gates come about 30 ps after its near

@@ -249,3 +249,13 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - 0
      - 0
      - 5,130 / 9,266 (cell area, sign-off)
+   * - `r23 <r23_release.rst>`__
+     - both
+     - release 1.5 with the top's gated port registers on gates of their own; partition SIGNOFF PASS (the layout
+       of r22), top SIGNOFF OPEN on the two 'tool:' rows alone (port skew 19.0 ps against 33.9 ps)
+     - +46.8 / +8.7 (sign-off)
+     - 0
+     - +15.1 / -143.1 (sign-off, stream inputs); flat +11.6
+     - 0
+     - 0
+     - 5,130 / 9,251 (cell area, sign-off)
