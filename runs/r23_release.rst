@@ -97,7 +97,8 @@ Verdicts
 
 The two skew misses of the own checks have one cause: by the flow's parasitics the registers of banks 0 to 2 come up
 to 64 ps after the mean core arrival and all others within 22 ps before and 25 ps after it. Both are listed in
-``signoff/pending``.
+``signoff/pending``. The CI dry run of commit ``f77a12d`` (this record's first commit) in a clean clone with an
+empty HOME, after this run: 21 passed, 0 failed, 877 s.
 
 Not run or not checked
 ----------------------
