@@ -137,6 +137,10 @@ clocks that must run meanwhile. At power-on we expect all five to be
 asserted together.
 
 * A port reset restarts that port alone. The other ports keep running.
+  While it lasts, the ager clears a way only once it is 31,744 units old
+  (the specification's Table clear and ager section). An unused port is
+  best taken out of reset with a live time of day and its ``PORT_ENABLE``
+  bit clear.
 * A core reset restarts everything but the register ring, and then clears
   the table for 128 core cycles before the first decision.
 * A ring reset returns the configuration to its reset values while traffic

@@ -389,7 +389,7 @@ Top registers (hop 0)
      - ro
      - 0
      - ways cleared by the ager: aged to ``WINDOW`` against the oldest time
-       that a present port can still deliver, or aliased
+       that a port can still deliver, or aliased
    * - 0x007
      - ``TOP_STATUS``
      - ro

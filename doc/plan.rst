@@ -242,10 +242,11 @@ Lateness is judged as the merge issues the descriptor, against a value of
 Nothing in the design bounds how late a descriptor can be. A port whose
 clock stops keeps its packets until the clock runs again, and they are then
 late by the length of the stop. A port out of the merge, or one whose time
-lags or steps back, also delivers late. The ager therefore ages the table
-against the oldest time that a port not in reset can still deliver, and
-that reference trails ``now`` by no more than the limit below (see the ager
-below). This is the lateness limit of the design:
+lags or steps back, also delivers late, and so can a port on its return
+from reset. The ager therefore ages the table against the oldest time that
+any port can still deliver, and that reference trails ``now`` by no more
+than the limit below (see the ager below). This is the lateness limit of
+the design:
 
 * A descriptor released at most 31,744 - ``WINDOW`` units older than ``now``
   is decided by its own age. That is 31,680 units (2.03 ms) at the default
@@ -678,14 +679,20 @@ cancelled bucket is issued again, so buckets are still visited in order. A
 lookup therefore never meets a half-aged bucket, and the ager never writes
 over an update.
 
-The reference is the oldest time that a port not in reset can still
-deliver, absent ports included: over the present ports, the head of each
-merge queue, or its watermark while the queue is empty, taken with the
-merge's order bits. A present port with neither head nor watermark could
-deliver anything. The reference then takes the largest lag, as it does
-when the oldest time trails ``now`` by more than the lateness limit.
-With every port on one time of day it trails ``now`` only by a watermark's
-delay, so ways are cleared at ``WINDOW`` as before. The merge registers the
+The reference is the oldest time that a port can still deliver, absent
+ports included: the head of each merge queue, or its watermark while the
+queue is empty, taken with the merge's order bits. With every port present
+and on one time of day it trails ``now`` only by a watermark's delay, so
+ways are cleared at ``WINDOW``. A port with neither head nor watermark
+could deliver anything within the lateness limit, because its time of day
+may lag the others by up to that limit. That is a port in reset (its
+``port_present`` low, until 16 core cycles after the release) and a present
+port before its first watermark. While any port is in that state, the
+reference trails ``now`` by the lateness limit, as it does when the oldest
+time trails ``now`` by more. A way is then cleared only when its age against
+``now`` reaches 31,744 units, and ``AGED_COUNT`` counts only those ways and
+the aliased ones. The decisions do not change, since a lookup decides by
+age and its victim is the oldest way. The merge registers the
 oldest bound's lag behind ``now`` (15 bits, saturating) with ``now``'s units
 of the same cycle, and the lookup forms the reference from them one cycle
 later. A reference that old is only older: every descriptor still to be

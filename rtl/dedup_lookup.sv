@@ -111,7 +111,7 @@ module dedup_lookup (
   );
 
   // AGER REFERENCE
-  // The ager ages the table against the oldest time that a present port can
+  // The ager ages the table against the oldest time that any port can
   // still deliver, so a late descriptor finds every way that its own age
   // keeps inside the window. The reference trails now by at most
   // AGE_LIMIT - WINDOW units, so no way lives past AGE_LIMIT plus one sweep

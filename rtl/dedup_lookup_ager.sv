@@ -4,7 +4,7 @@ module dedup_lookup_ager (
   input  logic        reset,
   input  logic        enable,
   input  logic [15:0] now_units,
-  input  logic [15:0] reference_units,  // oldest time that a present port can still deliver
+  input  logic [15:0] reference_units,  // oldest time that any port can still deliver
   input  logic [13:0] window,
 
   // LOOKUP BUCKETS IN L1 TO L5

@@ -243,11 +243,12 @@ module dedup_top_merge (
   end
 
   // OLDEST BOUND
-  // The oldest time that a port not in reset can still deliver, absent
-  // ports included: its head, or its watermark while its queue is empty.
-  // Its lag behind now is registered with now's own units, so the ager's
-  // reference is formed from one snapshot. A present port with neither
-  // could deliver anything and takes the full lag.
+  // The oldest time that any port can still deliver, absent ports
+  // included: its head, or its watermark while its queue is empty. Its lag
+  // behind now is registered with now's own units, so the ager's reference
+  // is formed from one snapshot. A port in reset, or present with neither
+  // head nor watermark, could deliver anything within the lateness limit
+  // and takes the full lag.
   generate
     for (p = 0; p < 4; p++) begin : g_oldest
       logic [3:0] not_newer;
@@ -276,9 +277,9 @@ module dedup_top_merge (
     oldest_now <= now_time_units[15:0];
     if (reset | ~now_valid) begin
       oldest_lag <= 15'd0;
-    end else if (|(present & ~bounded)) begin
+    end else if (~(&bounded)) begin
       oldest_lag <= 15'h7FFF;
-    end else if (~(|bounded) | oldest_distance[41]) begin
+    end else if (oldest_distance[41]) begin
       oldest_lag <= 15'd0;
     end else if (|oldest_distance[40:15]) begin
       oldest_lag <= 15'h7FFF;

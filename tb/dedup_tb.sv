@@ -1467,13 +1467,19 @@ module dedup_tb;
   endtask
 
   // A core reset with every port idle. A port that starts or stops lagging has its time of day
-  // moved while its port side is in reset, so that no watermark sees time go back.
+  // moved while its port side is in reset, so that no watermark sees time go back. The times are
+  // taken from the lowest port that is not lagging, since port 0 may be the one that lags.
   task automatic saturation_core_reset(bit [PORTS-1:0] lagging, logic [47:0] lag = LATE_LAG);
+    int          reference;
+    logic [47:0] aligned;
     drain();
     assert_resets(1'b1, '0, 1'b0);
+    reference = 0;
+    while (reference < PORTS - 1 && lagging_ports[reference]) reference++;
+    aligned = live_time(reference);
     for (int port = 0; port < PORTS; port++)
       if (lagging[port] != lagging_ports[port])
-        set_live_time(port, lagging[port] ? live_time(0) - lag : live_time(0), 1);
+        set_live_time(port, lagging[port] ? aligned - lag : aligned, 1);
     lagging_ports = lagging;
     #(RESET_LENGTH);
     release_resets(1'b1, '0, 1'b0);
@@ -2368,6 +2374,160 @@ module dedup_tb;
       fail($sformatf("late_copies: %s%s%s", lagging, lagging != "" && stopped != "" ? "; " : "", stopped));
   endtask
 
+  // RESET COPIES
+  // WINDOW of 800 units, and the returning port's time of day runs 2,400 ns behind the other
+  // three. That port is held in reset while the original passes the window against their time,
+  // and its copy comes 12 units below the window soon after the release, late by about the lag.
+  localparam int          RESET_WINDOW = 800;
+  localparam logic [47:0] RESET_LAG = 48'd2400;
+  localparam int          RESET_AGE = RESET_WINDOW - 12;
+  localparam logic [47:0] RESET_RELEASE = 48'd52100;     // ns after the original, by the sender's clock
+  localparam int          RESET_TRIALS = 5;
+
+  task automatic await_decision(int port, logic [63:0] signature, realtime timeout_ns,
+                                output int index);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    index = find_decision(port, signature);
+    while (index < 0 && $realtime < deadline) begin
+      #1;
+      index = find_decision(port, signature);
+    end
+  endtask
+
+  // Real time at which a port's time of day reads the given value.
+  function automatic realtime time_on_port(int port, logic [47:0] value);
+    return time_origin[port] + real'(longint'(value - time_base[port]));
+  endfunction
+
+  // The copy on the returning port is the first packet it takes after the release. With reset
+  // clear the port stays in the merge throughout and the trial is the control.
+  task automatic reset_copy_trial(int trial, int returning, int sending, int bank, bit reset,
+                                  output string problems);
+    packet_t          original;
+    packet_t          copy;
+    logic [63:0]      signature;
+    logic [47:0]      sent;
+    logic [47:0]      target;
+    longint           units;
+    longint           decided;
+    int               first;
+    int               second;
+    decision_record_t record;
+    logic [15:0]      aged_early;
+    logic [15:0]      counts [4];
+    logic [15:0]      expected [4];
+    string            counters [4] = '{"LOOKUP_COUNT", "DROP_COUNT", "LATE_COUNT",
+                                             "AGED_COUNT after the window"};
+    string            name;
+    string            role;
+    string            outcome;
+
+    saturation_core_reset(4'(1 << returning), RESET_LAG);
+    decision_log.delete();
+    do begin
+      original = plain_ipv4_packet(64);
+      signature = packet_signature(original);
+    end while (int'(signature[9:7]) != bank);
+    copy = copy_of(original);
+    role = reset ? "back from reset" : "not reset";
+    name = $sformatf("trial %0d (port %0d %s, copy of port %0d's packet in bucket %h)", trial, returning,
+                     role, sending, signature[9:0]);
+
+    if (reset) begin
+      assert_resets(1'b0, 4'(1 << returning), 1'b0);
+      #200;
+    end
+
+    // original early in a unit
+    while (live_time(sending) % 64 > 8) #1;
+    port_queue[sending].push_back(original);
+    await_decision(sending, signature, 5000.0, first);
+    if (first < 0) fail($sformatf("reset_copies: %s: no decision for the original", name));
+    sent = decision_log[first].timestamp;
+    units = longint'(sent >> UNIT_SHIFT);
+
+    // release, then the copy by the returning port's own clock
+    #(time_on_port(sending, sent + RESET_RELEASE) - $realtime);
+    target = 48'((units + RESET_AGE) << UNIT_SHIFT) + 48'd32;
+    copy.start_ns = time_on_port(returning, target);
+    if (reset) begin
+      release_resets(1'b0, 4'(1 << returning), 1'b0);
+      while (in_ready[returning] !== 1'b1) begin
+        if ($realtime > copy.start_ns - 10.0)
+          fail($sformatf("reset_copies: %s: in_ready still low %0.1f ns after the release", name,
+                         $realtime - time_on_port(sending, sent + RESET_RELEASE)));
+        #1;
+      end
+    end
+    port_queue[returning].push_back(copy);
+    await_decision(returning, signature, copy.start_ns - $realtime + 5000.0, second);
+    if (second < 0) fail($sformatf("reset_copies: %s: no decision for the copy", name));
+    decided = longint'(live_time(sending) >> UNIT_SHIFT);
+    record = decision_log[second];
+    if (longint'(record.timestamp >> UNIT_SHIFT) != units + RESET_AGE)
+      fail($sformatf("reset_copies: %s: the copy started at unit %0d, planned for unit %0d", name,
+                     record.timestamp >> UNIT_SHIFT, units + RESET_AGE));
+    if (record.expected_drop !== 1'b1)
+      fail($sformatf("reset_copies: %s: the bench's own decision for the copy is not a drop", name));
+
+    // The ring copy of a counter may be 10 ring cycles old, so the read waits for more.
+    #60;
+    ring_read(0, TOP_AGED_COUNT, aged_early);
+
+    // counts once the returning port's time has taken the original past the window
+    #(time_on_port(returning, 48'((units + RESET_WINDOW) << UNIT_SHIFT)) + 1500.0 - $realtime);
+    for (int index = 0; index < 4; index++)
+      ring_read(0, TOP_LOOKUP_COUNT + 11'(index), counts[index]);
+    expected = '{16'd2, 16'd1, reset ? 16'd1 : 16'd0, 16'd1};
+
+    $display("reset_copies: %s: original handle %h at unit %0d %0s; copy handle %h at unit %0d (age %0d) decided at unit %0d of port %0d: %0s, expected drop; AGED_COUNT %0d at the decision, LOOKUP_COUNT %0d, DROP_COUNT %0d, LATE_COUNT %0d, AGED_COUNT %0d after the window",
+             name, decision_log[first].handle, units, decision_log[first].drop ? "dropped" : "forwarded",
+             record.handle, record.timestamp >> UNIT_SHIFT, unit_age(record.timestamp, units), decided,
+             sending, record.drop ? "drop" : "forward", aged_early, counts[0], counts[1], counts[2],
+             counts[3]);
+
+    outcome = "";
+    if (decision_log[first].drop !== 1'b0 || decision_log[first].expected_drop !== 1'b0)
+      outcome = "original dropped, expected forward";
+    if (record.drop !== 1'b1)
+      outcome = {outcome, outcome == "" ? "" : ", ",
+                 $sformatf("copy at age %0d forwarded, expected drop", RESET_AGE)};
+    if (aged_early !== 16'd0)
+      outcome = {outcome, outcome == "" ? "" : ", ",
+                 $sformatf("AGED_COUNT %0d just after the copy's decision, expected 0", aged_early)};
+    for (int index = 0; index < 4; index++)
+      if (counts[index] !== expected[index])
+        outcome = {outcome, outcome == "" ? "" : ", ",
+                   $sformatf("%s %0d, expected %0d", counters[index], counts[index], expected[index])};
+    problems = outcome == "" ? "" : {name, ": ", outcome};
+  endtask
+
+  // Each port returns from reset once, and the control repeats the first trial without the reset.
+  task automatic test_reset_copies();
+    int    returning [RESET_TRIALS] = '{2, 0, 3, 1, 2};
+    int    sending [RESET_TRIALS] = '{1, 3, 0, 2, 1};
+    int    banks [RESET_TRIALS] = '{0, 3, 5, 6, 1};
+    bit    resets [RESET_TRIALS] = '{1, 1, 1, 1, 0};
+    string problems;
+    string summary;
+
+    tally_decisions = 1'b1;
+    ring_write(0, TOP_WINDOW, 16'(RESET_WINDOW));
+    settle_configuration();
+    summary = "";
+    foreach (returning[trial]) begin
+      reset_copy_trial(trial, returning[trial], sending[trial], banks[trial], resets[trial], problems);
+      if (problems != "") summary = {summary, summary == "" ? "" : "; ", problems};
+    end
+
+    saturation_core_reset('0);
+    ring_write(0, TOP_WINDOW, 16'h0040);
+    settle_configuration();
+    tally_decisions = 1'b0;
+    if (summary != "") fail({"reset_copies: ", summary});
+  endtask
+
   // HOLD LATENCY
   // Copies of a few tags in three buckets of one bank keep the ager's bank busy, so its hold
   // rises again and again while every port is saturated.
@@ -2519,6 +2679,7 @@ module dedup_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (test_name == "saturation") watchdog_ns = 3000000.0;   // about a millisecond of traffic
     if (test_name == "late_copies") watchdog_ns = 200000.0;
+    if (test_name == "reset_copies") watchdog_ns = 400000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($value$plusargs("trace_bucket=%d", trace_bucket));
     trace_ring = $test$plusargs("trace_ring");
@@ -2544,6 +2705,7 @@ module dedup_tb;
         "ring_reset_counters": test_ring_reset_counters();
         "saturation": test_saturation();
         "late_copies": test_late_copies();
+        "reset_copies": test_reset_copies();
         "hold_latency": test_hold_latency();
         default: fail($sformatf("no test named %s", test_name));
       endcase
