@@ -172,6 +172,19 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
         }
     }
 
+    # PARASITICS
+    # Every copy takes the partition's parasitics under its own name. A driver left without parasitics would be
+    # timed on its pin loads alone, so any such driver with a load fails the session. Outputs that drive nothing
+    # (the unused carry of some full adders) have no net in the parasitics and are counted apart.
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    read_spef $top_spef
+    foreach partition $partitions {
+        read_spef -path $partition $port_dir/6_final.spef
+    }
+
+    # The port delays count from the register at the mean clock arrival, which the constraints pick as they are
+    # read, so they are read once the parasitics are in.
     set ::clock_tree_built 1
     read_sdc $repo_dir/constraints/$top_module.$mode.sdc
 
@@ -194,17 +207,6 @@ if {[info exists ::env(FLAT_TIMING_SESSION)]} {
                 set_false_path -hold -from $from -to $to
             }
         }
-    }
-
-    # PARASITICS
-    # Every copy takes the partition's parasitics under its own name. A driver left without parasitics would be
-    # timed on its pin loads alone, so any such driver with a load fails the session. Outputs that drive nothing
-    # (the unused carry of some full adders) have no net in the parasitics and are counted apart.
-    source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
-    read_spef $top_spef
-    foreach partition $partitions {
-        read_spef -path $partition $port_dir/6_final.spef
     }
 
     set annotation_file $report_dir/${prefix}_${mode}_${corner}_parasitics.txt

@@ -43,13 +43,15 @@ foreach corner $corners {
 # CONSTRAINTS
 # The mode's own file, as sign-off reads it. The layout's own settings (LEVEL.flow.tcl) are left out.
 read_db $build/$level/6_final.odb
-set ::clock_tree_built 1
-read_sdc $repo_dir/constraints/$level.$mode.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 foreach corner $corners {
     read_spef -corner $corner $build/$level/6_final.spef
 }
+# The port delays count from the register at the mean clock arrival, which the constraints pick as they are
+# read, so they are read once the parasitics are in.
+set ::clock_tree_built 1
+read_sdc $repo_dir/constraints/$level.$mode.sdc
 
 file mkdir [file dirname $output]
 write_sdc $output

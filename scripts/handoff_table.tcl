@@ -166,12 +166,13 @@ if {[info exists ::env(HANDOFF_SESSION)] && [lindex $::env(HANDOFF_SESSION) 0] e
         [dict get $counts delay] [dict get $areas delay] $partitions]
 
     # TIMING
-    set ::clock_tree_built 1
-    read_sdc $repo_dir/constraints/$level.$mode.sdc
     source $platform_dir/setRC.tcl
-
     set_wire_rc -clock -layer M5
     read_spef $level_dir/6_final.spef
+    # The port delays count from the register at the mean clock arrival, which the constraints pick as they are
+    # read, so they are read once the parasitics are in.
+    set ::clock_tree_built 1
+    read_sdc $repo_dir/constraints/$level.$mode.sdc
     report_annotation
 
     set worst [worst_hold]
@@ -241,6 +242,14 @@ if {[info exists ::env(HANDOFF_SESSION)] && [lindex $::env(HANDOFF_SESSION) 0] e
     $iterator finish
     puts "SESSION_PARTITIONS [llength $partitions]"
 
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    read_spef $build/$top_module/6_final.spef
+    foreach partition $partitions {
+        read_spef -path $partition $build/$block_module/6_final.spef
+    }
+    # The port delays count from the register at the mean clock arrival, which the constraints pick as they are
+    # read, so they are read once the parasitics are in.
     set ::clock_tree_built 1
     read_sdc $repo_dir/constraints/$top_module.$mode.sdc
 
@@ -265,12 +274,6 @@ if {[info exists ::env(HANDOFF_SESSION)] && [lindex $::env(HANDOFF_SESSION) 0] e
         }
     }
 
-    source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
-    read_spef $build/$top_module/6_final.spef
-    foreach partition $partitions {
-        read_spef -path $partition $build/$block_module/6_final.spef
-    }
     report_annotation
 
     set worst [worst_hold]

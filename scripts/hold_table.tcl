@@ -113,8 +113,6 @@ if {[info exists ::env(HOLD_TABLE_SESSION)]} {
         exit 1
     }
 
-    set ::clock_tree_built 1
-    read_sdc $repo_dir/constraints/$level.$mode.sdc
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
 
@@ -130,6 +128,10 @@ if {[info exists ::env(HOLD_TABLE_SESSION)]} {
         exit 1
     }
     read_spef $spef
+    # The port delays count from the register at the mean clock arrival, which the constraints pick as they are
+    # read, so they are read once the parasitics are in.
+    set ::clock_tree_built 1
+    read_sdc $repo_dir/constraints/$level.$mode.sdc
 
     set slack [sta::worst_slack_cmd min]
     # A slack this large means that no hold check was found.
