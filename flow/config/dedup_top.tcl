@@ -102,6 +102,10 @@ set cts_port_register_limit 15         ;# ps from the mean arrival, of 33.9 that
 set cts_port_leaf_reach 40.0           ;# um to the tree net that a port leaf may move to
 set cts_port_leaf_rounds 3              ;# a leaf still beyond the limit moves again
 set cts_group_limit 20                 ;# ps from the mean arrival beyond which a local driver moves
+set cts_branch_span 20.0               ;# um, a late cluster's drivers from its latest
+set cts_branch_size 8                  ;# drivers on one branch buffer
+set cts_branch_reach 60.0              ;# um to the tree nets that a branch may hang on
+set cts_branch_candidates 6            ;# nearest such nets tried
 
 # ROUTING
 set min_routing_layer M2

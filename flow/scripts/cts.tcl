@@ -566,68 +566,23 @@ proc clock_load_nets {root_net} {
     }
     return $nets
 }
-foreach clock_port $leaf_clocks {
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
-    set root_net [[$block findBTerm $clock_port] getNet]
-    set nets [clock_load_nets $root_net]
-    set reach [expr {$cts_port_leaf_reach * $dbu}]
-    set moved {}
-    set outside 0
-    foreach driver [local_drivers $root_net] {
-        if {$driver in $port_leaves} {
-            continue
-        }
+# LATE BRANCHES
+# Drivers that the tree builder or the far gates' moves hung a level deeper than their neighbours stay late after
+# the groups' moves, when every tree net within reach is as late: in run r23 the bank gates at the north-west edge
+# came up to 64 ps after the mean, on a leaf buffer up to 60 um from them. A level that sets cts_branch_span gives
+# the drivers still beyond cts_group_limit a buffer of their own for each cluster of that span, placed at the
+# cluster's centre, and hangs it on whichever of the cts_branch_candidates nearest earlier tree nets brings the
+# cluster nearest the mean. A cluster that no candidate brings nearer goes back to its old nets. The port leaves
+# still beyond cts_port_register_limit after their own moves get branches in the same way.
+proc cluster_offset {drivers mean} {
+    set worst 0
+    foreach driver $drivers {
         set offset [driver_offset $driver $mean]
-        if {abs($offset) <= $cts_group_limit} {
-            continue
-        }
-        incr outside
-        set input [driver_input $driver]
-        set wanted [expr {[late_arrival $input] - $offset}]
-        lassign [$driver getLocation] x y
-        set best ""
-        foreach entry $nets {
-            lassign $entry net net_driver arrival
-            lassign [$net_driver getLocation] driver_x driver_y
-            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $net eq [$input getNet]} {
-                continue
-            }
-            if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
-                set best [list $net $arrival]
-            }
-        }
-        if {$best eq "" || abs([lindex $best 1] - $wanted) >= abs($offset)} {
-            continue
-        }
-        lappend moved [list $driver [$input getNet] $offset]
-        $input disconnect
-        $input connect [lindex $best 0]
-    }
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
-    set kept 0
-    foreach entry $moved {
-        lassign $entry driver old_net old_offset
-        if {abs([driver_offset $driver $mean]) > abs($old_offset)} {
-            set input [driver_input $driver]
-            $input disconnect
-            $input connect $old_net
-        } else {
-            incr kept
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
         }
     }
-    estimate_parasitics -placement
-    set mean [mean_register_arrival $clock_port]
-    set low 0
-    set high 0
-    foreach driver [local_drivers $root_net] {
-        set offset [driver_offset $driver $mean]
-        set low [expr {min($low, $offset)}]
-        set high [expr {max($high, $offset)}]
-    }
-    puts [format "cts: %s groups: %d outside %.0f ps of the mean, %d moved and %d kept, now %.1f to %.1f ps from %.1f ps" \
-        $clock_port $outside $cts_group_limit [llength $moved] $kept $low $high $mean]
+    return $worst
 }
 
 # MACRO BRANCHES
@@ -833,6 +788,211 @@ if {[info exists cts_partition_clock_limits]} {
     puts "cts: partition clock pins: $late late, [llength $moved] moved and $kept kept"
 }
 
+# LATE AND EARLY GROUPS, MOVED
+# The groups move after the macros' branches and the partitions' clock pins, whose long moves load the tree nets
+# that the groups hang on. In trial t12 of run r24, with the groups first, two banks' drivers hung on the far end of
+# a net brought the input slew of its near leaf buffer to 100 ps, and the branches placed for the north-western
+# gates came about 25 ps later at the stage's end than when they were placed.
+foreach clock_port $leaf_clocks {
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set root_net [[$block findBTerm $clock_port] getNet]
+    set nets [clock_load_nets $root_net]
+    set reach [expr {$cts_port_leaf_reach * $dbu}]
+    set moved {}
+    set outside 0
+    foreach driver [local_drivers $root_net] {
+        if {$driver in $port_leaves} {
+            continue
+        }
+        set offset [driver_offset $driver $mean]
+        if {abs($offset) <= $cts_group_limit} {
+            continue
+        }
+        incr outside
+        set input [driver_input $driver]
+        set wanted [expr {[late_arrival $input] - $offset}]
+        lassign [$driver getLocation] x y
+        set best ""
+        foreach entry $nets {
+            lassign $entry net net_driver arrival
+            lassign [$net_driver getLocation] driver_x driver_y
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $reach || $net eq [$input getNet]} {
+                continue
+            }
+            if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+                set best [list $net $arrival]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 1] - $wanted) >= abs($offset)} {
+            continue
+        }
+        lappend moved [list $driver [$input getNet] $offset]
+        $input disconnect
+        $input connect [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set kept 0
+    foreach entry $moved {
+        lassign $entry driver old_net old_offset
+        if {abs([driver_offset $driver $mean]) > abs($old_offset)} {
+            set input [driver_input $driver]
+            $input disconnect
+            $input connect $old_net
+        } else {
+            incr kept
+        }
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set low 0
+    set high 0
+    foreach driver [local_drivers $root_net] {
+        set offset [driver_offset $driver $mean]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+    }
+    puts [format "cts: %s groups: %d outside %.0f ps of the mean, %d moved and %d kept, now %.1f to %.1f ps from %.1f ps" \
+        $clock_port $outside $cts_group_limit [llength $moved] $kept $low $high $mean]
+}
+proc late_branches {clock_port candidates limit kind} {
+    global cts_branch_span cts_branch_size cts_branch_reach cts_branch_candidates cts_leaf_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set branch_master [[ord::get_db] findMaster $cts_leaf_buffer]
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set root_net [[$block findBTerm $clock_port] getNet]
+    set late {}
+    foreach driver $candidates {
+        set offset [driver_offset $driver $mean]
+        if {$offset > $limit} {
+            lappend late [list $driver $offset]
+        }
+    }
+
+    # Clusters grow from the latest driver left.
+    set span [expr {$cts_branch_span * $dbu}]
+    set taken {}
+    set clusters {}
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+        set seed [lindex $entry 0]
+        if {[dict exists $taken $seed]} {
+            continue
+        }
+        lassign [$seed getLocation] seed_x seed_y
+        set members {}
+        foreach other [lsort -real -decreasing -index 1 $late] {
+            set driver [lindex $other 0]
+            lassign [$driver getLocation] x y
+            if {[dict exists $taken $driver] || abs($x - $seed_x) + abs($y - $seed_y) > $span ||
+                    [llength $members] >= $cts_branch_size} {
+                continue
+            }
+            lappend members $driver
+            dict set taken $driver 1
+        }
+        lappend clusters $members
+    }
+
+    set nets [clock_load_nets $root_net]
+    set reach [expr {$cts_branch_reach * $dbu}]
+    set kept 0
+    foreach members $clusters {
+        set before [cluster_offset $members $mean]
+        set old_nets [lmap driver $members {[driver_input $driver] getNet}]
+        set latest_input [tcl::mathfunc::max {*}[lmap driver $members {late_arrival [driver_input $driver]}]]
+        set sum_x 0
+        set sum_y 0
+        foreach driver $members {
+            lassign [$driver getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set index 0
+        while {[$block findInst ${clock_port}_${kind}_branch_$index] ne "NULL"} {
+            incr index
+        }
+        set name ${clock_port}_${kind}_branch_$index
+        set buffer [odb::dbInst_create $block $branch_master $name]
+        set branch_net [odb::dbNet_create $block $name]
+        $branch_net setSigType CLOCK
+        [$buffer findITerm Y] connect $branch_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach driver $members {
+            set input [driver_input $driver]
+            $input disconnect
+            $input connect $branch_net
+        }
+
+        # Candidates: tree nets within reach whose loads come earlier than the cluster's latest input.
+        set choices {}
+        foreach entry $nets {
+            lassign $entry net net_driver arrival
+            lassign [$net_driver getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance > $reach || $arrival >= $latest_input || [string match macro_* [$net getName]] ||
+                    $net in $old_nets} {
+                continue
+            }
+            lappend choices [list $net $distance]
+        }
+        set best ""
+        foreach choice [lrange [lsort -integer -index 1 $choices] 0 [expr {$cts_branch_candidates - 1}]] {
+            set input [$buffer findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [lindex $choice 0]
+            estimate_parasitics -placement
+            set offset [cluster_offset $members $mean]
+            if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+                set best [list [lindex $choice 0] $offset]
+            }
+        }
+        if {$best ne "" && abs([lindex $best 1]) < abs($before)} {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [lindex $best 0]
+            incr kept
+            continue
+        }
+        foreach driver $members old_net $old_nets {
+            set input [driver_input $driver]
+            $input disconnect
+            $input connect $old_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch_net
+    }
+    estimate_parasitics -placement
+    set mean [mean_register_arrival $clock_port]
+    set low 0
+    set high 0
+    foreach driver $candidates {
+        set offset [driver_offset $driver $mean]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+    }
+    puts [format "cts: %s %s branches: %d late drivers in %d clusters, %d kept, now %.1f to %.1f ps from %.1f ps" \
+        $clock_port $kind [llength $late] [llength $clusters] $kept $low $high $mean]
+}
+if {[info exists cts_branch_span]} {
+    foreach clock_port $leaf_clocks {
+        set drivers {}
+        foreach driver [local_drivers [[$block findBTerm $clock_port] getNet]] {
+            if {$driver ni $port_leaves} {
+                lappend drivers $driver
+            }
+        }
+        late_branches $clock_port $drivers $cts_group_limit group
+    }
+}
+
 # PORT LEAVES, MOVED
 # The port leaves move last, since the groups' and the banks' moves above load the tree nets that they hang on. A
 # net's arrival is read at its buffers, and a leaf that joins it from afar comes later than that: moved once, to the
@@ -903,6 +1063,13 @@ foreach clock_port $leaf_clocks {
     }
     puts [format "cts: %s port leaves: %d of %d moves kept, worst %.1f ps from the mean arrival of %.1f ps" \
         $clock_port $total_kept $total_moved $worst $mean]
+}
+
+# PORT BRANCHES
+if {[info exists cts_branch_span]} {
+    foreach clock_port $leaf_clocks {
+        late_branches $clock_port $port_leaves $cts_port_register_limit port
+    }
 }
 if {[llength $leaf_clocks] > 0} {
     detailed_placement
