@@ -330,7 +330,7 @@ check-flow:
 # islands outlined.
 picture:
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(LEVEL)_1_5.png \
+	env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final IMAGE_WIDTH=640 IMAGE_FILE=$(CURDIR)/doc/images/$(LEVEL)_1_6.png \
 	    IMAGE_MARKS=$(BUILD_DIR)/reports/spares_islands.txt \
 	    openroad -exit -no_splash flow/scripts/image.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
@@ -478,7 +478,7 @@ spare-fault-copy:
 # The hand-off targets read the final layouts as they stand and never start a layout stage, because a hand-off of
 # a finished run must not rebuild it when a stamp differs. LAYOUT_RUN and LAYOUT_COMMIT name the run that made the
 # layouts in build/.
-LAYOUT_RUN ?= r23
+LAYOUT_RUN ?= r24
 LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
 HANDOFF_DIR = $(LAYOUT_ROOT)/handoff
 HANDOFF_TABLE ?= doc/hold_handoff.rst

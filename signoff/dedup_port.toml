@@ -3,7 +3,7 @@ name = "dedup_port"
 design = "designs/dedup_port.json"
 patience = 2
 
-# Release 1.5: the partition laid out again from the RTL of the tree, with islands of spare cells added to its
+# Release 1.6: the partition laid out again from the RTL of the tree, with islands of spare cells added to its
 # routed database by the spares stage.
 [files]
 synth = "build/dedup_port/1_synth.v"

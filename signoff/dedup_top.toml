@@ -3,7 +3,7 @@ name = "dedup_top"
 design = "designs/dedup_top.json"
 patience = 3
 
-# Release 1.5: the compact top laid out again from the RTL of the tree on the partition's views, with islands of
+# Release 1.6: the compact top laid out again from the RTL of the tree on the partition's views, with islands of
 # spare cells added to its routed database by the spares stage.
 [files]
 synth = "build/dedup_top/1_synth.v"
