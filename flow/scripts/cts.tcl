@@ -916,9 +916,9 @@ proc late_branches {clock_port candidates limit kind} {
         while {[$block findInst ${clock_port}_${kind}_branch_$index] ne "NULL"} {
             incr index
         }
-        set name ${clock_port}_${kind}_branch_$index
-        set buffer [odb::dbInst_create $block $branch_master $name]
-        set branch_net [odb::dbNet_create $block $name]
+        # A cell and a net of one name break the netlist's readers.
+        set buffer [odb::dbInst_create $block $branch_master ${clock_port}_${kind}_branch_$index]
+        set branch_net [odb::dbNet_create $block ${clock_port}_${kind}_branch_net_$index]
         $branch_net setSigType CLOCK
         [$buffer findITerm Y] connect $branch_net
         $buffer setLocation $x $y
