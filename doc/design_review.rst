@@ -413,8 +413,9 @@ Found later
 ===========
 
 These faults were found after the two reviews. L1 was found in the review
-of the lookup unit and L3 by the lookup model; L4 to L9 by sign-off runs and
-the own checks on the layouts.
+of the lookup unit and L3 by the lookup model; L4 to L9 and L11 by sign-off
+runs and the own checks on the layouts, and L10 by a late-copy case with a
+port held in reset.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +496,13 @@ the own checks on the layouts.
        target. The tree builder leaves registers behind clock gates up to
        about 75 ps late.
      - minor
-     - Open (85.6 ps in run r23, with the registers of banks 0 to 2 up to
-       64 ps after the mean). Tighter bounds and stronger tree buffers did
-       not bring it under 60 ps, nor did moving late gates in more rounds.
-     - ``make clock-report LEVEL=dedup_top`` (listed in ``signoff/pending``)
+     - Fixed in the clock tree. Every register has a local driver, the long
+       moves of the macros' and partitions' clock loads come before the
+       drivers' moves, and drivers still late get a branch buffer of their
+       own (run r24: 47.1 ps at SS, and 83.1 ps across the hierarchy
+       against 120 ps). Run r23 read 85.6 ps, with the gates of banks 0 to 2
+       up to 64 ps after the mean.
+     - ``make clock-report LEVEL=dedup_top``, ``make flat-timing``
    * - L9
      - The top's decision output registers are clocked up to 46.5 ps after
        the mean of its port registers at SS, against 33.9 ps (5% of the
@@ -507,6 +511,27 @@ the own checks on the layouts.
      - minor
      - Fixed in the clock tree: port registers take their clock from local
        drivers of their own, a leaf buffer or a copy of their gate, which
-       move to the tree net that brings them nearest the mean (run r23:
-       19.0 ps at SS).
+       move to the tree net that brings them nearest the mean, or take a
+       branch buffer (run r24: 29.6 ps at SS).
      - sign-off's clocks check
+   * - L10
+     - A port held in reset was left out of the ager's reference, so the
+       table aged against the other ports' time alone. When the port came
+       back with its time of day behind the others by an allowed lag, its
+       late copy of a packet found the original's way cleared and was
+       forwarded inside the window.
+     - serious
+     - Fixed. A port in reset takes the full lag, as a present port without
+       head or watermark does, so while one is in reset a way is cleared
+       only at 31,744 units of age (plan, Table clear and ager).
+     - ``+test=reset_copies``, which fails on release 1.5's RTL
+   * - L11
+     - The flat timing check, the hold tables and the hand-off read the
+       constraints before the parasitics, so the port delays counted from
+       a register picked on unloaded wires. In the flat design it was
+       31 ps after the mean, and the flat check read an input path at
+       -10.7 ps where the top alone reads +20.0 ps.
+     - minor
+     - Fixed in those scripts, which now read the constraints after the
+       parasitics. The flow's own stages still pick before them.
+     - none beyond the figures of run r24

@@ -1559,9 +1559,17 @@ build the tree only down to those drivers:
   still beyond 15 ps moves again, up to three rounds: a leaf that joins a
   net from afar comes later than the net's own loads, and the gates' copies
   came 28 to 36 ps after the mean after one move. The macros' own branches
-  are no such net. In run r23 the top's 116 port registers come at most
-  19.0 ps from their mean at SS (sign-off), those on the gates' copies at
-  most 15.4 ps before it.
+  are no such net. In run r24 the top's 116 port registers come at most
+  29.6 ps from their mean at SS (sign-off).
+* The moves run after the tree in this order: the banks' macro drivers and
+  the partitions' clock pins (see Core clock in the compact top), whose moves
+  reach 150 um, then the other local drivers, their branches, the port
+  leaves and the port leaves' branches. A load moved onto a net slows the
+  net's other loads, so the long moves go first. In trial t12 of run r24,
+  with the local drivers first, two banks' macro drivers hung on the far end
+  of one net brought the input slew of the leaf buffer that fed the
+  north-western gates to 100 ps, and those gates came about 25 ps later by
+  the stage's end than when they had been placed.
 * Any other local driver whose registers come more than 20 ps from the mean
   moves in the same way. The tree builder hangs up to 22 gates on one leaf
   net spread over 20 um, whose far gates come about 30 ps after its near
@@ -1573,6 +1581,18 @@ build the tree only down to those drivers:
   run r11 the routed skew is 50.3 ps at an insertion of 381.8 ps (own clock
   report, SS), and the port registers come at most 28.4 ps from their mean
   (sign-off, against 33.9 ps).
+* A local driver still more than 20 ps after the mean gets a branch. The
+  late drivers are cut into clusters of at most eight within 20 um of the
+  latest, each cluster gets a BUFx12f at its centre, and the buffer hangs on
+  whichever of the six nearest tree nets within 60 um, of those clocked
+  before the cluster, brings it nearest the mean. The nets are tried one by
+  one, and a cluster that none brings nearer goes back to its old nets. A
+  port leaf still more than 15 ps from the mean after its moves gets a
+  branch in the same way. In run r23 the gates of banks 0 to 2 at the
+  north-west edge came up to 64 ps after the mean, on a leaf buffer up to
+  60 um away, since every tree net within reach of them was as late, and
+  the top's skew read 85.6 ps. In run r24 it is 47.1 ps at SS (own clock
+  report), and 83.1 ps across the hierarchy.
 * Each macro's clock pins hang on a buffer of their own one level above the
   nearest leaf, as before.
 

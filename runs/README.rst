@@ -259,3 +259,14 @@ figures are in ``signoff.csv`` once a whole run has been recorded. Each run has 
      - 0
      - 0
      - 5,130 / 9,251 (cell area, sign-off)
+   * - `r24 <r24_release.rst>`__
+     - both
+     - release 1.6 with a port in reset in the ager's reference and the top's tree balanced again; partition
+       SIGNOFF PASS (the layout of r22), top SIGNOFF OPEN on the two 'tool:' rows alone (core skew 47.1 ps, flat
+       83.1 ps, port skew 29.6 ps against 33.9 ps)
+     - +46.8 / +20.0 (sign-off)
+     - 0
+     - +15.1 / -130.2 (sign-off, stream inputs); flat +12.6
+     - 0 (725 tracks over the adjusted capacity, on edges that all have free tracks)
+     - 0
+     - 5,130 / 9,205 (cell area, sign-off)

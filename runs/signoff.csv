@@ -61,19 +61,19 @@ dedup_port-spares,timed_endpoints,17622
 dedup_port-spares,wire_length_um,301188
 dedup_top,bench_lookups_per_kcycle,1000
 dedup_top,bench_port_stall_cycles,0
-dedup_top,cell_area_um2,9251.04
+dedup_top,cell_area_um2,9205.07
 dedup_top,core_area_um2,47664
 dedup_top,die_area_um2,88026.8
 dedup_top,excepted_endpoints,324
 dedup_top,exceptions,13
-dedup_top,hold_slack_ns,-0.143099
+dedup_top,hold_slack_ns,-0.13017
 dedup_top,max_delays_ns,12.0337
 dedup_top,period_ns,0.6779
-dedup_top,power_mw,482.313
-dedup_top,setup_slack_ns,0.008736
-dedup_top,synth_cells,33527
-dedup_top,timed_endpoints,68473
-dedup_top,wire_length_um,910874
+dedup_top,power_mw,481.934
+dedup_top,setup_slack_ns,0.019964
+dedup_top,synth_cells,33318
+dedup_top,timed_endpoints,68440
+dedup_top,wire_length_um,940297
 dedup_top-compact,bench_lookups_per_kcycle,1000
 dedup_top-compact,bench_port_stall_cycles,0
 dedup_top-compact,cell_area_um2,8522.39
