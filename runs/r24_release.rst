@@ -118,6 +118,15 @@ Verdicts
   release 1.4's RTL and ``reset_copies`` on release 1.5's (all four reset trials) as they must,
   ``MUTANTS PASS 24 of 24 killed``.
 
+After the run
+-------------
+
+* The CI dry run of commit ``5b6bbbf`` (this record's commit and the CI header's) in a clean clone with an empty
+  HOME: 21 passed, 0 failed, 843 s.
+* ``make own-check-faults`` on this run's layouts with the cases of the checks whose constraint reading changed
+  (``hold_slack``, ``hold_slack_top``, ``flat_skew``, ``handoff_budget``, ``flat_hold_cts``, ``flat_tt_library``,
+  ``flat_unannotated``): each fails as it must, ``OWN_CHECK_FAULTS PASS``. The other cases were not run.
+
 Not run or not checked
 ----------------------
 
