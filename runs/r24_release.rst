@@ -121,7 +121,7 @@ Verdicts
 After the run
 -------------
 
-* The CI dry run of commit ``5b6bbbf`` (this record's commit and the CI header's) in a clean clone with an empty
+* The CI dry run of commit ``5b6bbbf`` (this record's first commit and the CI header's note after it) in a clean clone with an empty
   HOME: 21 passed, 0 failed, 843 s.
 * ``make own-check-faults`` on this run's layouts with the cases of the checks whose constraint reading changed
   (``hold_slack``, ``hold_slack_top``, ``flat_skew``, ``handoff_budget``, ``flat_hold_cts``, ``flat_tt_library``,
